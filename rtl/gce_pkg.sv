@@ -35,8 +35,8 @@ package gce_pkg;
   // seam link
   localparam int SEAM_WORDS = 17;
 
-  // configuration snapshot: CTRL, GRID, TILE, CANVAS, BACKGROUND, CSC_OFFSET, CSC_COEF0..8
-  localparam int SNAP_WORDS = 15;
+  // configuration snapshot: CTRL, GRID, TILE, CANVAS, BACKGROUND, CSC_OFFSET, CSC_COEF0..8, FAULT_LIMIT
+  localparam int SNAP_WORDS = 16;
   localparam int SNAP_W = SNAP_WORDS * 32;
 
 endpackage
