@@ -1,0 +1,51 @@
+source flow/common/session.tcl
+source flow/common/scan.tcl
+
+load_stage 3_pdn
+read_constraints sdc/${design}_func.sdc
+set_routing_rc
+set_dont_use $platform_dont_use
+
+# the density target stays above the cells' share of the free rows
+set block_db [ord::get_db_block]
+set row_area 0.0
+foreach row [$block_db getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + [ord::dbu_to_microns [$box dx]] * [ord::dbu_to_microns [$box dy]]}]
+}
+set movable_area 0.0
+set fixed_area 0.0
+foreach inst [$block_db getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  if {[$inst isFixed]} {
+    set fixed_area [expr {$fixed_area + $area}]
+  } else {
+    set movable_area [expr {$movable_area + $area}]
+  }
+}
+set row_fill [expr {$movable_area / ($row_area - $fixed_area)}]
+set density [expr {min(0.98, max($place_density, $row_fill + 0.06))}]
+puts [format "place: cells fill %.1f%% of the free rows, density target %.2f" [expr {100 * $row_fill}] $density]
+
+global_placement -density $density -timing_driven
+
+# chains follow the placement
+set chain_report [scan_stitch $scan_chains 0]
+set handle [open [report_file scan_chains.txt] w]
+puts $handle [join $chain_report "\n"]
+close $handle
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+check_constraints
+
+source flow/common/report.tcl
+report_stage place
+
+save_stage 4_place

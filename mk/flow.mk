@@ -1,0 +1,127 @@
+FLOW_BUILD := build/flow
+FLOW_THREADS ?= 6
+FLOW_STAMP := sh flow/common/stamp.sh
+FLOW_ENV = FLOW_THREADS=$(FLOW_THREADS) TMPDIR=/tmp
+FLOW_OPENROAD = openroad -no_splash -exit -threads $(FLOW_THREADS)
+
+flow_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))')
+FLOW_RTL_gce_slot ?= $(call flow_files,gce_slot)
+FLOW_RTL_gce_top ?= $(call flow_files,gce_top)
+
+FLOW_SESSION := flow/common/platform.tcl flow/common/session.tcl
+FLOW_SYNTH_INPUTS = flow/common/synth.tcl flow/common/platform.tcl flow/$(1)/setup.tcl $(FLOW_RTL_$(1))
+FLOW_FLOORPLAN_INPUTS = $(FLOW_SESSION) flow/common/floorplan.tcl flow/common/scan.tcl flow/$(1)/floorplan.tcl
+FLOW_PDN_INPUTS = $(FLOW_SESSION) flow/common/pdn.tcl flow/$(1)/pdn.tcl
+FLOW_PLACE_INPUTS = $(FLOW_SESSION) flow/common/place.tcl flow/common/scan.tcl flow/common/report.tcl sdc/$(1)_func.sdc
+
+# the top reads the slot's views from its own flow
+FLOW_VIEWS_gce_top := $(FLOW_BUILD)/gce_slot/abstract.key
+FLOW_VIEW_FILES_gce_top := $(FLOW_BUILD)/gce_slot/abstract/gce_slot.lef
+FLOW_ABSTRACT_STAGE := 4_place
+
+# each stage runs again only when the hash of its inputs changes: a stage's key
+# covers its own scripts and the key of the stage before it
+define flow_block
+$(FLOW_BUILD)/$(1)/1_synth.key: flow-force
+	@$(FLOW_STAMP) $$@ $(call FLOW_SYNTH_INPUTS,$(1))
+
+$(FLOW_BUILD)/$(1)/1_synth.v: $(FLOW_BUILD)/$(1)/1_synth.key
+	@mkdir -p $(FLOW_BUILD)/$(1)/logs
+	FLOW_BLOCK=$(1) FLOW_OUT=$(FLOW_BUILD)/$(1) FLOW_RTL="$(FLOW_RTL_$(1))" $(FLOW_ENV) \
+	  yosys -q -l $(FLOW_BUILD)/$(1)/logs/1_synth.log -c flow/common/synth.tcl
+	sh scripts/synth_summary.sh $(FLOW_BUILD)/$(1)
+
+$(FLOW_BUILD)/$(1)/2_floorplan.key: $(FLOW_BUILD)/$(1)/1_synth.key $(FLOW_VIEWS_$(1)) flow-force
+	@$(FLOW_STAMP) $$@ $(FLOW_BUILD)/$(1)/1_synth.key $(FLOW_VIEWS_$(1)) $(call FLOW_FLOORPLAN_INPUTS,$(1))
+
+$(FLOW_BUILD)/$(1)/3_pdn.key: $(FLOW_BUILD)/$(1)/2_floorplan.key flow-force
+	@$(FLOW_STAMP) $$@ $(FLOW_BUILD)/$(1)/2_floorplan.key $(call FLOW_PDN_INPUTS,$(1))
+
+$(FLOW_BUILD)/$(1)/4_place.key: $(FLOW_BUILD)/$(1)/3_pdn.key flow-force
+	@$(FLOW_STAMP) $$@ $(FLOW_BUILD)/$(1)/3_pdn.key $(call FLOW_PLACE_INPUTS,$(1))
+
+$(FLOW_BUILD)/$(1)/2_floorplan.odb: $(FLOW_BUILD)/$(1)/2_floorplan.key | $(FLOW_BUILD)/$(1)/1_synth.v $(FLOW_VIEW_FILES_$(1))
+$(FLOW_BUILD)/$(1)/3_pdn.odb: $(FLOW_BUILD)/$(1)/3_pdn.key | $(FLOW_BUILD)/$(1)/2_floorplan.odb
+$(FLOW_BUILD)/$(1)/4_place.odb: $(FLOW_BUILD)/$(1)/4_place.key | $(FLOW_BUILD)/$(1)/3_pdn.odb
+
+$(FLOW_BUILD)/$(1)/%.odb:
+	@mkdir -p $(FLOW_BUILD)/$(1)/logs
+	FLOW_BLOCK=$(1) FLOW_OUT=$(FLOW_BUILD)/$(1) $(FLOW_ENV) \
+	  $(FLOW_OPENROAD) -log $(FLOW_BUILD)/$(1)/logs/$$*.log flow/common/$$(word 2,$$(subst _, ,$$*)).tcl > /dev/null
+
+# floorplan and scan targets of the placed block; the bad-input run must fail
+flow-check-$(1): $(FLOW_BUILD)/$(1)/4_place.odb
+	CHECK_SETUP=flow/$(1)/setup.tcl CHECK_ODB=$$< CHECK_LIMITS=signoff/$(1).limits.toml \
+	  openroad -no_splash -exit scripts/check_floorplan.tcl > $(FLOW_BUILD)/$(1)/reports/check_floorplan.txt 2>&1; \
+	  status=$$$$?; grep -E "^(ok|FAIL|check_floorplan)" $(FLOW_BUILD)/$(1)/reports/check_floorplan.txt; exit $$$$status
+
+flow-synth-$(1): $(FLOW_BUILD)/$(1)/1_synth.v
+flow-floorplan-$(1): $(FLOW_BUILD)/$(1)/2_floorplan.odb
+flow-pdn-$(1): $(FLOW_BUILD)/$(1)/3_pdn.odb
+flow-place-$(1): $(FLOW_BUILD)/$(1)/4_place.odb
+.PHONY: flow-synth-$(1) flow-floorplan-$(1) flow-pdn-$(1) flow-place-$(1)
+endef
+
+$(foreach block,gce_slot gce_top,$(eval $(call flow_block,$(block))))
+
+# slot views for the top: LEF from the placed slot, one Liberty model per corner
+$(FLOW_BUILD)/gce_slot/abstract.key: $(FLOW_BUILD)/gce_slot/$(FLOW_ABSTRACT_STAGE).key flow-force
+	@$(FLOW_STAMP) $@ $< $(FLOW_SESSION) flow/common/abstract.tcl sdc/gce_slot_func.sdc
+
+$(FLOW_BUILD)/gce_slot/abstract/gce_slot.lef: $(FLOW_BUILD)/gce_slot/abstract.key | $(FLOW_BUILD)/gce_slot/$(FLOW_ABSTRACT_STAGE).odb
+	FLOW_BLOCK=gce_slot FLOW_OUT=$(FLOW_BUILD)/gce_slot FLOW_STAGE=$(FLOW_ABSTRACT_STAGE) FLOW_CORNER=ss FLOW_LEF=1 $(FLOW_ENV) \
+	  $(FLOW_OPENROAD) -log $(FLOW_BUILD)/gce_slot/logs/abstract_ss.log flow/common/abstract.tcl > /dev/null
+
+flow-abstract-gce_slot: $(FLOW_BUILD)/gce_slot/abstract/gce_slot.lef
+
+# a pin moved to the wrong edge, and settings with a wrong top layer, must each fail
+FLOW_BAD := $(FLOW_BUILD)/gce_slot/bad
+flow-check-bad: $(FLOW_BUILD)/gce_slot/4_place.odb
+	@mkdir -p $(FLOW_BAD)
+	cp $(FLOW_BUILD)/gce_slot/sync_flops.txt $(FLOW_BAD)/
+	FLOW_OUT=$(FLOW_BAD) openroad -no_splash -exit scripts/make_bad_floorplan.tcl > $(FLOW_BAD)/make_bad.log 2>&1
+	sed 's/^set max_route_layer M6$$/set max_route_layer M7/' flow/gce_slot/setup.tcl > $(FLOW_BAD)/setup.tcl
+	if CHECK_SETUP=flow/gce_slot/setup.tcl CHECK_ODB=$(FLOW_BAD)/moved_pin.odb CHECK_LIMITS=signoff/gce_slot.limits.toml \
+	  openroad -no_splash -exit scripts/check_floorplan.tcl > $(FLOW_BAD)/moved_pin.txt 2>&1; then exit 1; fi
+	grep "FAIL: pin seam_in_data" $(FLOW_BAD)/moved_pin.txt
+	if CHECK_SETUP=$(FLOW_BAD)/setup.tcl CHECK_ODB=$(FLOW_BUILD)/gce_slot/4_place.odb CHECK_LIMITS=signoff/gce_slot.limits.toml \
+	  openroad -no_splash -exit scripts/check_floorplan.tcl > $(FLOW_BAD)/wrong_layer.txt 2>&1; then exit 1; fi
+	grep "FAIL: flow routes up to M7" $(FLOW_BAD)/wrong_layer.txt
+
+# trial global route of the placed top, with the spine's use of its east-west tracks
+$(FLOW_BUILD)/gce_top/congestion.key: $(FLOW_BUILD)/gce_top/4_place.key flow-force
+	@$(FLOW_STAMP) $@ $< $(FLOW_SESSION) flow/common/congestion.tcl flow/gce_top/congestion.tcl
+
+$(FLOW_BUILD)/gce_top/reports/spine_congestion.txt: $(FLOW_BUILD)/gce_top/congestion.key | $(FLOW_BUILD)/gce_top/4_place.odb
+	FLOW_BLOCK=gce_top FLOW_OUT=$(FLOW_BUILD)/gce_top $(FLOW_ENV) \
+	  $(FLOW_OPENROAD) -log $(FLOW_BUILD)/gce_top/logs/congestion.log flow/common/congestion.tcl > /dev/null
+
+flow-congestion-gce_top: $(FLOW_BUILD)/gce_top/reports/spine_congestion.txt
+	cat $<
+
+# small pictures of the placed levels and of the top's congestion
+FLOW_PICTURE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef \
+  $(FLOW_BUILD)/gce_slot/abstract/gce_slot.lef
+
+$(FLOW_BUILD)/pictures/%_place.png: $(FLOW_BUILD)/%/4_place.odb
+	@mkdir -p $(FLOW_BUILD)/pictures
+	PICTURE_ODB=$< PICTURE_DEF=$(FLOW_BUILD)/$*/4_place.def openroad -no_splash -exit scripts/write_def.tcl > /dev/null
+	$(PYTHON_EXE) scripts/picture.py $(FLOW_BUILD)/$*/4_place.def $@ 800 $(FLOW_PICTURE_LEFS)
+
+$(FLOW_BUILD)/pictures/gce_top_congestion.png: $(FLOW_BUILD)/gce_top/reports/spine_congestion.txt
+	@mkdir -p $(FLOW_BUILD)/pictures
+	$(PYTHON_EXE) scripts/congestion_picture.py $(FLOW_BUILD)/gce_top/reports/congestion_map.txt $@ 2
+
+flow-pictures: $(FLOW_BUILD)/pictures/gce_slot_place.png $(FLOW_BUILD)/pictures/gce_top_place.png \
+  $(FLOW_BUILD)/pictures/gce_top_congestion.png
+
+# continuous integration: the slot through global placement, held to its floorplan and scan plan
+flow-ci: flow-place-gce_slot flow-check-gce_slot flow-check-bad
+
+# the whole flow as far as it goes
+flow: flow-place-gce_slot flow-check-gce_slot flow-place-gce_top flow-check-gce_top flow-congestion-gce_top flow-pictures
+
+.PHONY: flow-force flow-abstract-gce_slot flow-check-bad flow-congestion-gce_top flow-pictures flow-ci flow
+flow-force:

@@ -1,0 +1,132 @@
+module gce_gather
+  import gce_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          rst_n,
+  input  logic                          port_enable,
+
+  // slot pixel streams
+  input  logic [SLOTS-1:0]              pix_tvalid,
+  output logic [SLOTS-1:0]              pix_tready,
+  input  logic [SLOTS*LANES*32-1:0]     pix_tdata,
+  input  logic [SLOTS*PIX_USER_W-1:0]   pix_tuser,
+  input  logic [SLOTS-1:0]              pix_tlast,
+
+  // two outputs, slots 0 to 3 and 4 to 7
+  output logic [1:0]                    rgba_tvalid,
+  input  logic [1:0]                    rgba_tready,
+  output logic [2*OUT_DATA_W-1:0]       rgba_tdata,
+  output logic [2*OUT_DATA_W/8-1:0]     rgba_tkeep,
+  output logic [2*3-1:0]                rgba_tid,
+  output logic [2*OUT_USER_W-1:0]       rgba_tuser,
+  output logic [1:0]                    rgba_tlast
+);
+
+  localparam int GROUP = SLOTS / 2;
+  localparam int OUT_W = OUT_DATA_W + OUT_USER_W + 3 + 1 + 4;
+
+  logic [SLOTS-1:0]      beat_valid;
+  logic [SLOTS-1:0]      beat_take;
+  logic [OUT_DATA_W-1:0] beat_data [SLOTS];
+  logic [2:0]            beat_end_index [SLOTS];
+  logic [OUT_USER_W-1:0] beat_user [SLOTS];
+  logic [SLOTS-1:0]      beat_last;
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_pack
+    gce_pack u_pack (
+      .clk            (clk),
+      .rst_n          (rst_n),
+      .in_valid       (pix_tvalid[s]),
+      .in_ready       (pix_tready[s]),
+      .in_data        (pix_tdata[s*LANES*32 +: LANES*32]),
+      .in_user        (pix_tuser[s*PIX_USER_W +: PIX_USER_W]),
+      .in_last        (pix_tlast[s]),
+      .beat_valid     (beat_valid[s]),
+      .beat_take      (beat_take[s]),
+      .beat_data      (beat_data[s]),
+      .beat_end_index (beat_end_index[s]),
+      .beat_user      (beat_user[s]),
+      .beat_last      (beat_last[s])
+    );
+  end
+
+  for (genvar g = 0; g < 2; g++) begin : g_output
+    logic [1:0]            pointer;
+    logic                  pick_valid;
+    logic [1:0]            pick;
+    logic                  merge_ready;
+    logic [3:0]            pixels;
+    logic [OUT_DATA_W-1:0] masked;
+    logic [OUT_W-1:0]      merged;
+    logic                  out_valid;
+    logic [OUT_W-1:0]      out_data;
+    logic [3:0]            out_pixels;
+
+    // round robin over the slots with a complete row
+    logic [GROUP-1:0] offer;
+    logic [2:0]       slot;
+
+    assign offer = beat_valid[g*GROUP +: GROUP];
+    assign slot = {1'(g), pick};
+
+    always_comb begin
+      logic [1:0] candidate;
+      pick_valid = 1'b0;
+      pick = pointer;
+      for (int k = GROUP - 1; k >= 0; k--) begin
+        candidate = pointer + 2'(k);
+        if (offer[candidate]) begin
+          pick_valid = 1'b1;
+          pick = candidate;
+        end
+      end
+      for (int k = 0; k < GROUP; k++) begin
+        beat_take[g*GROUP + k] = pick_valid && merge_ready && (pick == 2'(k));
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        pointer <= '0;
+      end else if (pick_valid && merge_ready) begin
+        pointer <= pick + 2'd1;
+      end
+    end
+
+    // bytes past the row end are cleared
+    always_comb begin
+      pixels = 4'(({1'b0, beat_end_index[slot]} + 4'd1) * 4'(LANES));
+      for (int p = 0; p < 8; p++) begin
+        masked[p*32 +: 32] = (4'(p) < pixels) ? beat_data[slot][p*32 +: 32] : 32'd0;
+      end
+      merged = {pixels, beat_last[slot], slot, beat_user[slot], masked};
+    end
+
+    gce_slice #(
+      .WIDTH (OUT_W)
+    ) u_out_slice (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .in_valid  (pick_valid),
+      .in_ready  (merge_ready),
+      .in_data   (merged),
+      .out_valid (out_valid),
+      .out_ready (rgba_tready[g] && port_enable),
+      .out_data  (out_data)
+    );
+
+    assign out_pixels = out_data[OUT_W-1 -: 4];
+    assign rgba_tvalid[g] = out_valid && port_enable;
+    assign rgba_tlast[g] = out_valid && out_data[OUT_DATA_W + OUT_USER_W + 3];
+    assign rgba_tid[g*3 +: 3] = out_valid ? out_data[OUT_DATA_W + OUT_USER_W +: 3] : 3'd0;
+    assign rgba_tuser[g*OUT_USER_W +: OUT_USER_W] = out_data[OUT_DATA_W +: OUT_USER_W];
+    assign rgba_tdata[g*OUT_DATA_W +: OUT_DATA_W] = out_data[OUT_DATA_W-1:0];
+
+    always_comb begin
+      for (int p = 0; p < 8; p++) begin
+        rgba_tkeep[g*32 + p*4 +: 4] = (out_valid && (4'(p) < out_pixels)) ? 4'hf : 4'h0;
+      end
+    end
+  end
+
+endmodule

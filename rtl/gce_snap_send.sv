@@ -1,0 +1,75 @@
+module gce_snap_send (
+  input  logic fabric_clk,
+  input  logic fabric_rst_n,
+  input  logic commit_pending,
+  output logic commit_done,
+  output logic hold_load,
+  output logic req,
+  input  logic restart,
+  input  logic want,
+  input  logic ack
+);
+
+  logic restart_seen;
+  logic want_seen;
+  logic ack_seen;
+  logic launch;
+  logic commit_sent;
+  logic idle;
+
+  gce_sync #(.STAGES(2), .WIDTH(1)) u_sync_restart (
+    .clk (fabric_clk),
+    .d   (restart),
+    .q   (restart_seen)
+  );
+
+  gce_sync #(.STAGES(2), .WIDTH(1)) u_sync_want (
+    .clk (fabric_clk),
+    .d   (want),
+    .q   (want_seen)
+  );
+
+  gce_sync #(.STAGES(2), .WIDTH(1)) u_sync_ack (
+    .clk (fabric_clk),
+    .d   (ack),
+    .q   (ack_seen)
+  );
+
+  // start a transfer
+  // hold is loaded one cycle ahead of req, and never while the core restarts
+  assign idle = !req & !launch & !ack_seen & !restart_seen;
+  assign hold_load = idle & fabric_rst_n & (want_seen | commit_pending);
+  assign commit_done = req & ack_seen & commit_sent;
+
+  always_ff @(posedge fabric_clk) begin
+    if (!fabric_rst_n) begin
+      launch <= 1'b0;
+    end else begin
+      launch <= hold_load;
+    end
+  end
+
+  // handshake
+  // req takes the core's restart as its reset and ignores the fabric reset:
+  // dropping it before the core's ack could let hold change under a read
+  always_ff @(posedge fabric_clk) begin
+    if (restart_seen) begin
+      req <= 1'b0;
+    end else if (launch) begin
+      req <= 1'b1;
+    end else if (ack_seen) begin
+      req <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge fabric_clk) begin
+    if (!fabric_rst_n || restart_seen) begin
+      commit_sent <= 1'b0;
+    end else if (hold_load) begin
+      commit_sent <= commit_pending;
+    end else if (req && ack_seen) begin
+      commit_sent <= 1'b0;
+    end
+  end
+
+endmodule

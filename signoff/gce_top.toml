@@ -1,0 +1,35 @@
+include = "signoff/gce_top.limits.toml"
+design = "designs/gce_top.json"
+patience = 4
+
+[files]
+synth = "build/flow/gce_top/synth.v"
+odb = "build/flow/gce_top/final.odb"
+gds = "build/flow/gce_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["sdc/gce_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/gce_top_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macro/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/macro/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "gce_slot"
+lef = "build/flow/gce_slot/gce_slot.lef"
+gds = "build/flow/gce_slot/final.gds"
+lib = { slow = "build/flow/gce_slot/gce_slot_SS.lib", typical = "build/flow/gce_slot/gce_slot_TT.lib", fast = "build/flow/gce_slot/gce_slot_FF.lib" }
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+reason = "asynchronous core reset, synchronized on both edges before use"
