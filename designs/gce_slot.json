@@ -34,17 +34,20 @@
   "bench": {
     "top": "gce_top_tb",
     "files": [
-      "rtl/gce_reset.sv",
-      "rtl/gce_regs.sv",
-      "rtl/gce_slice.sv",
-      "rtl/gce_map.sv",
-      "rtl/gce_request.sv",
-      "rtl/gce_scoreboard.sv",
-      "rtl/gce_xbar.sv",
-      "rtl/gce_pack.sv",
-      "rtl/gce_gather.sv",
+      "rtl/gce_ahb_regs.sv",
       "rtl/gce_cfg_bcast.sv",
+      "rtl/gce_gather.sv",
+      "rtl/gce_map.sv",
+      "rtl/gce_pack.sv",
+      "rtl/gce_regs.sv",
+      "rtl/gce_request.sv",
+      "rtl/gce_reset.sv",
+      "rtl/gce_scoreboard.sv",
+      "rtl/gce_slice.sv",
+      "rtl/gce_snap_core.sv",
+      "rtl/gce_snap_send.sv",
       "rtl/gce_top.sv",
+      "rtl/gce_xbar.sv",
       "model/gce_ref_pkg.sv",
       "tb/gce_top_tb.sv"
     ],
@@ -53,7 +56,16 @@
     "seconds": 40,
     "instance": "dut.u_slot0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=orientations",
+      "+test=crop",
+      "+test=backpressure",
+      "+test=skew",
+      "+test=stall",
+      "+test=order",
+      "+test=reset_mid",
+      "+test=reset_min",
+      "+test=registers"
     ]
   },
   "spec": "doc/specification.rst",

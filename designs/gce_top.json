@@ -4,7 +4,6 @@
     "rtl/gce_pkg.sv",
     "rtl/gce_sync.sv",
     "rtl/gce_clock_gate.sv",
-    "rtl/gce_reset.sv",
     "rtl/gce_sram_256x64.sv",
     "rtl/gce_sram_128x64.sv",
     "rtl/slot_cfg.sv",
@@ -18,16 +17,20 @@
     "rtl/slot_pack.sv",
     "rtl/slot_pipe.sv",
     "rtl/gce_slot.sv",
-    "rtl/gce_regs.sv",
-    "rtl/gce_slice.sv",
-    "rtl/gce_map.sv",
-    "rtl/gce_request.sv",
-    "rtl/gce_scoreboard.sv",
-    "rtl/gce_xbar.sv",
-    "rtl/gce_pack.sv",
-    "rtl/gce_gather.sv",
+    "rtl/gce_ahb_regs.sv",
     "rtl/gce_cfg_bcast.sv",
-    "rtl/gce_top.sv"
+    "rtl/gce_gather.sv",
+    "rtl/gce_map.sv",
+    "rtl/gce_pack.sv",
+    "rtl/gce_regs.sv",
+    "rtl/gce_request.sv",
+    "rtl/gce_reset.sv",
+    "rtl/gce_scoreboard.sv",
+    "rtl/gce_slice.sv",
+    "rtl/gce_snap_core.sv",
+    "rtl/gce_snap_send.sv",
+    "rtl/gce_top.sv",
+    "rtl/gce_xbar.sv"
   ],
   "inc": [],
   "clocks": [
@@ -64,7 +67,16 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=orientations",
+      "+test=crop",
+      "+test=backpressure",
+      "+test=skew",
+      "+test=stall",
+      "+test=order",
+      "+test=reset_mid",
+      "+test=reset_min",
+      "+test=registers"
     ]
   },
   "spec": "doc/specification.rst",

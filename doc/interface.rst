@@ -251,10 +251,13 @@ bottom edge can be partial, and the decoder pads it with values that are
 never used. ``xs0``, ``ys0``, ``w`` and ``h`` are always even.
 
 A block with ``xs0 >= W`` or ``ys0 >= H`` lies wholly outside the canvas.
-Once its image is open, so that the canvas of that image is known, the engine
-accepts all its beats and drops it. It is never released, sends no
-seam and produces no pixels, and it counts neither as a neighbour nor toward
-the completion of its image.
+The engine accepts all its beats and drops it as soon as its image is open or
+no snapshot waits to be applied, even if its image has already closed. It is
+never released, sends no seam and produces no pixels, and it counts neither as
+a neighbour nor toward the completion of its image. Because the block is
+mapped with the configuration in force when it arrives, software must not
+commit a new configuration while any decoder still delivers blocks of an
+earlier image.
 
 Block grid
 ~~~~~~~~~~

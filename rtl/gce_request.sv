@@ -30,6 +30,7 @@ module gce_request
   output logic                  req_left_same,
   input  logic                  grant,
   input  logic                  image_ready,
+  input  logic                  config_settled,
 
   // crossbar still holds a beat of this decoder
   input  logic                  connected,
@@ -82,12 +83,13 @@ module gce_request
             state <= IDLE;
           end
         end
-        // a block outside the canvas is dropped only once its image is
-        // open, because a snapshot applied before that may move the canvas
+        // a block outside the canvas is held while a snapshot waits, because
+        // applying it may move the canvas. its image need not be open, since
+        // the image can close before its last outside blocks arrive
         DISCARD: begin
           if (!cfg_ready) begin
             state <= IDLE;
-          end else if (image_ready) begin
+          end else if (image_ready || config_settled) begin
             state <= DROP;
           end
         end

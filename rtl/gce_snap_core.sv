@@ -1,4 +1,6 @@
-module gce_snap_core (
+module gce_snap_core #(
+  parameter int RESTART_W = 5
+) (
   input  logic core_clk,
   input  logic core_rst_n,
   input  logic req,
@@ -11,8 +13,6 @@ module gce_snap_core (
   output logic fault_req,
   input  logic fault_ack
 );
-
-  localparam int RESTART_W = 5;
 
   logic                 req_seen;
   logic                 fault_ack_seen;

@@ -50,8 +50,9 @@ module gce_snap_send (
   end
 
   // handshake
-  // req takes the core's restart as its reset and ignores the fabric reset:
-  // dropping it before the core's ack could let hold change under a read
+  // req takes the core's restart as its reset and ignores the fabric reset, so a
+  // transfer in flight completes: dropping req before the ack could let hold change
+  // while the core reads it
   always_ff @(posedge fabric_clk) begin
     if (restart_seen) begin
       req <= 1'b0;
@@ -62,6 +63,7 @@ module gce_snap_send (
     end
   end
 
+  // a commit cut off by a core restart stays pending and is sent again
   always_ff @(posedge fabric_clk) begin
     if (!fabric_rst_n || restart_seen) begin
       commit_sent <= 1'b0;

@@ -331,6 +331,7 @@ module gce_top
       .req_left_same (req_left_same[d]),
       .grant         (decoder_grant[d]),
       .image_ready   (decoder_image_ready[d]),
+      .config_settled (open_allowed),
       .connected     (decoder_busy[d]),
       .drop          (drop[d])
     );

@@ -330,6 +330,9 @@ module slot_loader
   logic        seam_cr_ready;
   logic        seam_cb_event;
   logic        seam_cr_event;
+  logic        seam_cr_row;
+  logic [4:0]  seam_cr_rows;
+  logic        seam_in_order;
   logic [4:0]  seam_word;
   logic [14:0] seam_header;
   logic [5:0]  seam_count;
@@ -348,6 +351,7 @@ module slot_loader
   assign seam_start = take_chroma && !half && beat == 9'd256;
   assign seam_cb_event = take_chroma && !half && !beat[5] && pair == seam_last;
   assign seam_cr_event = take_chroma && !half && beat[5] && pair == seam_last;
+  assign seam_cr_row = take_chroma && !half && beat[5] && col_hit;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -355,6 +359,7 @@ module slot_loader
       seam_cb_ready <= 1'b0;
       seam_cr_ready <= 1'b0;
       seam_word <= '0;
+      seam_cr_rows <= '0;
     end else begin
       if (seam_start) begin
         seam_busy <= !block_last_col;
@@ -376,6 +381,11 @@ module slot_loader
       end else if (seam_push) begin
         seam_word <= seam_word + 5'd1;
       end
+      if (seam_start) begin
+        seam_cr_rows <= '0;
+      end else if (seam_cr_row) begin
+        seam_cr_rows <= {1'b0, pair[4:1]} + 5'd1;
+      end
     end
   end
 
@@ -390,9 +400,12 @@ module slot_loader
     seam_header <= block_header;
     seam_count <= block_count;
     seam_skip <= word_skip;
+    seam_in_order <= !row_mode && !col_reverse;
   end
 
   // word 0 is the header, 1 to 8 Cb, 9 to 16 Cr
+  // when the seam column runs down the source rows in order, a Cr word leaves as soon as its
+  // four rows are in, so that only the last word waits for the end of the block
   always_comb begin
     seam_word_ready = 1'b0;
     if (seam_word == 5'd0) begin
@@ -400,7 +413,7 @@ module slot_loader
     end else if (seam_word <= 5'd8) begin
       seam_word_ready = seam_cb_ready;
     end else if (seam_word <= 5'd16) begin
-      seam_word_ready = seam_cr_ready;
+      seam_word_ready = seam_cr_ready || (seam_in_order && seam_cr_rows > {seam_index[2:0], 2'b11});
     end
   end
 
