@@ -72,9 +72,14 @@ $(FLOW_BUILD)/gce_slot/abstract/gce_slot.lef: $(FLOW_BUILD)/gce_slot/abstract.ke
 	FLOW_BLOCK=gce_slot FLOW_OUT=$(FLOW_BUILD)/gce_slot FLOW_STAGE=$(FLOW_ABSTRACT_STAGE) FLOW_CORNER=ss FLOW_LEF=1 $(FLOW_ENV) \
 	  $(FLOW_OPENROAD) -log $(FLOW_BUILD)/gce_slot/logs/abstract_ss.log flow/common/abstract.tcl > /dev/null
 
-flow-abstract-gce_slot: $(FLOW_BUILD)/gce_slot/abstract/gce_slot.lef
+$(FLOW_BUILD)/gce_slot/abstract/gce_slot_ff.lib: $(FLOW_BUILD)/gce_slot/abstract.key | $(FLOW_BUILD)/gce_slot/$(FLOW_ABSTRACT_STAGE).odb
+	FLOW_BLOCK=gce_slot FLOW_OUT=$(FLOW_BUILD)/gce_slot FLOW_STAGE=$(FLOW_ABSTRACT_STAGE) FLOW_CORNER=ff FLOW_LEF=0 $(FLOW_ENV) \
+	  $(FLOW_OPENROAD) -log $(FLOW_BUILD)/gce_slot/logs/abstract_ff.log flow/common/abstract.tcl > /dev/null
 
-# a pin moved to the wrong edge, and settings with a wrong top layer, must each fail
+flow-abstract-gce_slot: $(FLOW_BUILD)/gce_slot/abstract/gce_slot.lef $(FLOW_BUILD)/gce_slot/abstract/gce_slot_ff.lib
+
+# a pin moved to the wrong edge, settings with a wrong top layer and an sram moved
+# onto another must each fail
 FLOW_BAD := $(FLOW_BUILD)/gce_slot/bad
 flow-check-bad: $(FLOW_BUILD)/gce_slot/4_place.odb
 	@mkdir -p $(FLOW_BAD)
@@ -87,6 +92,9 @@ flow-check-bad: $(FLOW_BUILD)/gce_slot/4_place.odb
 	if CHECK_SETUP=$(FLOW_BAD)/setup.tcl CHECK_ODB=$(FLOW_BUILD)/gce_slot/4_place.odb CHECK_LIMITS=signoff/gce_slot.limits.toml \
 	  openroad -no_splash -exit scripts/check_floorplan.tcl > $(FLOW_BAD)/wrong_layer.txt 2>&1; then exit 1; fi
 	grep "FAIL: flow routes up to M7" $(FLOW_BAD)/wrong_layer.txt
+	if CHECK_SETUP=flow/gce_slot/setup.tcl CHECK_ODB=$(FLOW_BAD)/moved_macro.odb CHECK_LIMITS=signoff/gce_slot.limits.toml \
+	  openroad -no_splash -exit scripts/check_floorplan.tcl > $(FLOW_BAD)/moved_macro.txt 2>&1; then exit 1; fi
+	grep "FAIL: macro .* overlaps" $(FLOW_BAD)/moved_macro.txt
 
 # trial global route of the placed top, with the spine's use of its east-west tracks
 $(FLOW_BUILD)/gce_top/congestion.key: $(FLOW_BUILD)/gce_top/4_place.key flow-force

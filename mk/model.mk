@@ -25,7 +25,7 @@ model:
 	    grep -q "^  $$key: " $(MODEL_BUILD)/$$name.m || { echo "$$name: no constant $$key"; exit 1; }; \
 	    sed -i "s/^  $$key: .*;/  $$key: $$value;/" $(MODEL_BUILD)/$$name.m; \
 	  done; \
-	  rumur --threads $(MODEL_THREADS) --deadlock-detection stuck $(MODEL_BUILD)/$$name.m \
+	  rumur --threads $(MODEL_THREADS) --deadlock-detection stuttering $(MODEL_BUILD)/$$name.m \
 	    -o $(MODEL_BUILD)/$$name.c > $(MODEL_BUILD)/$$name.rumur.log 2>&1 || { echo "$$name: rumur failed"; exit 1; }; \
 	  gcc $(MODEL_CFLAGS) $(MODEL_BUILD)/$$name.c -o $(MODEL_BUILD)/$$name -lpthread \
 	    > $(MODEL_BUILD)/$$name.gcc.log 2>&1 || { echo "$$name: gcc failed"; exit 1; }; \

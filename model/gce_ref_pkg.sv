@@ -61,13 +61,6 @@ package gce_ref_pkg;
     return v;
   endfunction
 
-  function automatic int sign_extend(int unsigned v, int bits);
-    int unsigned sign;
-    sign = 32'd1 << (bits - 1);
-    v = v & ((32'd1 << bits) - 1);
-    return int'((v ^ sign) - sign);
-  endfunction
-
   // configuration and registers
 
   function automatic config_t default_config();

@@ -67,7 +67,7 @@ module gce_ahb_regs
   logic                data_phase;
   logic                data_write;
   logic                data_word;
-  logic [11:0]         data_address;
+  logic [11:2]         data_address;
   logic                mapped;
   logic [4:0]          index;
   logic                write_enable;
@@ -114,7 +114,7 @@ module gce_ahb_regs
       data_phase <= ahb_hsel & ahb_htrans[1];
       data_write <= ahb_hwrite;
       data_word <= ahb_hsize == 3'b010;
-      data_address <= ahb_haddr;
+      data_address <= ahb_haddr[11:2];
     end
   end
 

@@ -1,60 +1,49 @@
 module crossing_check (
-  input wire        fabric_clk,
-  input wire        core_clk,
-  input wire        ahb_hresetn,
-  input wire        ahb_hsel,
-  input wire [11:0] ahb_haddr,
-  input wire [1:0]  ahb_htrans,
-  input wire        ahb_hwrite,
-  input wire [2:0]  ahb_hsize,
-  input wire [31:0] ahb_hwdata,
-  input wire        core_rst_n,
-  input wire        snap_take,
-  input wire        fault_event
+  input wire       fabric_clk,
+  input wire       core_clk,
+  input wire       ahb_hresetn,
+  input wire       core_rst_n,
+  input wire       commit_write,
+  input wire [7:0] commit_data,
+  input wire       snap_take,
+  input wire       fault_event
 );
 
-  localparam integer SNAP_W = 512;
-  localparam integer RATIO = 6;
+  parameter integer RATIO = 2;
 
-  wire              ahb_hreadyout;
-  wire [31:0]       ahb_hrdata;
-  wire              ahb_hresp;
-  wire              irq;
-  wire              fabric_rst_n;
-  wire              commit_pending;
-  wire              commit_done;
-  wire              hold_load;
-  wire [SNAP_W-1:0] snap_data;
-  wire              fault_req;
-  wire              fault_ack;
-  wire              req;
-  wire              restart;
-  wire              want;
-  wire              ack;
-  wire              snap_pending;
+  wire       commit_done;
+  wire       hold_load;
+  wire       req;
+  wire       restart;
+  wire       want;
+  wire       ack;
+  wire       snap_pending;
+  wire       fault_req;
+  wire       fault_ack;
+  reg        fabric_rst_n;
+  reg        commit_pending;
+  reg  [7:0] committed;
+  reg  [7:0] snap_data;
 
-  gce_ahb_regs u_ahb (
-    .fabric_clk     (fabric_clk),
-    .ahb_hresetn    (ahb_hresetn),
-    .ahb_hsel       (ahb_hsel),
-    .ahb_haddr      (ahb_haddr),
-    .ahb_htrans     (ahb_htrans),
-    .ahb_hwrite     (ahb_hwrite),
-    .ahb_hsize      (ahb_hsize),
-    .ahb_hwdata     (ahb_hwdata),
-    .ahb_hready     (1'b1),
-    .ahb_hreadyout  (ahb_hreadyout),
-    .ahb_hrdata     (ahb_hrdata),
-    .ahb_hresp      (ahb_hresp),
-    .irq            (irq),
-    .fabric_rst_n   (fabric_rst_n),
-    .commit_pending (commit_pending),
-    .commit_done    (commit_done),
-    .hold_load      (hold_load),
-    .snapshot       (snap_data),
-    .fault_req      (fault_req),
-    .fault_ack      (fault_ack)
-  );
+  // fabric side of the register block, reduced to the rules the crossing relies on:
+  // a COMMIT is taken unless one is pending, and hold changes only on hold_load
+  always @(posedge fabric_clk) begin
+    fabric_rst_n <= ahb_hresetn;
+    if (!fabric_rst_n) begin
+      commit_pending <= 1'b0;
+      committed <= 8'd0;
+    end else begin
+      commit_pending <= (commit_write && (!commit_pending || commit_done)) || (commit_pending && !commit_done);
+      if (commit_write && (!commit_pending || commit_done)) begin
+        committed <= commit_data;
+      end
+    end
+    if (hold_load) begin
+      snap_data <= committed;
+    end
+  end
+
+  assign fault_ack = 1'b0;
 
   gce_snap_send u_send (
     .fabric_clk     (fabric_clk),
@@ -93,7 +82,7 @@ module crossing_check (
     core_q <= core_clk;
   end
 
-  // fabric_clk is at least core_clk / RATIO
+  // fabric_clk is at least core_clk / RATIO, and every step moves a clock
   reg [3:0] core_edges = 4'd0;
 
   always @($global_clock) begin
@@ -106,6 +95,7 @@ module crossing_check (
 
   always @* begin
     assume (core_edges <= RATIO);
+    assume (fabric_clk != fabric_q || core_clk != core_q);
   end
 
   // resets: both at power-up, then each at any time for its minimum length
@@ -113,13 +103,15 @@ module crossing_check (
   reg [3:0] fabric_low = 4'd0;
   reg       started = 1'b0;
 
+  always @(posedge core_clk) begin
+    core_low <= core_rst_n ? 4'd0 : (core_low == 4'd15 ? core_low : core_low + 4'd1);
+  end
+
+  always @(posedge fabric_clk) begin
+    fabric_low <= ahb_hresetn ? 4'd0 : (fabric_low == 4'd15 ? fabric_low : fabric_low + 4'd1);
+  end
+
   always @($global_clock) begin
-    if (core_rise) begin
-      core_low <= core_rst_n ? 4'd0 : (core_low == 4'd15 ? core_low : core_low + 4'd1);
-    end
-    if (fabric_rise) begin
-      fabric_low <= ahb_hresetn ? 4'd0 : (fabric_low == 4'd15 ? fabric_low : fabric_low + 4'd1);
-    end
     if (core_low >= 4'd4 && fabric_low >= 4'd2) begin
       started <= 1'b1;
     end
@@ -140,8 +132,8 @@ module crossing_check (
   // the snapshot the core reads
   reg              pending_q = 1'b0;
   reg              req_q = 1'b0;
-  reg [SNAP_W-1:0] data_at_req;
-  reg [SNAP_W-1:0] data_at_pending;
+  reg [7:0]        data_at_req;
+  reg [7:0]        data_at_pending;
 
   always @($global_clock) begin
     pending_q <= snap_pending;

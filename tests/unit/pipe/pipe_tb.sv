@@ -531,7 +531,7 @@ module pipe_tb;
     pix_tready <= ($urandom_range(99) < ready_percent);
   end
 
-  // scenario helpers
+  // scenario tasks
   function automatic bit [7:0] rand_byte();
     return 8'($urandom);
   endfunction

@@ -1,5 +1,5 @@
 #!/bin/bash
-# builds and runs the slot_pipe unit bench at LANES = 2 and LANES = 1, and checks that LANES = 3 is rejected
+# slot_pipe unit bench at LANES 2 and 1, and the LANES 3 rejection
 set -u
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=${PIPE_UNIT_OUT:-$root/build/slotback/pipe_unit}

@@ -11,7 +11,7 @@ REGS_RUNS := +test=all \
              +test=resets+core_period=2300+core_phase=1100 \
              +test=resets+core_period=613+core_phase=77
 
-.PHONY: all regs wrappers yosys clean
+.PHONY: all regs wrappers yosys formal clean
 
 all: regs wrappers
 
@@ -43,6 +43,12 @@ yosys:
 	mkdir -p $(OUT)/yosys
 	cd $(ROOT) && TMPDIR=/tmp yosys -q -p "read_slang $(REGS_RTL); hierarchy -top gce_regs; synth -flatten; tee -o $(OUT)/yosys/stat.txt stat"
 	grep -m1 "cells" $(OUT)/yosys/stat.txt
+
+formal:
+	mkdir -p $(OUT)/formal
+	rm -rf $(OUT)/formal/crossing_bmc
+	TMPDIR=/tmp sby -f -d $(OUT)/formal/crossing_bmc ../../formal/crossing.sby bmc > $(OUT)/formal/sby.log 2>&1; \
+	tail -n 3 $(OUT)/formal/sby.log; grep -q "DONE (PASS" $(OUT)/formal/sby.log
 
 clean:
 	rm -rf $(OUT)

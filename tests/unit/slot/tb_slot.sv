@@ -1,7 +1,5 @@
 `timescale 1ns / 1ps
 
-// unit bench of the slot front: loader, seam extraction, seam store, done
-// timing and port registering, with a behavioural slot_pipe stand-in
 module tb_slot;
   import gce_pkg::*;
 
@@ -628,7 +626,7 @@ module tb_slot;
         if (rotate % 2 == 0) begin
           sizes = '{'{64, 32}, '{2, 2}, '{34, 18}, '{62, 30}, '{64, 2}, '{2, 32}, '{18, 32}, '{64, 14}};
         end else begin
-          sizes = '{'{32, 64}, '{2, 2}, '{18, 34}, '{30, 62}, '{32, 2}, '{2, 64}, '{14, 64}, '{32, 38}};
+          sizes = '{'{32, 64}, '{2, 2}, '{18, 34}, '{30, 62}, '{32, 2}, '{2, 64}, '{14, 64}, '{32, 60}};
         end
         for (int i = 0; i < 8; i++) begin
           id = new_block(sizes[i][0], sizes[i][1], i % 3 == 0, i == 7);

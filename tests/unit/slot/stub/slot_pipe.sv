@@ -1,6 +1,4 @@
-// behavioural stand-in for the slot back end in the slot front unit bench:
-// it reads a full bank back through the read ports, looks up and frees the
-// left seam, emits a few pixel transfers and releases the bank
+// stand-in for the slot back end that reads each full bank back for the unit bench
 module slot_pipe
   import gce_pkg::*;
 (
