@@ -305,7 +305,10 @@ The grid must satisfy ``NCo`` <= 64 and ``NRo`` <= 128, and ``W`` and ``H``
 are at most 4,096. The first limit comes from the neighbour-line SRAM and is
 derived in *Beverley-GCE specification*, section Memories. At 90 and 270
 degrees it limits the source height to 2,048 pixels when tile heights are
-multiples of 32.
+multiples of 32. The output canvas is at most four tiles wide, that is
+``GRID_COLS`` <= 4 at 0 and 180 degrees and ``GRID_ROWS`` <= 4 at 90 and 270
+degrees, because the tiles of one output row must be delivered side by side
+by the four decoders (section Delivery order).
 
 Decoder stream
 --------------
@@ -373,8 +376,14 @@ Delivery order
 
 The decoders must keep to this order, and the engine relies on it.
 
-* One decoder delivers the whole of a tile. Which decoder takes which tile is
-  free.
+* One decoder delivers the whole of a tile.
+* The tiles that lie side by side in one row of the output canvas are
+  delivered by different decoders, and none of these decoders waits for
+  another to finish its tile before it starts its own. A block at the right
+  edge of a tile is released only while the block to its right is offered
+  (section Release), so a decoder that delivered both would wait for itself.
+  The output canvas is therefore at most four tiles wide. Beyond this, which
+  decoder takes which tile is free.
 * A decoder delivers the blocks of a tile in the output raster order of that
   tile, row by row of the rotated and mirrored canvas, with blocks that lie
   outside the canvas delivered in their places.
@@ -555,13 +564,31 @@ Block (``R``, ``C``) of an open image is released to slot ``s = C mod 8``,
 which connects its decoder to that slot for the whole block, when all of
 these hold:
 
-* the slot has a free bank, which means fewer than two of its released blocks
-  still have pixels to send, and its block input is not connected to another
+* the slot has a free bank and its block input is not connected to another
   decoder
 * ``R = 0`` or block (``R - 1``, ``C``) of the same image is complete
 * ``C = 0`` or block (``R``, ``C - 1``) of the same image is complete
 * ``C = NCo - 1`` or slot ``(s + 1) mod 8`` has a seam credit, which the
   release takes
+* ``C = NCo - 1``, or block (``R``, ``C + 1``) lies in the same source tile,
+  or another decoder offers block (``R``, ``C + 1``) of the same image (the
+  tile edge rendezvous)
+
+A slot has a free bank when fewer than two of the blocks released to it are
+outstanding. A block is outstanding until it is complete and has sent its last
+pixel, whichever comes last. Normally the block completes long before its last
+pixel, but a block only a few rows high can send its last pixel first while
+its seam waits on the link.
+
+A decoder offers a block from the time the engine has taken its first beat
+and mapped it, a few cycles after the beat is valid at the port, until the
+block is released. The block to the right of a tile edge cannot be released
+before the edge block is complete, so it stays offered for as long as the edge
+block waits for it. The rendezvous keeps a decoder that runs ahead from
+filling a seam store with seams for rows that the decoder of the next tile
+reaches much later. Without it the credits can run out for good, at any store
+depth, once a tile is at least as wide as the ring of eight slots
+(*Beverley-GCE specification*, section Protocol around the ring).
 
 The grant is decided in one cycle. The loop from a slot's ``done`` pulse to
 the next block valid at a slot that waited for it is at most four cycles.
@@ -579,13 +606,18 @@ its last pixel from slot ``s``.
 Order fault
 ~~~~~~~~~~~
 
-A counter of ``core_clk`` cycles runs while every slot is idle (no released
-block still has pixels to send) and at least one offered block of an open
-image waits for a neighbour that lies in its own source tile. It clears as
-soon as that is no longer true. When it reaches ``FAULT_LIMIT`` (other than
-0) it sets ``STATUS.ORDER_FAULT`` once, and then holds until it clears.
-Output backpressure, a stalled decoder or a decoder that is late with a
-neighbouring tile therefore never raise the fault.
+A counter of ``core_clk`` cycles runs while every slot is idle and at least
+one offered block of an open image waits for a neighbour that lies in its own
+source tile. A slot is idle when no block released to it is outstanding
+(section Release), that is every such block is complete and has sent its last
+pixel. A block whose pixels have left but whose seam has not yet been stored
+keeps its slot busy, since its right neighbour rightly waits for it. The
+counter clears as soon as the condition is no longer true. When it reaches
+``FAULT_LIMIT`` (other than 0) it sets ``STATUS.ORDER_FAULT`` once, and then
+holds until it clears.
+Output backpressure, a stalled decoder, a decoder that is late with a
+neighbouring tile and a wait at a tile edge for the block to the right
+therefore never raise the fault.
 
 Registers
 ---------

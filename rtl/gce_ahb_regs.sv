@@ -197,6 +197,7 @@ module gce_ahb_regs
     .q   (fault_req_seen)
   );
 
+  // a fault still crossing when a fabric reset ends sets ORDER_FAULT after it
   always_ff @(posedge fabric_clk) begin
     if (!fabric_rst_n) begin
       fault_ack <= 1'b0;

@@ -30,7 +30,8 @@ module gce_map
   output logic [BLK_USER_W-1:0]            result_user,
   output logic                             result_discard,
   output logic                             result_up_same,
-  output logic                             result_left_same
+  output logic                             result_left_same,
+  output logic                             result_right_same
 );
 
   // every register below is a function of the held TUSER and the static
@@ -164,6 +165,7 @@ module gce_map
   logic [ROW_W-1:0]  out_col_raw;
   logic              up_same;
   logic              left_same;
+  logic              right_same;
   logic [6:0]        width_next;
   logic [6:0]        height_next;
 
@@ -193,24 +195,28 @@ module gce_map
         out_col_raw <= {1'b0, global_col[COL_W-1:0]};
         up_same <= !row_first;
         left_same <= cfg_mirror ? !col_last : !col_first;
+        right_same <= cfg_mirror ? !col_first : !col_last;
       end
       2'd1: begin
         out_row <= {1'b0, global_col[COL_W-1:0]};
         out_col_raw <= row_rev;
         up_same <= !col_first;
         left_same <= cfg_mirror ? !row_first : !row_last;
+        right_same <= cfg_mirror ? !row_last : !row_first;
       end
       2'd2: begin
         out_row <= row_rev;
         out_col_raw <= {1'b0, col_rev};
         up_same <= !row_last;
         left_same <= cfg_mirror ? !col_first : !col_last;
+        right_same <= cfg_mirror ? !col_last : !col_first;
       end
       default: begin
         out_row <= {1'b0, col_rev};
         out_col_raw <= global_row[ROW_W-1:0];
         up_same <= !col_last;
         left_same <= cfg_mirror ? !row_last : !row_first;
+        right_same <= cfg_mirror ? !row_first : !row_last;
       end
     endcase
   end
@@ -268,5 +274,6 @@ module gce_map
   assign result_discard = discard;
   assign result_up_same = up_same;
   assign result_left_same = left_same;
+  assign result_right_same = right_same;
 
 endmodule

@@ -21,6 +21,7 @@ module gce_request
   input  logic                  map_discard,
   input  logic                  map_up_same,
   input  logic                  map_left_same,
+  input  logic                  map_right_same,
 
   // scoreboard
   output logic                  offer,
@@ -28,6 +29,7 @@ module gce_request
   output logic [BLK_USER_W-1:0] req_user,
   output logic                  req_up_same,
   output logic                  req_left_same,
+  output logic                  req_right_same,
   input  logic                  grant,
   input  logic                  image_ready,
   input  logic                  config_settled,
@@ -133,6 +135,7 @@ module gce_request
     req_user <= map_user;
     req_up_same <= map_up_same;
     req_left_same <= map_left_same;
+    req_right_same <= map_right_same;
   end
 
 endmodule

@@ -16,6 +16,7 @@ module gce_scoreboard
   input  logic [DECODERS*BLK_USER_W-1:0] req_user,
   input  logic [DECODERS-1:0]            req_up_same,
   input  logic [DECODERS-1:0]            req_left_same,
+  input  logic [DECODERS-1:0]            req_right_same,
 
   // release, decided in the cycle
   output logic [SLOTS-1:0]               grant_valid,
@@ -106,7 +107,9 @@ module gce_scoreboard
 
   assign image_open = ctx_open[0] || ctx_open[1];
 
-  // released blocks of each slot, oldest first
+  // released blocks of each slot, oldest first. an entry is freed once both
+  // its done pulse and its last pixel have been seen, in either order, and a
+  // release needs the entry it will fill, so the list never overflows
   logic               entry_valid [SLOTS][2];
   logic               entry_done [SLOTS][2];
   logic               entry_finished [SLOTS][2];
@@ -300,6 +303,38 @@ module gce_scoreboard
     end
   end
 
+  // tile edge rendezvous: a block whose right neighbour lies in another tile
+  // waits until another decoder offers that neighbour. without it a decoder
+  // that runs ahead fills the next slot's seam store with seams for rows that
+  // a slower decoder reaches much later, and a tile as wide as the ring then
+  // deadlocks on the credits at any store depth
+  logic [DECODERS-1:0] needs_partner;
+  logic [DECODERS-1:0] partner_match;
+  logic [DECODERS-1:0] partner_offered;
+
+  always_comb begin
+    for (int d = 0; d < DECODERS; d++) begin
+      needs_partner[d] = !req_last_col[d] && !req_right_same[d];
+      partner_match[d] = 1'b0;
+      for (int e = 0; e < DECODERS; e++) begin
+        if ((e != d) && req_valid[e] && (req_image[e] == req_image[d])
+            && (req_row[e] == req_row[d]) && (req_col_left[e] == req_col[d])) begin
+          partner_match[d] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // the neighbour cannot be released before this block completes, so a
+  // match registered one cycle earlier still holds
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      partner_offered <= '0;
+    end else begin
+      partner_offered <= req_valid & partner_match;
+    end
+  end
+
   // seam credits of each slot's store
   logic [CREDIT_W-1:0] credit [SLOTS];
   logic                credit_free [SLOTS];
@@ -314,7 +349,8 @@ module gce_scoreboard
       eligible[d] = req_valid[d] && image_ready[d]
                     && up_known[d] && left_known[d] && up_ok[d] && left_ok[d]
                     && slot_free[req_slot[d]]
-                    && (req_last_col[d] || credit_free[3'(req_slot[d] + 3'd1)]);
+                    && (req_last_col[d] || credit_free[3'(req_slot[d] + 3'd1)])
+                    && (!needs_partner[d] || partner_offered[d]);
       wait_own_tile[d] = req_valid[d] && image_ready[d] && up_known[d] && left_known[d]
                          && ((!up_ok[d] && req_up_same[d]) || (!left_ok[d] && req_left_same[d]));
     end
@@ -421,6 +457,9 @@ module gce_scoreboard
     end
   end
 
+  // a slot is idle only when every block released to it has completed and
+  // left as pixels. the pixels of a short block can leave before its seam is
+  // accepted, and its right neighbour waits for it meanwhile
   always_comb begin
     slots_idle = 1'b1;
     for (int s = 0; s < SLOTS; s++) begin

@@ -34,8 +34,9 @@ module gce_snap_core #(
   );
 
   // restart window
-  // after a core reset the crossing ignores req for 32 more cycles, longer than
-  // the fabric needs to see restart and drop a req that was in flight
+  // after a core reset the crossing ignores req for 2**RESTART_W more cycles, longer
+  // than the fabric needs to see restart and drop a req that was in flight, as long
+  // as a fabric_clk period is under about eight core_clk periods
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       restart <= 1'b1;

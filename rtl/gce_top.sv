@@ -267,11 +267,13 @@ module gce_top
   logic                           map_discard;
   logic                           map_up_same;
   logic                           map_left_same;
+  logic                           map_right_same;
   logic [DECODERS-1:0]            req_offer;
   logic [DECODERS-1:0]            req_valid;
   logic [DECODERS*BLK_USER_W-1:0] req_user;
   logic [DECODERS-1:0]            req_up_same;
   logic [DECODERS-1:0]            req_left_same;
+  logic [DECODERS-1:0]            req_right_same;
   logic [DECODERS-1:0]            decoder_grant;
   logic [DECODERS-1:0]            decoder_image_ready;
   logic [DECODERS-1:0]            drop;
@@ -279,61 +281,64 @@ module gce_top
   logic [DECODERS-1:0]            decoder_busy;
 
   gce_map u_map (
-    .clk              (core_clk),
-    .rst_n            (rst_n),
-    .scan_en          (scan_en),
-    .cfg_ready        (cfg_ready),
-    .cfg_rotate       (cfg_rotate),
-    .cfg_mirror       (cfg_mirror),
-    .cfg_tile_w       (cfg_tile_w),
-    .cfg_tile_h       (cfg_tile_h),
-    .cfg_canvas_w     (cfg_canvas_w),
-    .cfg_canvas_h     (cfg_canvas_h),
-    .cfg_bptw         (cfg_bptw),
-    .cfg_bpth         (cfg_bpth),
-    .cfg_nc_last      (cfg_nc_last),
-    .cfg_nr_last      (cfg_nr_last),
-    .cfg_nco_last     (cfg_nco_last),
-    .cfg_nro_last     (cfg_nro_last),
-    .cfg_out_w        (cfg_out_w),
-    .want             (map_want),
-    .user             (first_user),
-    .result_valid     (map_valid),
-    .result_decoder   (map_decoder),
-    .result_user      (map_user),
-    .result_discard   (map_discard),
-    .result_up_same   (map_up_same),
-    .result_left_same (map_left_same)
+    .clk               (core_clk),
+    .rst_n             (rst_n),
+    .scan_en           (scan_en),
+    .cfg_ready         (cfg_ready),
+    .cfg_rotate        (cfg_rotate),
+    .cfg_mirror        (cfg_mirror),
+    .cfg_tile_w        (cfg_tile_w),
+    .cfg_tile_h        (cfg_tile_h),
+    .cfg_canvas_w      (cfg_canvas_w),
+    .cfg_canvas_h      (cfg_canvas_h),
+    .cfg_bptw          (cfg_bptw),
+    .cfg_bpth          (cfg_bpth),
+    .cfg_nc_last       (cfg_nc_last),
+    .cfg_nr_last       (cfg_nr_last),
+    .cfg_nco_last      (cfg_nco_last),
+    .cfg_nro_last      (cfg_nro_last),
+    .cfg_out_w         (cfg_out_w),
+    .want              (map_want),
+    .user              (first_user),
+    .result_valid      (map_valid),
+    .result_decoder    (map_decoder),
+    .result_user       (map_user),
+    .result_discard    (map_discard),
+    .result_up_same    (map_up_same),
+    .result_left_same  (map_left_same),
+    .result_right_same (map_right_same)
   );
 
   for (genvar d = 0; d < DECODERS; d++) begin : g_request
     gce_request #(
       .INDEX (d)
     ) u_request (
-      .clk           (core_clk),
-      .rst_n         (rst_n),
-      .scan_en       (scan_en),
-      .cfg_ready     (cfg_ready),
-      .head_valid    (head_valid[d]),
-      .head_fire     (head_fire[d]),
-      .head_last     (head_last[d]),
-      .want          (map_want[d]),
-      .map_valid     (map_valid),
-      .map_decoder   (map_decoder),
-      .map_user      (map_user),
-      .map_discard   (map_discard),
-      .map_up_same   (map_up_same),
-      .map_left_same (map_left_same),
-      .offer         (req_offer[d]),
-      .req_valid     (req_valid[d]),
-      .req_user      (req_user[d*BLK_USER_W +: BLK_USER_W]),
-      .req_up_same   (req_up_same[d]),
-      .req_left_same (req_left_same[d]),
-      .grant         (decoder_grant[d]),
-      .image_ready   (decoder_image_ready[d]),
+      .clk            (core_clk),
+      .rst_n          (rst_n),
+      .scan_en        (scan_en),
+      .cfg_ready      (cfg_ready),
+      .head_valid     (head_valid[d]),
+      .head_fire      (head_fire[d]),
+      .head_last      (head_last[d]),
+      .want           (map_want[d]),
+      .map_valid      (map_valid),
+      .map_decoder    (map_decoder),
+      .map_user       (map_user),
+      .map_discard    (map_discard),
+      .map_up_same    (map_up_same),
+      .map_left_same  (map_left_same),
+      .map_right_same (map_right_same),
+      .offer          (req_offer[d]),
+      .req_valid      (req_valid[d]),
+      .req_user       (req_user[d*BLK_USER_W +: BLK_USER_W]),
+      .req_up_same    (req_up_same[d]),
+      .req_left_same  (req_left_same[d]),
+      .req_right_same (req_right_same[d]),
+      .grant          (decoder_grant[d]),
+      .image_ready    (decoder_image_ready[d]),
       .config_settled (open_allowed),
-      .connected     (decoder_busy[d]),
-      .drop          (drop[d])
+      .connected      (decoder_busy[d]),
+      .drop           (drop[d])
     );
   end
 
@@ -348,26 +353,27 @@ module gce_top
   logic [SLOTS-1:0]   slot_finish;
 
   gce_scoreboard u_scoreboard (
-    .clk           (core_clk),
-    .rst_n         (rst_n),
-    .open_allowed  (open_allowed),
-    .cfg_nco_last  (cfg_nco_last),
-    .fault_limit   (fault_limit),
-    .req_offer     (req_offer),
-    .req_valid     (req_valid),
-    .req_user      (req_user),
-    .req_up_same   (req_up_same),
-    .req_left_same (req_left_same),
-    .grant_valid   (grant_valid),
-    .grant_decoder (grant_decoder),
+    .clk                 (core_clk),
+    .rst_n               (rst_n),
+    .open_allowed        (open_allowed),
+    .cfg_nco_last        (cfg_nco_last),
+    .fault_limit         (fault_limit),
+    .req_offer           (req_offer),
+    .req_valid           (req_valid),
+    .req_user            (req_user),
+    .req_up_same         (req_up_same),
+    .req_left_same       (req_left_same),
+    .req_right_same      (req_right_same),
+    .grant_valid         (grant_valid),
+    .grant_decoder       (grant_decoder),
     .decoder_grant       (decoder_grant),
     .decoder_image_ready (decoder_image_ready),
-    .slot_busy     (slot_busy),
-    .slot_done     (slot_done),
-    .slot_finish   (slot_finish),
-    .image_open    (image_open),
-    .slots_idle    (slots_idle),
-    .fault_event   (fault_event)
+    .slot_busy           (slot_busy),
+    .slot_done           (slot_done),
+    .slot_finish         (slot_finish),
+    .image_open          (image_open),
+    .slots_idle          (slots_idle),
+    .fault_event         (fault_event)
   );
 
   // crossbar

@@ -9,7 +9,7 @@ module crossing_check (
   input wire       fault_event
 );
 
-  parameter integer RATIO = 2;
+  parameter integer RATIO = 6;
 
   wire       commit_done;
   wire       hold_load;

@@ -11,7 +11,7 @@ REGS_RUNS := +test=all \
              +test=resets+core_period=2300+core_phase=1100 \
              +test=resets+core_period=613+core_phase=77
 
-.PHONY: all regs wrappers yosys formal clean
+.PHONY: all regs wrappers yosys formal formal-bmc clean
 
 all: regs wrappers
 
@@ -46,9 +46,15 @@ yosys:
 
 formal:
 	mkdir -p $(OUT)/formal
+	rm -rf $(OUT)/formal/crossing_prove
+	cd ../../formal && TMPDIR=/tmp sby -f -d $(OUT)/formal/crossing_prove crossing.sby prove > $(OUT)/formal/prove.log 2>&1; \
+	tail -n 1 $(OUT)/formal/prove.log; grep -q "DONE (PASS" $(OUT)/formal/prove.log
+
+formal-bmc:
+	mkdir -p $(OUT)/formal
 	rm -rf $(OUT)/formal/crossing_bmc
-	TMPDIR=/tmp sby -f -d $(OUT)/formal/crossing_bmc ../../formal/crossing.sby bmc > $(OUT)/formal/sby.log 2>&1; \
-	tail -n 3 $(OUT)/formal/sby.log; grep -q "DONE (PASS" $(OUT)/formal/sby.log
+	cd ../../formal && TMPDIR=/tmp sby -f -d $(OUT)/formal/crossing_bmc crossing.sby bmc > $(OUT)/formal/bmc.log 2>&1; \
+	tail -n 1 $(OUT)/formal/bmc.log; grep -q "DONE (PASS" $(OUT)/formal/bmc.log
 
 clean:
 	rm -rf $(OUT)

@@ -125,7 +125,7 @@ module regs_tb;
         pending_data <= snap_data;
         wait_count <= 0;
         if (!is_legal(snap_data)) begin
-          $display("ERROR %0t: snapshot is not a committed one %h (%0d legal, first %h)", $time, snap_data, legal.size(), legal[0]);
+          $display("ERROR %0t: snapshot is not a committed one", $time);
           errors++;
         end
       end else begin

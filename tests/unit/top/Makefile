@@ -1,6 +1,6 @@
 # unit bench of the core-domain control of gce_top, with stub slots
 ROOT := $(abspath ../../..)
-TESTS := rotate crop images late fault snapshot credits reset
+TESTS := rotate crop images late fault snapshot late_right credits wide short reset
 
 RTL_DIR ?= $(ROOT)/rtl
 BUILD ?= $(ROOT)/build/top/unit

@@ -36,6 +36,7 @@ module gce_slot
     logic [58:0] desc;
     logic [18:0] src;
     int          beats;
+    int          seam_at;
   } block_t;
 
   typedef struct {
@@ -185,6 +186,7 @@ module gce_slot
           b.desc = blk_tuser;
           b.src = src;
           b.beats = 0;
+          b.seam_at = 0;
           banks.push_back(b);
         end
         if (beat != loading) begin
@@ -199,6 +201,8 @@ module gce_slot
         if (loading == 319) begin
           loading_next = 0;
           banks[banks.size() - 1].beats = 320;
+          // a held seam on the last row lets the block's pixels leave before its done pulse
+          banks[banks.size() - 1].seam_at = blk_tuser[58] ? cycle + seam_hold_last_row : cycle;
           seam_queue.push_back(banks[banks.size() - 1]);
         end else begin
           loading_next = loading + 1;
@@ -238,7 +242,7 @@ module gce_slot
           seam_word <= seam_word + 1;
           seam_out_data <= 32'(seam_word + 1);
         end
-      end else if (!seam_out_valid && seam_queue.size() != 0 && !done) begin
+      end else if (!seam_out_valid && seam_queue.size() != 0 && !done && cycle >= seam_queue[0].seam_at) begin
         logic [58:0] d;
         d = seam_queue[0].desc;
         if (d[57]) begin
@@ -321,7 +325,8 @@ module gce_slot
           processing <= 1;
           ready_to_go = 1;
         end
-        if (ready_to_go && groups.size() != 0 && $urandom_range(99) >= pixel_stall_percent) begin
+        if (ready_to_go && groups.size() != 0
+            && $urandom_range(99) >= (index == slow_slot ? slow_slot_percent : pixel_stall_percent)) begin
           group_t g;
           int image;
           g = groups.pop_front();

@@ -66,8 +66,12 @@ module tb_top_unit;
   int          out_stall_percent;
   int          faults;
   bit          credit_low [4096][8];
+  bit          partner_low [4096][4];
   int          stall_output1_until;
   int          credit_stalls;
+  int          partner_stalls;
+  int          edge_releases;
+  int          early_finishes;
   int          granted [4096][8];
   bit          request_seen [4];
 
@@ -261,6 +265,7 @@ module tb_top_unit;
           if (waited && !d[57]) begin
             for (int t = dependency; t <= dependency + 2; t++) begin
               if (credit_low[t % 4096][(s + 1) % 8]) waited = 0;
+              if (partner_low[t % 4096][decoder]) waited = 0;
             end
           end
           if (waited) begin
@@ -285,10 +290,54 @@ module tb_top_unit;
       credit_low[cycle % 4096][s] = !dut.u_scoreboard.credit_free[s];
     end
     for (int d = 0; d < 4; d++) begin
+      partner_low[cycle % 4096][d] = dut.u_scoreboard.needs_partner[d] && !dut.u_scoreboard.partner_offered[d];
+    end
+    for (int d = 0; d < 4; d++) begin
       if (dut.req_valid[d] && !dut.u_scoreboard.eligible[d] && dut.u_scoreboard.up_ok[d] && dut.u_scoreboard.left_ok[d]
           && dut.u_scoreboard.up_known[d] && dut.u_scoreboard.left_known[d] && dut.u_scoreboard.image_ready[d]
-          && dut.u_scoreboard.slot_free[dut.u_scoreboard.req_slot[d]]) begin
+          && dut.u_scoreboard.slot_free[dut.u_scoreboard.req_slot[d]]
+          && (!dut.u_scoreboard.needs_partner[d] || dut.u_scoreboard.partner_offered[d])) begin
         credit_stalls++;
+      end
+      if (dut.req_valid[d] && dut.u_scoreboard.needs_partner[d] && !dut.u_scoreboard.partner_offered[d]) begin
+        partner_stalls++;
+      end
+    end
+  end
+
+  // a block whose right neighbour lies in another tile is released only while
+  // another decoder offers that neighbour, with the tiles found by the bench's geometry
+  always @(posedge core_clk) begin
+    if (dut.rst_n) begin
+      for (int s = 0; s < 8; s++) begin
+        if (dut.grant_valid[s]) begin
+          logic [58:0] d;
+          int g, image, r, c;
+          bit offered;
+          g = int'(dut.grant_decoder[s*2 +: 2]);
+          d = dut.req_user[g*59 +: 59];
+          image = int'(d[1:0]);
+          r = int'(d[8:2]);
+          c = int'(d[14:9]);
+          if (!d[57] && tile_of(r, c) != tile_of(r, c + 1)) begin
+            offered = 0;
+            for (int e = 0; e < 4; e++) begin
+              logic [58:0] n;
+              n = dut.req_user[e*59 +: 59];
+              if (e != g && dut.req_valid[e] && int'(n[1:0]) == image && int'(n[8:2]) == r && int'(n[14:9]) == c + 1) offered = 1;
+            end
+            if (!offered) begin
+              fail($sformatf("tile edge block (%0d,%0d) of image %0d released while its right neighbour is not offered", r, c, image));
+            end
+            edge_releases++;
+          end
+        end
+      end
+      // last pixels seen before their done pulse
+      for (int s = 0; s < 8; s++) begin
+        if (dut.u_scoreboard.finish_q[s] && !dut.u_scoreboard.entry_done[s][dut.u_scoreboard.finish_pointer[s]]) begin
+          early_finishes++;
+        end
       end
     end
   end
@@ -495,7 +544,10 @@ module tb_top_unit;
         wait_outputs(expected_blocks, 100000);
         rate = real'(pixels_out) / real'(last_output_cycle - first_input_cycle);
         $display("FIGURE pixels_per_cycle %0.2f", rate);
-        if (rate < 11.0) fail("throughput below 11 pixels a cycle over two images");
+        // the right decoder of each tile row waits one block load at the tile edge,
+        // which over two images alone costs about one pixel a cycle
+        if (rate < 10.0) fail("throughput below 10 pixels a cycle over two images");
+        if (edge_releases == 0) fail("no block was released at a tile edge");
         if (pixels_out != 2 * 512 * 512) fail($sformatf("%0d pixels out", pixels_out));
       end
       // canvas edge with partial and discarded blocks, 270 degrees and mirror
@@ -586,9 +638,9 @@ module tb_top_unit;
         wait_outputs(expected_blocks, 100000);
         if (pixels_out != 256 * 128 + 384 * 170) fail($sformatf("%0d pixels out", pixels_out));
       end
-      // the right tile column starts late, so the left one runs down its
-      // column until the seam credits of slot 1 run out
-      "credits": begin
+      // the right tile column starts late: the left one now waits at the tile
+      // edge for it instead of filling the store of slot 1
+      "late_right": begin
         configure(0, 0, 64, 512, 128, 512, 2, 1);
         wait (broadcasts == 2);
         hold_until[1] = cycle + 20000;
@@ -597,8 +649,58 @@ module tb_top_unit;
         expected_blocks = 64;
         wait_jobs(400000);
         wait_outputs(expected_blocks, 100000);
-        if (credit_stalls == 0) fail("no release waited for a seam credit");
+        if (partner_stalls < 15000) fail($sformatf("left tile waited only %0d cycles at the tile edge", partner_stalls));
         if (pixels_out != 2 * 128 * 512) fail($sformatf("%0d pixels out", pixels_out));
+        if (faults != 0) fail("order fault for a late right tile");
+      end
+      // four tiles of eight columns with slot 1 slow: every decoder heads for
+      // slot 1 with its left seam stored there, so its credits run out
+      "credits": begin
+        configure(0, 0, 512, 64, 2048, 64, 4, 1);
+        wait (broadcasts == 2);
+        slow_slot = 1;
+        slow_slot_percent = 90;
+        queue_image(0);
+        queue_image(1);
+        expected_blocks = 2 * 64;
+        wait_jobs(400000);
+        wait_outputs(expected_blocks, 400000);
+        if (credit_stalls == 0) fail("no release waited for a seam credit");
+        if (pixels_out != 2 * 2048 * 64) fail($sformatf("%0d pixels out", pixels_out));
+      end
+      // a tile as wide as the ring on a canvas three tiles wide: the seams of
+      // columns 7 and 15 share the store of slot 0. the middle decoder starts
+      // late, so without the edge rendezvous the left one fills that store
+      // with seams of rows and images the middle one reaches later
+      "wide": begin
+        configure(1, 0, 256, 256, 256, 768, 1, 3);
+        wait (broadcasts == 2);
+        hold_until[1] = cycle + 20000;
+        queue_image(0);
+        queue_image(1);
+        expected_blocks = 2 * 24 * 4;
+        wait_jobs(400000);
+        wait_outputs(expected_blocks, 100000);
+        if (pixels_out != 2 * 768 * 256) fail($sformatf("%0d pixels out", pixels_out));
+        if (partner_stalls == 0) fail("no block waited at a tile edge");
+      end
+      // last block row two pixels high with its seams held: its pixels leave
+      // before its done pulse, and the block to its right waits meanwhile
+      "short": begin
+        ahb_write(12'h040, 32'd1);
+        configure(0, 0, 256, 256, 256, 226, 1, 1);
+        wait (broadcasts == 2);
+        seam_hold_last_row = 3000;
+        queue_image(0);
+        queue_image(1);
+        expected_blocks = 2 * 32;
+        wait_jobs(400000);
+        wait_outputs(expected_blocks, 100000);
+        if (pixels_out != 2 * 256 * 226) fail($sformatf("%0d pixels out", pixels_out));
+        while (images_completed < 2 && cycle < broadcast_cycle + 400000) @(posedge core_clk);
+        if (images_completed != 2) fail("images did not complete");
+        if (early_finishes == 0) fail("no block left as pixels before its done pulse");
+        if (faults != 0 || irq) fail("order fault while every block was in order");
       end
       // core reset in mid-traffic, then an image from image number 0
       "reset": begin

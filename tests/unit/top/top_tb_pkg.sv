@@ -18,6 +18,9 @@ package top_tb_pkg;
   // slot stub behaviour
   int load_stall_percent;
   int pixel_stall_percent;
+  int seam_hold_last_row;
+  int slow_slot = -1;
+  int slow_slot_percent;
 
   // per image number: done cycle of each output block, -1 when not done
   int done_at [4][128][64];
@@ -119,6 +122,19 @@ package top_tb_pkg;
             6'(c), 7'(r), 2'(image)};
     out_row = r;
     out_col = c;
+  endfunction
+
+  // source tile (tr * 16 + tc) of output block (r, c)
+  function automatic int tile_of(int r, int c);
+    int gr, gc;
+    if (mirror != 0) c = nco() - 1 - c;
+    case (rotate)
+      0: begin gr = r; gc = c; end
+      1: begin gc = r; gr = nr() - 1 - c; end
+      2: begin gr = nr() - 1 - r; gc = nc() - 1 - c; end
+      default: begin gc = nc() - 1 - r; gr = c; end
+    endcase
+    return (gr / bpth()) * 16 + gc / bptw();
   endfunction
 
   function automatic logic [31:0] pixel_value(int image, int x, int y);
