@@ -1,5 +1,16 @@
 `timescale 1ns / 1ps
 
+// waits inside a run give up after a bounded number of core cycles
+`define BENCH_WAIT(condition) \
+  begin \
+    longint wait_start; \
+    wait_start = cycle; \
+    while (!(condition) && cycle - wait_start < 40000) \
+      @(posedge core_clk); \
+    if (!(condition)) \
+      fail({"timed out waiting for ", `"condition`"}); \
+  end
+
 module gce_top_tb;
 
   import gce_ref_pkg::*;
@@ -166,6 +177,7 @@ module gce_top_tb;
   longint load_min = 0;
   longint load_sum = 0;
   longint load_count = 0;
+  int most_in_flight = 0;
   logic next_tvalid [4];
   logic [127:0] next_tdata [4];
   logic [18:0] next_tuser [4];
@@ -191,12 +203,10 @@ module gce_top_tb;
 
   bit irq_allowed = 0;
   bit ahb_checks_on = 0;
-  int core_low_edges = 0;
   int reset_fall_edges = 0;
   int reset_rise_edges = 0;
   int core_high_edges = 0;
   bit core_reset_seen = 0;
-  int fabric_low_edges = 0;
 
   bit hold_valid [2];
   logic [255:0] hold_data [2];
@@ -305,6 +315,16 @@ module gce_top_tb;
       tile_rr = (tile_rr + 1) % 4;
     end
     return n;
+  endfunction
+
+  // a reset tells most while a decoder streams luma and an output streams pixels
+  function automatic bit streaming();
+    bit loading;
+    loading = 0;
+    for (int d = 0; d < 4; d++)
+      if (dec_tvalid[d] && dec_tready[d] && dec_beat[d] >= 16 && dec_beat[d] < 200)
+        loading = 1;
+    return loading && (out_tvalid[0] || out_tvalid[1]);
   endfunction
 
   function automatic bit images_done();
@@ -445,6 +465,7 @@ module gce_top_tb;
     int n;
     int row;
     int col;
+    int in_flight;
     config_t c;
     rect_t o;
     n = find_image(tag);
@@ -478,6 +499,11 @@ module gce_top_tb;
     if (!image_seen[n] && n >= 2 && !image_dead[n - 2] && image_in_left[n - 2] != 0)
       fail($sformatf("image %0d emits pixels while image %0d is still loading", n, n - 2));
     image_seen[n] = 1;
+    in_flight = 0;
+    for (int k = image_oldest; k < image_count; k++)
+      if (!image_dead[k] && image_seen[k] && image_out_left[k] != 0)
+        in_flight++;
+    most_in_flight = (in_flight > most_in_flight) ? in_flight : most_in_flight;
     o = out_block_rect(c, row, col);
     block_state[n][row * 64 + col] = 1;
     slot_active[slot] = 1;
@@ -569,14 +595,12 @@ module gce_top_tb;
   always @(posedge core_clk) begin
     bit in_reset;
     if (!core_rst_n) begin
-      core_low_edges <= core_low_edges + 1;
       core_high_edges <= 0;
       if (reset_rise_edges != 0 || !core_reset_seen)
         reset_fall_edges = 0;
       reset_fall_edges++;
       reset_rise_edges = 0;
     end else begin
-      core_low_edges <= 0;
       core_high_edges <= core_high_edges + 1;
       reset_fall_edges++;
       reset_rise_edges++;
@@ -617,7 +641,6 @@ module gce_top_tb;
   end
 
   always @(posedge fabric_clk) begin
-    fabric_low_edges <= ahb_hresetn ? 0 : fabric_low_edges + 1;
     if (ahb_checks_on) begin
       if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
         fail($sformatf("HREADYOUT %0b HRESP %0b, expected 1 and 0", ahb_hreadyout, ahb_hresp));
@@ -717,9 +740,10 @@ module gce_top_tb;
         $display("  image %0d (tag %0d): %0d blocks not loaded, %0d blocks not emitted", n, image_tag[n],
                  image_in_left[n], image_out_left[n]);
     for (int d = 0; d < 4; d++)
-      $display("  dec%0d: busy %0d image %0d tile (%0d,%0d) block %0d beat %0d, %0d tiles queued, tvalid %0d tready %0d",
-               d, dec_busy[d], dec_job[d].image, dec_job[d].tr, dec_job[d].tc, dec_block[d], dec_beat[d],
-               dec_jobs[d].size(), dec_tvalid[d], dec_tready[d]);
+      $display("  dec%0d: busy %0d image %0d tile (%0d,%0d) block (%0d,%0d)%s beat %0d, %0d tiles queued, tvalid %0d tready %0d",
+               d, dec_busy[d], dec_job[d].image, dec_job[d].tr, dec_job[d].tc, dec_br[d], dec_bc[d],
+               block_inside(configs[image_cfg[dec_job[d].image]], dec_job[d].tr, dec_job[d].tc, dec_br[d], dec_bc[d])
+               ? "" : " outside the canvas", dec_beat[d], dec_jobs[d].size(), dec_tvalid[d], dec_tready[d]);
   endfunction
 
   task automatic wait_done(string what);
@@ -849,6 +873,7 @@ module gce_top_tb;
              span);
     $display("block load at the decoder port, 320 beats: %0d cycles at least, %0.1f on average", load_min,
              real'(load_sum) / real'(load_count));
+    $display("at most %0d images emitted pixels at the same time", most_in_flight);
     $display("FIGURE pixels_per_cycle %0.3f", rate);
     if (pixels_out != 4 * 512 * 512)
       fail($sformatf("workload emitted %0d pixels, expected %0d", pixels_out, 4 * 512 * 512));
@@ -863,7 +888,7 @@ module gce_top_tb;
       for (int m = 0; m < 2; m++) begin
         if (r == 1 && m == 0)
           continue;
-        c = grid_config(r, m, 0, 3, 3, 80, 48, 200, 136);
+        c = grid_config(r, m, 0, 2, 2, 80, 48, 150, 86);
         c = random_colour(c);
         cfg = add_config(c);
         run_images(cfg, 1, (r + m) % 2 == 0 ? 0 : PATTERN_OPAQUE, $sformatf("rotate %0d mirror %0d", r * 90, m));
@@ -874,6 +899,10 @@ module gce_top_tb;
     // partial blocks at tile seams, crop at the canvas edge, blocks outside the canvas
     run_images(add_config(grid_config(0, 1, 1, 3, 2, 80, 48, 200, 80)), 1, 0, "tile seams at 0 mirrored");
     run_images(add_config(grid_config(1, 0, 0, 3, 2, 80, 48, 200, 80)), 1, 0, "tile seams at 90");
+
+    // blocks 22 pixels wide and high, which no 8-pixel word boundary divides
+    run_images(add_config(grid_config(2, 0, 1, 2, 2, 80, 48, 102, 70)), 1, 0, "22-pixel blocks at 180");
+    run_images(add_config(grid_config(1, 1, 0, 2, 2, 80, 48, 102, 70)), 1, 0, "22-pixel blocks at 90 mirrored");
 
     // 480-wide tiles put a partial block on the wrap from slot 7 to slot 0
     run_images(add_config(grid_config(0, 0, 1, 2, 2, 480, 32, 600, 40)), 1, 0, "480-wide tiles");
@@ -896,17 +925,17 @@ module gce_top_tb;
     ready_pct = '{50, 50};
     for (int i = 0; i < 3; i++)
       void'(new_image(cfg, 0));
-    wait (beats_out > 100);
+    `BENCH_WAIT(beats_out > 100)
 
     // both outputs stopped far beyond the fault limit
     ready_low = '{1, 1};
     stall_limit = 20000;
     wait_cycles(3000);
     ready_low = '{0, 0};
-    wait (beats_out > 600);
+    `BENCH_WAIT(beats_out > 600)
 
     // a decoder stopped in the middle of a block
-    wait (dec_busy[1] && dec_beat[1] > 40);
+    `BENCH_WAIT(dec_busy[1] && dec_beat[1] > 40)
     dec_hold[1] = 1;
     wait_cycles(2500);
     dec_hold[1] = 0;
@@ -951,7 +980,7 @@ module gce_top_tb;
     dec_hold[3] = 1;
     for (int i = 0; i < 4; i++)
       void'(new_image(cfg, 0));
-    wait (dec_busy[0] && dec_job[0].image == 2 && dec_busy[1] && dec_job[1].image == 2);
+    `BENCH_WAIT(dec_busy[0] && dec_job[0].image == 2 && dec_busy[1] && dec_job[1].image == 2)
     wait_cycles(3000);
     if (image_seen[2])
       fail("image 2 emitted pixels while image 0 was open");
@@ -965,15 +994,20 @@ module gce_top_tb;
     int unsigned status;
     longint start;
 
-    // a tile delivered out of its output raster order
+    // image 1 comes out of its output raster order while image 0 still fills
+    // the slots; the fault waits until the slots have drained
     c = grid_config(0, 0, 0, 1, 1, 128, 64, 128, 64);
     c.fault_limit = 300;
     c.irq_enable = 1;
     cfg = add_config(c);
     commit_config(cfg);
-    irq_allowed = 1;
-    dec_swap_order[0] = 1;
+    ready_low = '{1, 1};
+    dec_swap_order[1] = 1;
     void'(new_image(cfg, 0));
+    void'(new_image(cfg, 0));
+    wait_cycles(1500);
+    ready_low = '{0, 0};
+    irq_allowed = 1;
     start = cycle;
     while (!irq && cycle - start < 20000)
       fabric_cycle();
@@ -1009,7 +1043,9 @@ module gce_top_tb;
     irq_allowed = 0;
 
     // only a core reset frees the engine
-    dec_swap_order[0] = 0;
+    if (image_out_left[0] != 0)
+      fail("image 0 did not drain before the order fault");
+    dec_swap_order[1] = 0;
     core_reset(12, 300);
     core_reset_bookkeeping();
     ahb_write(REG_STATUS, 2);
@@ -1040,7 +1076,7 @@ module gce_top_tb;
     longint base;
     int unsigned data;
 
-    c = grid_config(1, 0, 1, 2, 2, 128, 128, 256, 256);
+    c = grid_config(1, 0, 1, 2, 2, 64, 128, 128, 256);
     cfg_a = add_config(c);
     c = random_colour(c);
     c.blend = 1;
@@ -1050,8 +1086,9 @@ module gce_top_tb;
     commit_config(cfg_a);
     for (int i = 0; i < 3; i++)
       void'(new_image(cfg_a, 0));
-    wait (beats_out > 700);
+    `BENCH_WAIT(beats_out > 700)
     program_config(configs[cfg_b]);
+    `BENCH_WAIT(streaming())
     core_reset(20, 500);
     ahb_expect(REG_STATUS, 0, "first access after the core reset");
     ahb_expect(REG_BACKGROUND, reg_value(configs[cfg_b], REG_BACKGROUND), "fabric registers across a core reset");
@@ -1064,13 +1101,13 @@ module gce_top_tb;
     base = beats_out;
     for (int i = 0; i < 3; i++)
       void'(new_image(cfg_a, 0));
-    wait (beats_out > base + 500);
+    `BENCH_WAIT(beats_out > base + 500)
     fabric_reset_begin();
     fabric_reset_end(3);
     ahb_write(REG_BACKGROUND, 32'h00AB_CDEF);
     ahb_expect(REG_BACKGROUND, 32'h00AB_CDEF, "write in the first cycle after the fabric reset");
     ahb_expect(REG_CTRL, 0, "fabric reset");
-    wait (beats_out > base + 1500);
+    `BENCH_WAIT(beats_out > base + 1500)
     fabric_reset_begin();
     fabric_reset_end(3);
     ahb_read(REG_ID, data);
@@ -1108,16 +1145,17 @@ module gce_top_tb;
     for (int i = 0; i < 3; i++)
       void'(new_image(cfg_r, 0));
     threshold = random_range(100, 900);
-    wait (beats_out > threshold);
+    `BENCH_WAIT(beats_out > threshold)
 
     // core reset alone at its minimum length, a beat offered as it ends
+    `BENCH_WAIT(streaming())
     core_reset(4, random_range(1, 880));
     ahb_expect(REG_CTRL, reg_value(configs[cfg_r], REG_CTRL), "first access after the core reset");
     core_reset_bookkeeping();
     void'(new_image(cfg_r, 0));
     void'(new_image(cfg_r, 0));
     threshold = beats_out + random_range(100, 500);
-    wait (beats_out > threshold);
+    `BENCH_WAIT(beats_out > threshold)
 
     // fabric reset alone at its minimum length
     fabric_reset_begin();
@@ -1130,7 +1168,7 @@ module gce_top_tb;
     // both at once, then a fresh commit
     void'(new_image(cfg_r, 0));
     threshold = beats_out + random_range(50, 300);
-    wait (beats_out > threshold);
+    `BENCH_WAIT(beats_out > threshold)
     fork
       core_reset(4, random_range(1, 880));
       begin
@@ -1168,7 +1206,14 @@ module gce_top_tb;
 
     for (int kind = 0; kind < 3; kind++)
       for (int offset = 0; offset <= (kind == 0 ? crossing * 3 : crossing + 1); offset++) begin
-        commit_config(cfg_x);
+        if (kind == 0) begin
+          ahb_write(REG_CTRL, reg_value(configs[cfg_x], REG_CTRL));
+          ahb_write(REG_BACKGROUND, reg_value(configs[cfg_x], REG_BACKGROUND));
+          ahb_write(REG_COMMIT, 1);
+          wait_commit_clear("commit between sweeps");
+        end else begin
+          commit_config(cfg_x);
+        end
         ahb_write(REG_CTRL, reg_value(configs[cfg_y], REG_CTRL));
         ahb_write(REG_BACKGROUND, reg_value(configs[cfg_y], REG_BACKGROUND));
         ahb_write(REG_COMMIT, 1);
@@ -1199,7 +1244,7 @@ module gce_top_tb;
           if (data != 0)
             fail($sformatf("STATUS %08h in the first cycle after a fabric reset", data));
           if (kind == 2) begin
-            // the snapshot is lost with the fabric registers, so software commits again
+            // the fabric registers are back at reset values, so software commits again
             core_reset_bookkeeping();
             commit_config(cfg_y);
             tiny_image(cfg_y, -1, $sformatf("both resets %0d cycles into a commit", offset));
@@ -1281,6 +1326,18 @@ module gce_top_tb;
     fabric_cycle();
     ahb_expect(REG_BACKGROUND, 32'h0011_2233, "IDLE and deselected writes");
 
+    // an address phase held by HREADY low is taken once, when HREADY is high
+    ahb_address(REG_BACKGROUND, 1'b1, 2);
+    ahb_hready = 1'b0;
+    ahb_hwdata = 32'h00DE_AD00;
+    fabric_cycle();
+    ahb_hready = 1'b1;
+    fabric_cycle();
+    ahb_idle();
+    ahb_hwdata = 32'h0012_3456;
+    fabric_cycle();
+    ahb_expect(REG_BACKGROUND, 32'h0012_3456, "write held by HREADY");
+
     // a write with the read of the same register in its data phase
     ahb_address(REG_BACKGROUND, 1'b1, 2);
     fabric_cycle();
@@ -1322,9 +1379,14 @@ module gce_top_tb;
     ready_low = '{1, 1};
     void'(new_image(cfg_a, 0));
     void'(new_image(cfg_a, 0));
-    wait (dec_beats[0] + dec_beats[1] + dec_beats[2] + dec_beats[3] > 2 * BLOCK_BEATS);
+    `BENCH_WAIT(dec_beats[0] + dec_beats[1] + dec_beats[2] + dec_beats[3] > 2 * BLOCK_BEATS)
     program_config(configs[cfg_b]);
     ahb_write(REG_COMMIT, 1);
+
+    // the decoders of the next image start while the commit is held
+    repeat (20)
+      fabric_cycle();
+    void'(new_image(cfg_b, 0));
     for (int i = 0; i < 20; i++) begin
       ahb_read(REG_STATUS, data);
       if (data[0] != 1'b1)
@@ -1334,7 +1396,7 @@ module gce_top_tb;
     ahb_write(REG_COMMIT, 1);
     ready_low = '{0, 0};
     wait_commit_clear("commit held while busy");
-    wait_done("images before the held commit");
+    wait_done("images around the held commit");
     tiny_image(cfg_b, -1, "image after the held commit");
     ahb_write(REG_COMMIT, 1);
     wait_commit_clear("third commit");
@@ -1418,7 +1480,7 @@ module gce_top_tb;
     fabric_cycle();
     ahb_checks_on = 1;
 
-    watchdog_cycles = (test_name == "workload" || test_name == "reset_min") ? 250000 : 120000;
+    watchdog_cycles = (test_name == "workload" || test_name == "reset_min") ? 150000 : 100000;
     case (test_name)
       "workload": test_workload();
       "orientations": test_orientations();
