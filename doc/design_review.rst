@@ -50,7 +50,7 @@ that covers the case. The results are in the run table in runs/.
      - serious
      - The upper seam that a block writes carries the last sample of its own
        left seam, the corner for the block below.
-     - ``rotations`` (distinct chroma at block corners)
+     - ``orientations`` (distinct chroma at block corners)
    * - R5
      - With a 1-bit image tag and image ``k`` stalled, a block of image
        ``k + 2`` is released on image ``k``'s completions.
@@ -73,14 +73,14 @@ that covers the case. The results are in the run table in runs/.
      - The core reset is synchronized on both edges and sent through a timed
        tree. Each ready is forced low from one cycle before reset until one
        cycle after.
-     - ``reset_alone``, ``reset_min``, four-state reset simulation
+     - ``reset_mid``, ``reset_min``, four-state reset simulation
    * - R8
      - The register block leaves reset two cycles after the bus master, so
        the first access after ``ahb_hresetn`` is lost.
      - serious
      - ``ahb_hresetn`` is synchronous to ``fabric_clk``, timed as an AHB input
        and registered once.
-     - ``ahb`` (write and read in the first cycle after reset)
+     - ``registers`` (write and read in the first cycle after reset)
    * - R9
      - The slot outline and 8 um channels are off the placement and track
        grid, so R0 and R180 copies do not share tracks.
@@ -102,7 +102,7 @@ that covers the case. The results are in the run table in runs/.
      - After every core reset the core fetches the last committed snapshot
        from the fabric registers and broadcasts it before decoder ``tready``
        rises.
-     - ``reset_alone`` (core reset in mid-traffic with a configuration other
+     - ``reset_mid`` (core reset in mid-traffic with a configuration other
        than the reset values)
    * - S2
      - A decoder that is late with the upper tile leaves every slot idle
@@ -128,7 +128,7 @@ that covers the case. The results are in the run table in runs/.
      - A commit is applied only when no image is open and every slot is idle,
        and no image opens while a snapshot is pending. Software commits before
        it starts the image's decoders.
-     - ``rotations`` (back-to-back images with different configurations)
+     - ``orientations`` (back-to-back images with different configurations)
    * - S5
      - A block wholly outside the cropped canvas is released to a slot that
        cannot place it, and the slot hangs.

@@ -36,7 +36,7 @@ module gce_map
 
   // every register below is a function of the held TUSER and the static
   // configuration, so after MAP_CYCLES edges the chain has settled
-  localparam int MAP_CYCLES = 6;
+  localparam int MAP_CYCLES = 7;
 
   logic                     busy;
   logic [2:0]               count;
@@ -103,7 +103,12 @@ module gce_map
     .gclk        (map_clk)
   );
 
-  assign tuser = user[decoder*DEC_USER_W +: DEC_USER_W];
+  // the selected header is registered before the tile products, which
+  // would otherwise follow the decoder select in one cycle
+  always_ff @(posedge map_clk) begin
+    tuser <= user[decoder*DEC_USER_W +: DEC_USER_W];
+  end
+
   assign block_row = tuser[18:14];
   assign block_col = tuser[13:10];
   assign tile_row = tuser[9:6];

@@ -21,3 +21,9 @@ model = ["rtl/macro/fakeram_256x64.sv"]
 [[macro]]
 name = "fakeram7_128x64"
 model = ["rtl/macro/fakeram7_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by placement in the flow; the RTL ties scan_out low"

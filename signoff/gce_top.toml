@@ -33,3 +33,9 @@ lib = { slow = "build/flow/gce_slot/gce_slot_SS.lib", typical = "build/flow/gce_
 scheme = "reset"
 from = ["core_rst_n"]
 reason = "asynchronous core reset, synchronized on both edges before use"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by placement in the flow; the RTL ties scan_out low"

@@ -907,6 +907,18 @@ module gce_top_tb;
     // 480-wide tiles put a partial block on the wrap from slot 7 to slot 0
     run_images(add_config(grid_config(0, 0, 1, 2, 2, 480, 32, 600, 40)), 1, 0, "480-wide tiles");
 
+    // 26-pixel source columns at 270 give luma lines of two reads beside chroma lines of one,
+    // so a tile's luma is the last part to fill; eight output columns reach slot 7
+    run_images(add_config(grid_config(3, 0, 1, 1, 1, 32, 256, 26, 256)), 1, 0, "26-pixel blocks at 270");
+
+    // 32 block columns, mirrored, so the column count has its bit 5 set; the blocks load one
+    // after another, so a core reset ends the image once its first two columns are checked
+    commit_config(add_config(grid_config(0, 1, 0, 16, 1, 80, 16, 1280, 16)));
+    void'(new_image(config_count - 1, 0));
+    `BENCH_WAIT(slot_active[2])
+    core_reset(12, 300);
+    core_reset_bookkeeping();
+
     // one tile cropped inside, and one block
     run_images(add_config(grid_config(3, 0, 1, 1, 1, 144, 96, 120, 60)), 2, 0, "one tile at 270");
     run_images(add_config(grid_config(0, 0, 1, 1, 1, 16, 16, 16, 16)), 3, 0, "one block of 16x16");
@@ -950,8 +962,11 @@ module gce_top_tb;
     int cfg;
     int unsigned status;
 
-    // column 7 from decoders 0 and 2, column 8 from decoders 1 and 3, across the wrap hop
+    // column 7 from decoders 0 and 2, column 8 from decoders 1 and 3, across the wrap hop;
+    // all eight slots take part, so every one of them gets a drawn value in each colour word
     c = grid_config(1, 0, 1, 2, 2, 64, 256, 128, 512);
+    c = random_colour(c);
+    c.blend = 1;
     c.fault_limit = 200;
     c.irq_enable = 1;
     cfg = add_config(c);
@@ -1115,6 +1130,32 @@ module gce_top_tb;
       fail($sformatf("read in the first cycle after the fabric reset gave %08h", data));
     reset_values_check("fabric reset in mid-traffic");
     wait_done("after a fabric reset");
+
+    // a COMMIT while the core is held in reset: the core must fetch that commit rather than
+    // the snapshot before it, and a block already offered must wait for it
+    c = grid_config(0, 0, 0, 1, 1, 16, 16, 16, 16);
+    cfg_a = add_config(c);
+    c.blend = 1;
+    c.bg_r = 250;
+    c.bg_g = 5;
+    c.bg_b = 130;
+    cfg_b = add_config(c);
+    commit_config(cfg_a);
+    ahb_write(REG_CTRL, reg_value(configs[cfg_b], REG_CTRL));
+    ahb_write(REG_BACKGROUND, reg_value(configs[cfg_b], REG_BACKGROUND));
+    @(posedge core_clk);
+    #(core_period * 0.3);
+    core_rst_n = 1'b0;
+    repeat (24)
+      fabric_cycle();
+    core_reset_bookkeeping();
+    ahb_write(REG_COMMIT, 1);
+    void'(new_image(cfg_b, 0));
+    repeat (4)
+      fabric_cycle();
+    core_rst_n = 1'b1;
+    wait_commit_clear("commit inside a core reset");
+    wait_done("commit inside a core reset");
   endtask
 
   // one small image with two acceptable configurations when a commit may have been lost
