@@ -1,5 +1,5 @@
 FLOW_BUILD := build/flow
-FLOW_THREADS ?= 6
+FLOW_THREADS ?= 8
 FLOW_STAMP := sh flow/common/stamp.sh
 FLOW_ENV = FLOW_THREADS=$(FLOW_THREADS) TMPDIR=/tmp
 FLOW_OPENROAD = openroad -no_splash -exit -threads $(FLOW_THREADS)
@@ -51,9 +51,9 @@ $(FLOW_BUILD)/$(1)/%.odb:
 
 # floorplan and scan targets of the placed block; the bad-input run must fail
 flow-check-$(1): $(FLOW_BUILD)/$(1)/4_place.odb
-	CHECK_SETUP=flow/$(1)/setup.tcl CHECK_ODB=$$< CHECK_LIMITS=signoff/$(1).limits.toml \
+	CHECK_SETUP=flow/$(1)/setup.tcl CHECK_ODB=$$< CHECK_FLOORPLAN=$(FLOW_BUILD)/$(1)/2_floorplan.odb CHECK_LIMITS=signoff/$(1).limits.toml \
 	  openroad -no_splash -exit scripts/check_floorplan.tcl > $(FLOW_BUILD)/$(1)/reports/check_floorplan.txt 2>&1; \
-	  status=$$$$?; grep -E "^(ok|FAIL|check_floorplan)" $(FLOW_BUILD)/$(1)/reports/check_floorplan.txt; exit $$$$status
+	  status=$$$$?; grep -E "^(ok|FAIL|PENDING|record|check_floorplan)" $(FLOW_BUILD)/$(1)/reports/check_floorplan.txt; exit $$$$status
 
 flow-synth-$(1): $(FLOW_BUILD)/$(1)/1_synth.v
 flow-floorplan-$(1): $(FLOW_BUILD)/$(1)/2_floorplan.odb
@@ -76,24 +76,30 @@ $(FLOW_BUILD)/gce_slot/abstract/gce_slot_ff.lib: $(FLOW_BUILD)/gce_slot/abstract
 	FLOW_BLOCK=gce_slot FLOW_OUT=$(FLOW_BUILD)/gce_slot FLOW_STAGE=$(FLOW_ABSTRACT_STAGE) FLOW_CORNER=ff FLOW_LEF=0 $(FLOW_ENV) \
 	  $(FLOW_OPENROAD) -log $(FLOW_BUILD)/gce_slot/logs/abstract_ff.log flow/common/abstract.tcl > /dev/null
 
-flow-abstract-gce_slot: $(FLOW_BUILD)/gce_slot/abstract/gce_slot.lef $(FLOW_BUILD)/gce_slot/abstract/gce_slot_ff.lib
+$(FLOW_BUILD)/gce_slot/abstract/gce_slot_tt.lib: $(FLOW_BUILD)/gce_slot/abstract.key | $(FLOW_BUILD)/gce_slot/$(FLOW_ABSTRACT_STAGE).odb
+	FLOW_BLOCK=gce_slot FLOW_OUT=$(FLOW_BUILD)/gce_slot FLOW_STAGE=$(FLOW_ABSTRACT_STAGE) FLOW_CORNER=tt FLOW_LEF=0 $(FLOW_ENV) \
+	  $(FLOW_OPENROAD) -log $(FLOW_BUILD)/gce_slot/logs/abstract_tt.log flow/common/abstract.tcl > /dev/null
 
-# a pin moved to the wrong edge, settings with a wrong top layer and an sram moved
-# onto another must each fail
+flow-abstract-gce_slot: $(FLOW_BUILD)/gce_slot/abstract/gce_slot.lef $(FLOW_BUILD)/gce_slot/abstract/gce_slot_ff.lib \
+  $(FLOW_BUILD)/gce_slot/abstract/gce_slot_tt.lib
+
+# a pin moved to the wrong edge, settings with a wrong top layer and a utilization
+# target off the floorplan's, and an sram moved onto another must each fail
 FLOW_BAD := $(FLOW_BUILD)/gce_slot/bad
+FLOW_BAD_CHECK = CHECK_FLOORPLAN=$(FLOW_BUILD)/gce_slot/2_floorplan.odb CHECK_LIMITS=signoff/gce_slot.limits.toml \
+  openroad -no_splash -exit scripts/check_floorplan.tcl
 flow-check-bad: $(FLOW_BUILD)/gce_slot/4_place.odb
 	@mkdir -p $(FLOW_BAD)
 	cp $(FLOW_BUILD)/gce_slot/sync_flops.txt $(FLOW_BAD)/
 	FLOW_OUT=$(FLOW_BAD) openroad -no_splash -exit scripts/make_bad_floorplan.tcl > $(FLOW_BAD)/make_bad.log 2>&1
-	sed 's/^set max_route_layer M6$$/set max_route_layer M7/' flow/gce_slot/setup.tcl > $(FLOW_BAD)/setup.tcl
-	if CHECK_SETUP=flow/gce_slot/setup.tcl CHECK_ODB=$(FLOW_BAD)/moved_pin.odb CHECK_LIMITS=signoff/gce_slot.limits.toml \
-	  openroad -no_splash -exit scripts/check_floorplan.tcl > $(FLOW_BAD)/moved_pin.txt 2>&1; then exit 1; fi
+	sed -e 's/^set max_route_layer M6$$/set max_route_layer M7/' -e 's/^set utilization_target .*/set utilization_target 70.0/' \
+	  flow/gce_slot/setup.tcl > $(FLOW_BAD)/setup.tcl
+	if CHECK_SETUP=flow/gce_slot/setup.tcl CHECK_ODB=$(FLOW_BAD)/moved_pin.odb $(FLOW_BAD_CHECK) > $(FLOW_BAD)/moved_pin.txt 2>&1; then exit 1; fi
 	grep "FAIL: pin seam_in_data" $(FLOW_BAD)/moved_pin.txt
-	if CHECK_SETUP=$(FLOW_BAD)/setup.tcl CHECK_ODB=$(FLOW_BUILD)/gce_slot/4_place.odb CHECK_LIMITS=signoff/gce_slot.limits.toml \
-	  openroad -no_splash -exit scripts/check_floorplan.tcl > $(FLOW_BAD)/wrong_layer.txt 2>&1; then exit 1; fi
-	grep "FAIL: flow routes up to M7" $(FLOW_BAD)/wrong_layer.txt
-	if CHECK_SETUP=flow/gce_slot/setup.tcl CHECK_ODB=$(FLOW_BAD)/moved_macro.odb CHECK_LIMITS=signoff/gce_slot.limits.toml \
-	  openroad -no_splash -exit scripts/check_floorplan.tcl > $(FLOW_BAD)/moved_macro.txt 2>&1; then exit 1; fi
+	if CHECK_SETUP=$(FLOW_BAD)/setup.tcl CHECK_ODB=$(FLOW_BUILD)/gce_slot/4_place.odb $(FLOW_BAD_CHECK) > $(FLOW_BAD)/bad_settings.txt 2>&1; then exit 1; fi
+	grep "FAIL: flow routes up to M7" $(FLOW_BAD)/bad_settings.txt
+	grep "FAIL: starting utilization .*, planned 70.0%" $(FLOW_BAD)/bad_settings.txt
+	if CHECK_SETUP=flow/gce_slot/setup.tcl CHECK_ODB=$(FLOW_BAD)/moved_macro.odb $(FLOW_BAD_CHECK) > $(FLOW_BAD)/moved_macro.txt 2>&1; then exit 1; fi
 	grep "FAIL: macro .* overlaps" $(FLOW_BAD)/moved_macro.txt
 
 # trial global route of the placed top, with the spine's use of its east-west tracks
@@ -120,7 +126,7 @@ $(FLOW_BUILD)/pictures/%_place.png: $(FLOW_BUILD)/%/4_place.odb
 
 $(FLOW_BUILD)/pictures/gce_top_congestion.png: $(FLOW_BUILD)/gce_top/reports/spine_congestion.txt
 	@mkdir -p $(FLOW_BUILD)/pictures
-	$(PYTHON_EXE) scripts/congestion_picture.py $(FLOW_BUILD)/gce_top/reports/congestion_map.txt $@ 2
+	$(PYTHON_EXE) scripts/congestion_picture.py $(FLOW_BUILD)/gce_top/reports/congestion_map.txt $@ 1
 
 flow-pictures: $(FLOW_BUILD)/pictures/gce_slot_place.png $(FLOW_BUILD)/pictures/gce_top_place.png \
   $(FLOW_BUILD)/pictures/gce_top_congestion.png

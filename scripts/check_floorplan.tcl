@@ -147,7 +147,9 @@ foreach inst $macros {
     fail macros "macro $name is [$inst getPlacementStatus], not fixed"
   }
   foreach other $macros {
-    if {$other ne $inst && [$box overlaps [$other getBBox]] && [[$box intersect [$other getBBox]] area] > 0} {
+    set other_box [$other getBBox]
+    if {$other ne $inst && [$box xMin] < [$other_box xMax] && [$box xMax] > [$other_box xMin]
+        && [$box yMin] < [$other_box yMax] && [$box yMax] > [$other_box yMin]} {
       fail macros "macro $name overlaps [$other getName]"
     }
   }

@@ -1,20 +1,52 @@
 source scripts/check_scan.tcl
 
-# starting utilization, srams included
-set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
-set used 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getType] in {CORE CORE_WELLTAP BLOCK}} {
-    set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+# area of logic cells, taps and macros in a block, with its core
+proc block_areas {block} {
+  set areas [dict create logic 0.0 taps 0.0 macros 0.0]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    set type [$master getType]
+    if {$type eq "BLOCK"} {
+      dict set areas macros [expr {[dict get $areas macros] + $area}]
+    } elseif {$type in {CORE_WELLTAP CORE_ENDCAP ENDCAP}} {
+      dict set areas taps [expr {[dict get $areas taps] + $area}]
+    } elseif {[string match CORE* $type]} {
+      dict set areas logic [expr {[dict get $areas logic] + $area}]
+    }
   }
+  set core [$block getCoreArea]
+  dict set areas core [expr {[um [$core dx]] * [um [$core dy]]}]
+  return $areas
 }
-set utilization [expr {100.0 * $used / $core_area}]
-if {abs($utilization - $utilization_target) > 1.0} {
-  fail utilization [format "utilization %.1f%%, planned %.1f%% within a point" $utilization $utilization_target]
+
+# starting utilization: the floorplan's cells after the scan swap, before any repair,
+# plus the srams, over the core; taps are left out and shown beside it
+set floorplan_odb [expr {[info exists ::env(CHECK_FLOORPLAN)] ? $::env(CHECK_FLOORPLAN) : "[file dirname $::env(CHECK_ODB)]/2_floorplan.odb"}]
+if {![file exists $floorplan_odb]} {
+  fail utilization "no floorplan database $floorplan_odb to measure starting utilization"
 } else {
-  pass [format "utilization %.1f%%" $utilization]
+  set floorplan_db [odb::dbDatabase_create]
+  odb::read_db $floorplan_db $floorplan_odb
+  set start [block_areas [[$floorplan_db getChip] getBlock]]
+  set start_core [dict get $start core]
+  set utilization [expr {100.0 * ([dict get $start logic] + [dict get $start macros]) / $start_core}]
+  set with_taps [expr {100.0 * ([dict get $start logic] + [dict get $start taps] + [dict get $start macros]) / $start_core}]
+  set figures [format "%.1f%% at floorplan (cells after scan swap plus SRAMs over core: %.0f + %.0f um2 over %.0f um2; %.1f%% with taps)" \
+    $utilization [dict get $start logic] [dict get $start macros] $start_core $with_taps]
+  if {abs($utilization - $utilization_target) > 1.0} {
+    fail utilization "starting utilization $figures, planned [format %.1f $utilization_target]% within a point"
+  } else {
+    pass "starting utilization $figures"
+  }
+  odb::dbDatabase_destroy $floorplan_db
 }
+
+# placed utilization after repair, for the record only
+set placed [block_areas $block]
+puts [format "record: placed utilization %.1f%% after placement repair (cells, taps and SRAMs over core: %.0f + %.0f + %.0f um2 over %.0f um2)" \
+  [expr {100.0 * ([dict get $placed logic] + [dict get $placed taps] + [dict get $placed macros]) / [dict get $placed core]}] \
+  [dict get $placed logic] [dict get $placed taps] [dict get $placed macros] [dict get $placed core]]
 
 # srams: back to back on the north edge, pin edges toward a channel
 set north [um [$core yMax]]

@@ -41,15 +41,16 @@ pass [format "ring of slots joins neighbours, channels at most %.3f um" $widest]
 
 check_chains $scan_chains [file dirname $::env(CHECK_ODB)]/sync_flops.txt
 
-# slot chains run through the slots
+# slot chains run through the slots, buffers allowed
 dict for {index inst} $slots {
-  set scan_in [[$block findBTerm "scan_in\[$index\]"] getNet]
-  set first [$inst findITerm "scan_in\[0\]"]
-  set second [$inst findITerm "scan_in\[1\]"]
-  set between [$inst findITerm "scan_out\[0\]"]
-  set last [$inst findITerm "scan_out\[1\]"]
-  if {[$first getNet] ne $scan_in || [$between getNet] ne [$second getNet]
-      || [lsearch [lmap bterm [[$last getNet] getBTerms] {$bterm getName}] "scan_out\[$index\]"] < 0} {
+  lassign [chain_next [[$block findBTerm "scan_in\[$index\]"] getNet]] kind first
+  lassign [chain_next [[$inst findITerm "scan_out\[0\]"] getNet]] between_kind second
+  lassign [chain_next [[$inst findITerm "scan_out\[1\]"] getNet]] last_kind port
+  if {$kind ne "block" || [$first getInst] ne $inst || [[$first getMTerm] getName] ne "scan_in\[0\]"
+      || $between_kind ne "block" || [$second getInst] ne $inst || [[$second getMTerm] getName] ne "scan_in\[1\]"
+      || $last_kind ne "port" || $port ne "scan_out\[$index\]"} {
     fail chains "chain $index does not run through u_slot$index"
+  } else {
+    pass "chain $index runs through both chains of u_slot$index"
   }
 }

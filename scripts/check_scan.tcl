@@ -83,7 +83,7 @@ proc check_chains {chains sync_file} {
   set block [ord::get_db_block]
   set sync {}
   foreach name [split [read -nonewline [open $sync_file]] "\n"] {
-    dict set sync $name 1
+    dict set sync [string map {[ \\[ ] \\]} $name] 1
   }
   set on_chain {}
   dict for {clock ports} $chains {

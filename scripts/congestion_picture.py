@@ -1,4 +1,4 @@
-"""Draw a gcell usage map (share of east-west tracks in use) as a PNG."""
+"""Draw a gcell usage map (share of east-west tracks in use) as a PNG, with the spine's edges marked."""
 import struct
 import sys
 import zlib
@@ -27,14 +27,18 @@ def write_png(path, pixels, width, height):
 def main():
     source, target, scale = sys.argv[1], sys.argv[2], int(sys.argv[3])
     with open(source) as handle:
-        handle.readline()
+        _, rows, spine_bottom, spine_top, bottom, top = [float(value) for value in handle.readline().split()]
         grid = [[float(value) for value in line.split()] for line in handle if line.strip()]
+    # the spine's edges as grey lines across the die
+    edges = {int(rows - (y - bottom) / (top - bottom) * rows) for y in (spine_bottom, spine_top)}
     grid.reverse()
     pixels = []
-    for row in grid:
+    for index, row in enumerate(grid):
         line = []
         for use in row:
             line.extend([colour(use)] * scale)
+        if index in edges:
+            line = [(120, 120, 120)] * len(line)
         pixels.extend([line] * scale)
     write_png(target, pixels, len(pixels[0]), len(pixels))
 

@@ -2,9 +2,27 @@ include = "signoff/gce_slot.limits.toml"
 design = "designs/gce_slot.json"
 
 [files]
-synth = "build/flow/gce_slot/synth.v"
+synth = "build/flow/gce_slot/1_synth.v"
 odb = "build/flow/gce_slot/final.odb"
 gds = "build/flow/gce_slot/final.gds"
+
+# slot port budgets: 60% of the period outside the slot for inputs, 70% for outputs
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.5333]
+output_ns = [0.0, 0.6222]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+# scan shift: 20% of the 10 ns period each way, as at the top
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
 
 [[mode]]
 name = "func"

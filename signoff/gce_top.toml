@@ -3,7 +3,7 @@ design = "designs/gce_top.json"
 patience = 4
 
 [files]
-synth = "build/flow/gce_top/synth.v"
+synth = "build/flow/gce_top/1_synth.v"
 odb = "build/flow/gce_top/final.odb"
 gds = "build/flow/gce_top/final.gds"
 
@@ -25,9 +25,9 @@ model = ["rtl/macro/fakeram7_128x64.sv"]
 
 [[macro]]
 name = "gce_slot"
-lef = "build/flow/gce_slot/gce_slot.lef"
+lef = "build/flow/gce_slot/abstract/gce_slot.lef"
 gds = "build/flow/gce_slot/final.gds"
-lib = { slow = "build/flow/gce_slot/gce_slot_SS.lib", typical = "build/flow/gce_slot/gce_slot_TT.lib", fast = "build/flow/gce_slot/gce_slot_FF.lib" }
+lib = { slow = "build/flow/gce_slot/abstract/gce_slot_ss.lib", typical = "build/flow/gce_slot/abstract/gce_slot_tt.lib", fast = "build/flow/gce_slot/abstract/gce_slot_ff.lib" }
 
 [[crossing]]
 scheme = "reset"
