@@ -40,6 +40,14 @@ module gce_slot
   // scan chains are stitched by the flow
   assign scan_out = '0;
 
+  // the reset port is registered like every other input, so its tree starts
+  // inside the slot and not at the top's spine register
+  logic rst_n;
+
+  always_ff @(posedge core_clk) begin
+    rst_n <= core_rst_n;
+  end
+
   // configuration words
   logic [31:0]     cfg_ctrl;
   logic [31:0]     cfg_background;
@@ -48,7 +56,7 @@ module gce_slot
 
   slot_cfg u_cfg (
     .core_clk       (core_clk),
-    .core_rst_n     (core_rst_n),
+    .core_rst_n     (rst_n),
     .scan_en        (scan_en),
     .cfg_valid      (cfg_valid),
     .cfg_addr       (cfg_addr),
@@ -79,7 +87,7 @@ module gce_slot
 
   slot_loader u_loader (
     .core_clk        (core_clk),
-    .core_rst_n      (core_rst_n),
+    .core_rst_n      (rst_n),
     .scan_en         (scan_en),
     .cfg_ctrl        (cfg_ctrl),
     .blk_tvalid      (blk_tvalid),
@@ -114,7 +122,7 @@ module gce_slot
 
   slot_seam_store u_seam_store (
     .core_clk      (core_clk),
-    .core_rst_n    (core_rst_n),
+    .core_rst_n    (rst_n),
     .scan_en       (scan_en),
     .seam_in_valid (seam_in_valid),
     .seam_in_data  (seam_in_data),
@@ -149,7 +157,7 @@ module gce_slot
 
   slot_pipe u_pipe (
     .core_clk         (core_clk),
-    .core_rst_n       (core_rst_n),
+    .core_rst_n       (rst_n),
     .scan_en          (scan_en),
     .cfg_ctrl         (cfg_ctrl),
     .cfg_background   (cfg_background),
@@ -261,7 +269,7 @@ module gce_slot
   assign pix_skid_valid_next = pix_load ? 1'b0 : (pix_skid_valid || pipe_take);
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!rst_n) begin
       pix_tvalid <= 1'b0;
       pix_skid_valid <= 1'b0;
       pipe_ready <= 1'b0;

@@ -78,12 +78,13 @@ module gce_top
     .port_enable     (port_enable)
   );
 
-  // equal depth to the top logic and to every slot; the port enable is
+  // equal depth to the top logic and to every slot (whose second stage is its
+  // own port register); the port enable is
   // delayed by the same depth so that it still leads entry into reset
   always_ff @(posedge core_clk) begin
     rst_trunk <= sync_rst_n;
     rst_n <= rst_trunk;
-    slot_rst_n <= {SLOTS{rst_trunk}};
+    slot_rst_n <= {SLOTS{sync_rst_n}};
     enable_trunk <= port_enable && sync_rst_n;
     port_ready <= enable_trunk && rst_trunk;
   end

@@ -502,12 +502,15 @@ module tb_slot;
     end
   end
 
-  // no ready or valid while in reset, from the cycle after the first reset edge
+  // no ready or valid while in reset, from the second cycle after the first
+  // reset edge (the slot registers its reset port)
   logic rst_n_last = 1'b0;
+  logic rst_n_last2 = 1'b0;
 
   always @(posedge clk) begin
     rst_n_last <= rst_n;
-    if (!rst_n && !rst_n_last && cycle > 1 && (blk_tready || seam_in_ready || pix_tvalid || seam_out_valid || done)) begin
+    rst_n_last2 <= rst_n_last;
+    if (!rst_n && !rst_n_last && !rst_n_last2 && cycle > 2 && (blk_tready || seam_in_ready || pix_tvalid || seam_out_valid || done)) begin
       fail("port active in reset");
     end
   end
