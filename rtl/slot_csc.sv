@@ -64,43 +64,93 @@ module slot_csc
     end
   end
 
-  // partial products, digits 0 to 2 and digits 3 to 4 summed apart, with the
-  // two's complement of a negative digit completed by its carry-in bit and the
-  // sign of each product inverted, so one bias replaces the sign extensions
-  localparam logic signed [20:0] LOW_BIAS = -21'sd516096;
-  localparam logic signed [20:0] HIGH_BIAS = -21'sd122880;
-  logic signed [13:0] multiple [LANES][3][3][5];
-  logic signed [20:0] sum_low [LANES][3];
-  logic signed [20:0] sum_high [LANES][3];
-  logic signed [20:0] next_low [LANES][3];
-  logic signed [20:0] next_high [LANES][3];
-  logic [7:0]         alpha_sum [LANES];
+  // partial products, with the two's complement of a negative digit completed
+  // by its carry-in bit and the sign of each product inverted, so one bias
+  // replaces the sign extensions. Coefficients of at most 4096 and levels of
+  // -256 to 510 keep the sum within 24 bits.
+  localparam int WIDTH = 24;
+  localparam int ROWS = 19;
+  localparam logic [WIDTH-1:0] BIAS = WIDTH'(512 - 3 * ((2**13) + (2**15) + (2**17) + (2**19) + (2**21)));
+  logic [WIDTH-1:0] row [LANES][3][ROWS];
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       for (int c = 0; c < 3; c++) begin
-        next_low[l][c] = LOW_BIAS;
-        next_high[l][c] = HIGH_BIAS;
         for (int j = 0; j < 3; j++) begin
+          row[l][c][15 + j] = '0;
           for (int k = 0; k < 5; k++) begin
-            logic signed [13:0] magnitude;
+            logic [13:0] magnitude;
+            logic [13:0] multiple;
             if (digit_one[l][j][k])
               magnitude = 14'(coef[3*c + j]);
             else if (digit_two[l][j][k])
               magnitude = {coef[3*c + j], 1'b0};
             else
               magnitude = '0;
-            multiple[l][c][j][k] = digit_neg[l][j][k] ? ~magnitude : magnitude;
-          end
-          for (int k = 0; k < 3; k++) begin
-            next_low[l][c] = next_low[l][c] + (21'({!multiple[l][c][j][k][13], multiple[l][c][j][k][12:0]}) << (2*k));
-            next_low[l][c] = next_low[l][c] + (21'(digit_neg[l][j][k]) << (2*k));
-          end
-          for (int k = 3; k < 5; k++) begin
-            next_high[l][c] = next_high[l][c] + (21'({!multiple[l][c][j][k][13], multiple[l][c][j][k][12:0]}) << (2*k - 6));
-            next_high[l][c] = next_high[l][c] + (21'(digit_neg[l][j][k]) << (2*k - 6));
+            multiple = digit_neg[l][j][k] ? ~magnitude : magnitude;
+            row[l][c][5*j + k] = WIDTH'({!multiple[13], multiple[12:0]}) << (2*k);
+            row[l][c][15 + j][2*k] = digit_neg[l][j][k];
           end
         end
+        row[l][c][ROWS - 1] = BIAS;
+      end
+    end
+  end
+
+  // carry-save reduction, three rows into two per level
+  localparam int LEVELS = 6;
+  localparam int COUNT [LEVELS + 1] = '{ROWS, 13, 9, 6, 4, 3, 2};
+  logic [WIDTH-1:0] tree [LANES][3][LEVELS + 1][ROWS];
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      for (int c = 0; c < 3; c++) begin
+        tree[l][c][0] = row[l][c];
+        for (int v = 0; v < LEVELS; v++) begin
+          tree[l][c][v + 1] = '{default: '0};
+          for (int g = 0; g < COUNT[v] / 3; g++) begin
+            logic [WIDTH-1:0] first;
+            logic [WIDTH-1:0] second;
+            logic [WIDTH-1:0] third;
+            first = tree[l][c][v][3*g];
+            second = tree[l][c][v][3*g + 1];
+            third = tree[l][c][v][3*g + 2];
+            tree[l][c][v + 1][2*g] = first ^ second ^ third;
+            tree[l][c][v + 1][2*g + 1] = ((first & second) | (first & third) | (second & third)) << 1;
+          end
+          for (int i = 3 * (COUNT[v] / 3); i < COUNT[v]; i++) begin
+            tree[l][c][v + 1][i - COUNT[v] / 3] = tree[l][c][v][i];
+          end
+        end
+      end
+    end
+  end
+
+  logic [WIDTH-1:0] partial_sum [LANES][3];
+  logic [WIDTH-1:0] partial_carry [LANES][3];
+  logic [7:0]       alpha_partial [LANES];
+
+  always_ff @(posedge core_clk) begin
+    if (advance) begin
+      for (int l = 0; l < LANES; l++) begin
+        for (int c = 0; c < 3; c++) begin
+          partial_sum[l][c] <= tree[l][c][LEVELS][0];
+          partial_carry[l][c] <= tree[l][c][LEVELS][1];
+        end
+        alpha_partial[l] <= alpha_level[l];
+      end
+    end
+  end
+
+  // carry-propagate add, keeping the integer part
+  logic [WIDTH-1:0]  total [LANES][3];
+  logic [WIDTH-11:0] integer_part [LANES][3];
+  logic [7:0]        alpha_total [LANES];
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      for (int c = 0; c < 3; c++) begin
+        total[l][c] = partial_sum[l][c] + partial_carry[l][c];
       end
     end
   end
@@ -109,28 +159,25 @@ module slot_csc
     if (advance) begin
       for (int l = 0; l < LANES; l++) begin
         for (int c = 0; c < 3; c++) begin
-          sum_low[l][c] <= next_low[l][c];
-          sum_high[l][c] <= next_high[l][c];
+          integer_part[l][c] <= total[l][c][WIDTH-1:10];
         end
-        alpha_sum[l] <= alpha_level[l];
+        alpha_total[l] <= alpha_partial[l];
       end
     end
   end
 
-  // final sum, shift and clamp
-  logic signed [25:0] total [LANES][3];
-  logic [7:0]         clamped [LANES][3];
+  // clamp to 0..255
+  logic [7:0] clamped [LANES][3];
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      for (int k = 0; k < 3; k++) begin
-        total[l][k] = (26'(sum_high[l][k]) <<< 6) + 26'(sum_low[l][k]) + 26'sd512;
-        if (total[l][k][25])
-          clamped[l][k] = 8'd0;
-        else if (|total[l][k][24:18])
-          clamped[l][k] = 8'd255;
+      for (int c = 0; c < 3; c++) begin
+        if (integer_part[l][c][WIDTH-11])
+          clamped[l][c] = 8'd0;
+        else if (|integer_part[l][c][WIDTH-12:8])
+          clamped[l][c] = 8'd255;
         else
-          clamped[l][k] = total[l][k][17:10];
+          clamped[l][c] = integer_part[l][c][7:0];
       end
     end
   end
@@ -141,7 +188,7 @@ module slot_csc
         red_out[8*l +: 8] <= clamped[l][0];
         green_out[8*l +: 8] <= clamped[l][1];
         blue_out[8*l +: 8] <= clamped[l][2];
-        alpha_out[8*l +: 8] <= alpha_sum[l];
+        alpha_out[8*l +: 8] <= alpha_total[l];
       end
     end
   end

@@ -244,10 +244,10 @@ module slot_pipe
   end
 
   // colour conversion
-  logic [LANES*8-1:0] red_e5;
-  logic [LANES*8-1:0] green_e5;
-  logic [LANES*8-1:0] blue_e5;
-  logic [LANES*8-1:0] alpha_e5;
+  logic [LANES*8-1:0] red_e6;
+  logic [LANES*8-1:0] green_e6;
+  logic [LANES*8-1:0] blue_e6;
+  logic [LANES*8-1:0] alpha_e6;
 
   slot_csc u_csc (
     .core_clk       (core_clk),
@@ -258,35 +258,35 @@ module slot_pipe
     .cb_in          (cb_e2),
     .cr_in          (cr_e2),
     .alpha_in       (alpha_e2),
-    .red_out        (red_e5),
-    .green_out      (green_e5),
-    .blue_out       (blue_e5),
-    .alpha_out      (alpha_e5)
+    .red_out        (red_e6),
+    .green_out      (green_e6),
+    .blue_out       (blue_e6),
+    .alpha_out      (alpha_e6)
   );
 
   // background blend
-  logic [LANES*8-1:0] red_e8;
-  logic [LANES*8-1:0] green_e8;
-  logic [LANES*8-1:0] blue_e8;
-  logic [LANES*8-1:0] alpha_e8;
+  logic [LANES*8-1:0] red_e9;
+  logic [LANES*8-1:0] green_e9;
+  logic [LANES*8-1:0] blue_e9;
+  logic [LANES*8-1:0] alpha_e9;
 
   slot_blend u_blend (
     .core_clk       (core_clk),
     .advance        (advance),
     .blend          (cfg_ctrl[3]),
     .cfg_background (cfg_background),
-    .red_in         (red_e5),
-    .green_in       (green_e5),
-    .blue_in        (blue_e5),
-    .alpha_in       (alpha_e5),
-    .red_out        (red_e8),
-    .green_out      (green_e8),
-    .blue_out       (blue_e8),
-    .alpha_out      (alpha_e8)
+    .red_in         (red_e6),
+    .green_in       (green_e6),
+    .blue_in        (blue_e6),
+    .alpha_in       (alpha_e6),
+    .red_out        (red_e9),
+    .green_out      (green_e9),
+    .blue_out       (blue_e9),
+    .alpha_out      (alpha_e9)
   );
 
-  // transfer position follows the data for eight stages
-  localparam int DEPTH = 8;
+  // transfer position follows the data for nine stages
+  localparam int DEPTH = 9;
 
   logic       item_valid [DEPTH];
   logic       item_last [DEPTH];
@@ -333,10 +333,10 @@ module slot_pipe
     .item_v        (item_v[DEPTH-1]),
     .item_beat_end (item_beat_end[DEPTH-1]),
     .item_last     (item_last[DEPTH-1]),
-    .red           (red_e8),
-    .green         (green_e8),
-    .blue          (blue_e8),
-    .alpha         (alpha_e8),
+    .red           (red_e9),
+    .green         (green_e9),
+    .blue          (blue_e9),
+    .alpha         (alpha_e9),
     .advance       (advance),
     .pix_tvalid    (pix_tvalid),
     .pix_tdata     (pix_tdata),
