@@ -807,6 +807,11 @@ their reset values, and transfers on the bus are ignored. The core keeps its
 configuration and its traffic goes on. The first address phase in the cycle
 after ``ahb_hresetn`` rises is taken, for a write and for a read.
 
+In the first six ``fabric_clk`` cycles after ``ahb_hresetn`` rises the
+register block takes no order fault from the core, because its reset is still
+returning the core's side of the fault crossing to idle, and a fault that
+reaches its limit in that time is recorded afterwards.
+
 Minimum lengths
 ~~~~~~~~~~~~~~~
 

@@ -19,8 +19,7 @@ module gce_ahb_regs
   input  logic              commit_done,
   input  logic              hold_load,
   output logic [SNAP_W-1:0] snapshot,
-  input  logic              fault_req,
-  output logic              fault_ack
+  input  logic              fault_set
 );
 
   // configuration fields, packed without reserved bits
@@ -79,9 +78,7 @@ module gce_ahb_regs
   logic                irq_enable_next;
   logic                order_fault;
   logic                order_fault_next;
-  logic                fault_set;
   logic                fault_clear;
-  logic                fault_req_seen;
   logic                commit_write;
   logic                commit_accept;
 
@@ -190,23 +187,6 @@ module gce_ahb_regs
 
   assign snapshot = to_words(hold);
 
-  // order fault from the core
-  gce_sync #(.STAGES(2), .WIDTH(1)) u_sync_fault (
-    .clk (fabric_clk),
-    .d   (fault_req),
-    .q   (fault_req_seen)
-  );
-
-  // a fault still crossing when a fabric reset ends sets ORDER_FAULT after it
-  always_ff @(posedge fabric_clk) begin
-    if (!fabric_rst_n) begin
-      fault_ack <= 1'b0;
-    end else begin
-      fault_ack <= fault_req_seen;
-    end
-  end
-
-  assign fault_set = fault_req_seen & !fault_ack;
   assign fault_clear = write_enable & (index == STATUS) & ahb_hwdata[1];
 
   // status and interrupt

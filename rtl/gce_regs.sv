@@ -33,7 +33,8 @@ module gce_regs
   logic want;
   logic ack;
   logic fault_req;
-  logic fault_ack;
+  logic fault_ready;
+  logic fault_set;
 
   gce_ahb_regs u_ahb (
     .fabric_clk     (fabric_clk),
@@ -54,8 +55,7 @@ module gce_regs
     .commit_done    (commit_done),
     .hold_load      (hold_load),
     .snapshot       (snap_data),
-    .fault_req      (fault_req),
-    .fault_ack      (fault_ack)
+    .fault_set      (fault_set)
   );
 
   gce_snap_send u_send (
@@ -67,7 +67,10 @@ module gce_regs
     .req            (req),
     .restart        (restart),
     .want           (want),
-    .ack            (ack)
+    .ack            (ack),
+    .fault_req      (fault_req),
+    .fault_ready    (fault_ready),
+    .fault_set      (fault_set)
   );
 
   gce_snap_core u_core (
@@ -81,7 +84,7 @@ module gce_regs
     .snap_take    (snap_take),
     .fault_event  (fault_event),
     .fault_req    (fault_req),
-    .fault_ack    (fault_ack)
+    .fault_ready  (fault_ready)
   );
 
 endmodule

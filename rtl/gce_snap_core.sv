@@ -11,11 +11,11 @@ module gce_snap_core #(
   input  logic snap_take,
   input  logic fault_event,
   output logic fault_req,
-  input  logic fault_ack
+  input  logic fault_ready
 );
 
   logic                 req_seen;
-  logic                 fault_ack_seen;
+  logic                 fault_ready_seen;
   logic [RESTART_W-1:0] restart_count;
   logic                 read;
   logic                 fault_waiting;
@@ -27,10 +27,10 @@ module gce_snap_core #(
     .q   (req_seen)
   );
 
-  gce_sync #(.STAGES(2), .WIDTH(1)) u_sync_fault_ack (
+  gce_sync #(.STAGES(2), .WIDTH(1)) u_sync_fault_ready (
     .clk (core_clk),
-    .d   (fault_ack),
-    .q   (fault_ack_seen)
+    .d   (fault_ready),
+    .q   (fault_ready_seen)
   );
 
   // restart window
@@ -73,7 +73,9 @@ module gce_snap_core #(
   end
 
   // fault event send
-  assign fault_start = fault_waiting & !fault_req & !fault_ack_seen;
+  // fault_req is raised only while the fabric shows fault_ready and falls as soon
+  // as fault_ready is seen low, so a fabric reset alone returns the request to idle
+  assign fault_start = fault_waiting & fault_ready_seen & !fault_req;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -85,10 +87,10 @@ module gce_snap_core #(
       end else if (fault_start) begin
         fault_waiting <= 1'b0;
       end
-      if (fault_start) begin
-        fault_req <= 1'b1;
-      end else if (fault_ack_seen) begin
+      if (!fault_ready_seen) begin
         fault_req <= 1'b0;
+      end else if (fault_start) begin
+        fault_req <= 1'b1;
       end
     end
   end

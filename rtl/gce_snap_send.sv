@@ -7,8 +7,13 @@ module gce_snap_send (
   output logic req,
   input  logic restart,
   input  logic want,
-  input  logic ack
+  input  logic ack,
+  input  logic fault_req,
+  output logic fault_ready,
+  output logic fault_set
 );
+
+  localparam int SETTLE = 4;
 
   logic restart_seen;
   logic want_seen;
@@ -16,6 +21,8 @@ module gce_snap_send (
   logic launch;
   logic commit_sent;
   logic idle;
+  logic fault_req_seen;
+  logic [SETTLE-1:0] settle;
 
   gce_sync #(.STAGES(2), .WIDTH(1)) u_sync_restart (
     .clk (fabric_clk),
@@ -73,5 +80,35 @@ module gce_snap_send (
       commit_sent <= 1'b0;
     end
   end
+
+  // order fault receive
+  gce_sync #(.STAGES(2), .WIDTH(1)) u_sync_fault (
+    .clk (fabric_clk),
+    .d   (fault_req),
+    .q   (fault_req_seen)
+  );
+
+  // fault_ready is held low for SETTLE cycles after a fabric reset, so that its low
+  // level reaches the core and fault_req returns idle before fault_req_seen is
+  // trusted. This holds while a core_clk period is shorter than a fabric_clk period.
+  always_ff @(posedge fabric_clk) begin
+    if (!fabric_rst_n) begin
+      settle <= '0;
+    end else begin
+      settle <= {settle[SETTLE-2:0], 1'b1};
+    end
+  end
+
+  // one fault per request: fault_ready falls with the request it takes and rises
+  // again once the core has dropped it
+  always_ff @(posedge fabric_clk) begin
+    if (!fabric_rst_n) begin
+      fault_ready <= 1'b0;
+    end else begin
+      fault_ready <= settle[SETTLE-1] & !fault_req_seen;
+    end
+  end
+
+  assign fault_set = fault_ready & fault_req_seen;
 
 endmodule

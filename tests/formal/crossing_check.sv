@@ -19,7 +19,8 @@ module crossing_check (
   wire       ack;
   wire       snap_pending;
   wire       fault_req;
-  wire       fault_ack;
+  wire       fault_ready;
+  wire       fault_set;
   reg        fabric_rst_n;
   reg        commit_pending;
   reg  [7:0] committed;
@@ -43,8 +44,6 @@ module crossing_check (
     end
   end
 
-  assign fault_ack = 1'b0;
-
   gce_snap_send u_send (
     .fabric_clk     (fabric_clk),
     .fabric_rst_n   (fabric_rst_n),
@@ -54,7 +53,10 @@ module crossing_check (
     .req            (req),
     .restart        (restart),
     .want           (want),
-    .ack            (ack)
+    .ack            (ack),
+    .fault_req      (fault_req),
+    .fault_ready    (fault_ready),
+    .fault_set      (fault_set)
   );
 
   gce_snap_core u_core (
@@ -68,7 +70,7 @@ module crossing_check (
     .snap_take    (snap_take),
     .fault_event  (fault_event),
     .fault_req    (fault_req),
-    .fault_ack    (fault_ack)
+    .fault_ready  (fault_ready)
   );
 
   // clock edges, seen at each solver step

@@ -11,9 +11,16 @@ REGS_RUNS := +test=all \
              +test=resets+core_period=2300+core_phase=1100 \
              +test=resets+core_period=613+core_phase=77
 
-.PHONY: all regs wrappers yosys formal formal-bmc clean
+# both resets at minimum length together, from random starts
+POWERUP_CLOCKS := +core_period=889+core_phase=0 \
+                  +core_period=889+core_phase=600 \
+                  +core_period=613+core_phase=77 \
+                  +core_period=2300+core_phase=1100
+POWERUP_SEEDS := 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16
 
-all: regs wrappers
+.PHONY: all regs powerup wrappers yosys formal formal-bmc formal-bad clean
+
+all: regs powerup wrappers
 
 $(OUT)/regs/Vregs_tb: $(REGS_RTL) regs_tb.sv
 	mkdir -p $(OUT)/regs
@@ -34,6 +41,19 @@ regs: $(OUT)/regs/Vregs_tb
 	  seed=$$((seed + 1)); \
 	done
 
+powerup: $(OUT)/regs/Vregs_tb
+	@set -e; for clock in $(POWERUP_CLOCKS); do \
+	  args="+test=powerup$$(echo $$clock | sed 's/+/ +/g')"; \
+	  failed=""; \
+	  for seed in $(POWERUP_SEEDS); do \
+	    log=$(OUT)/regs/powerup$$(echo $$clock | tr -cs '0-9' '_')seed$$seed.log; \
+	    $(OUT)/regs/Vregs_tb $$args +verilator+rand+reset+2 +verilator+seed+$$seed > $$log 2>&1 || true; \
+	    tail -n 5 $$log | grep -q "BENCH PASS" || failed="$$failed $$seed"; \
+	  done; \
+	  if [ -z "$$failed" ]; then echo "PASS regs $$args (seeds $(POWERUP_SEEDS))"; \
+	  else echo "FAIL regs $$args, seeds$$failed (see $(OUT)/regs/powerup*.log)"; exit 1; fi; \
+	done
+
 wrappers: $(OUT)/wrappers/Vwrappers_tb
 	@$(OUT)/wrappers/Vwrappers_tb > $(OUT)/wrappers/run.log 2>&1 || true; \
 	if tail -n 5 $(OUT)/wrappers/run.log | grep -q "BENCH PASS"; then echo "PASS wrappers"; \
@@ -46,15 +66,34 @@ yosys:
 
 formal:
 	mkdir -p $(OUT)/formal
-	rm -rf $(OUT)/formal/crossing_prove
+	rm -rf $(OUT)/formal/crossing_prove $(OUT)/formal/fault_prove $(OUT)/formal/fault_reach
 	cd ../../formal && TMPDIR=/tmp sby -f -d $(OUT)/formal/crossing_prove crossing.sby prove > $(OUT)/formal/prove.log 2>&1; \
 	tail -n 1 $(OUT)/formal/prove.log; grep -q "DONE (PASS" $(OUT)/formal/prove.log
+	cd ../../formal && TMPDIR=/tmp sby -f -d $(OUT)/formal/fault_prove fault.sby prove > $(OUT)/formal/fault_prove.log 2>&1; \
+	tail -n 1 $(OUT)/formal/fault_prove.log; grep -q "DONE (PASS" $(OUT)/formal/fault_prove.log
+	@# the claim that no fault is ever recorded must fail
+	cd ../../formal && TMPDIR=/tmp sby -f -d $(OUT)/formal/fault_reach fault.sby reach > $(OUT)/formal/fault_reach.log 2>&1; \
+	grep "failed assertion" $(OUT)/formal/fault_reach.log; grep -q "DONE (FAIL" $(OUT)/formal/fault_reach.log
 
 formal-bmc:
 	mkdir -p $(OUT)/formal
-	rm -rf $(OUT)/formal/crossing_bmc
+	rm -rf $(OUT)/formal/crossing_bmc $(OUT)/formal/fault_bmc
 	cd ../../formal && TMPDIR=/tmp sby -f -d $(OUT)/formal/crossing_bmc crossing.sby bmc > $(OUT)/formal/bmc.log 2>&1; \
 	tail -n 1 $(OUT)/formal/bmc.log; grep -q "DONE (PASS" $(OUT)/formal/bmc.log
+	cd ../../formal && TMPDIR=/tmp sby -f -d $(OUT)/formal/fault_bmc fault.sby bmc > $(OUT)/formal/fault_bmc.log 2>&1; \
+	tail -n 1 $(OUT)/formal/fault_bmc.log; grep -q "DONE (PASS" $(OUT)/formal/fault_bmc.log
+
+# the fault crossing opens as soon as the fabric reset ends; the proof must fail
+FORMAL_BAD := $(OUT)/formal/bad
+formal-bad:
+	rm -rf $(FORMAL_BAD)
+	mkdir -p $(FORMAL_BAD)/rtl $(FORMAL_BAD)/tests
+	cp $(ROOT)/rtl/gce_sync.sv $(ROOT)/rtl/gce_snap_send.sv $(ROOT)/rtl/gce_snap_core.sv $(FORMAL_BAD)/rtl
+	cp -r ../../formal $(FORMAL_BAD)/tests/formal
+	sed -i 's/fault_ready <= settle\[SETTLE-1\] & !fault_req_seen;/fault_ready <= !fault_req_seen;/' $(FORMAL_BAD)/rtl/gce_snap_send.sv
+	if cmp -s $(ROOT)/rtl/gce_snap_send.sv $(FORMAL_BAD)/rtl/gce_snap_send.sv; then echo "formal-bad: nothing changed"; exit 1; fi
+	cd $(FORMAL_BAD)/tests/formal && TMPDIR=/tmp sby -f -d $(FORMAL_BAD)/prove fault.sby prove > $(FORMAL_BAD)/prove.log 2>&1; \
+	grep "failed assertion" $(FORMAL_BAD)/prove.log; grep -q "DONE (FAIL" $(FORMAL_BAD)/prove.log
 
 clean:
 	rm -rf $(OUT)

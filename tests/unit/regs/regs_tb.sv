@@ -22,6 +22,9 @@ module regs_tb;
   logic        ahb_hresp;
   logic        irq;
   logic        core_rst_n = 1'b0;
+  logic        block_rst_n;
+  logic [5:0]  reset_path = '1;
+  bit          through_path = 1'b0;
   logic        snap_pending;
   snap_t       snap_data;
   logic        snap_take = 1'b0;
@@ -49,12 +52,21 @@ module regs_tb;
     .ahb_hresp     (ahb_hresp),
     .irq           (irq),
     .core_clk      (core_clk),
-    .core_rst_n    (core_rst_n),
+    .core_rst_n    (block_rst_n),
     .snap_pending  (snap_pending),
     .snap_data     (snap_data),
     .snap_take     (snap_take),
     .fault_event   (fault_event)
   );
+
+  // core reset path of the top: synchronizer, early stage, release stage and a
+  // two-stage tree, six core_clk flops between the port and the block. It starts
+  // released, so the block keeps its random state for the whole path delay.
+  always @(posedge core_clk) begin
+    reset_path <= {reset_path[4:0], core_rst_n};
+  end
+
+  assign block_rst_n = through_path ? reset_path[5] : core_rst_n;
 
   // clocks
   initial begin
@@ -104,6 +116,7 @@ module regs_tb;
   int    take_delay = 3;
   int    wait_count = 0;
   logic  pending_seen = 1'b0;
+  bit    block_reset_seen = 1'b0;
 
   function automatic bit is_legal(input snap_t s);
     foreach (legal[i]) begin
@@ -116,10 +129,11 @@ module regs_tb;
 
   always @(posedge core_clk) begin
     snap_take <= 1'b0;
-    if (!core_rst_n) begin
+    if (!block_rst_n) begin
       pending_seen <= 1'b0;
       wait_count <= 0;
-    end else if (snap_pending && !snap_take) begin
+      block_reset_seen <= 1'b1;
+    end else if (snap_pending && !snap_take && block_reset_seen) begin
       if (!pending_seen) begin
         pending_seen <= 1'b1;
         pending_data <= snap_data;
@@ -581,6 +595,46 @@ module regs_tb;
     ahb_write(12'h04C, 32'h1);
   endtask
 
+  // a fault raised as the fabric reset ends waits until the crossing opens
+  task automatic test_fault_after_reset();
+    int first_set = -1;
+    fabric_tick();
+    ahb_hresetn <= 1'b0;
+    idle_phase();
+    fabric_tick();
+    fork
+      begin
+        fabric_tick();
+        ahb_hresetn <= 1'b1;
+        address_phase(12'h048, 1'b0, 3'b010);
+        for (int i = 0; i < 30; i++) begin
+          @(negedge fabric_clk);
+          if (i > 0 && ahb_hrdata[1] && first_set < 0) begin
+            first_set = i;
+          end
+          fabric_tick();
+        end
+        idle_phase();
+      end
+      begin
+        core_cycles(2);
+        pulse_fault();
+      end
+    join
+    shadow = reset_value;
+    if (first_set < 0) begin
+      $display("ERROR: a fault raised as the fabric reset ended was lost");
+      errors++;
+    end else if (first_set <= 6) begin
+      $display("ERROR: ORDER_FAULT read 1 in read %0d after the fabric reset", first_set);
+      errors++;
+    end else begin
+      $display("fault raised as the fabric reset ended read in read %0d after it", first_set);
+    end
+    ahb_write(12'h048, 32'h2);
+    read_check(12'h048, 32'h0);
+  endtask
+
   // w1c of ORDER_FAULT against a fault set at every offset
   task automatic test_fault_w1c_race();
     int hits = 0;
@@ -655,10 +709,56 @@ module regs_tb;
     shadow = reset_value;
   endtask
 
+  // both resets at their minimum lengths together, from the random start that the
+  // simulator gives every flop; the core side of the block leaves its random state
+  // only when the reset has passed the top's reset path
+  task automatic test_powerup();
+    int irq_high = 0;
+    fork
+      begin
+        repeat (4) core_tick();
+        core_rst_n <= 1'b1;
+      end
+      begin
+        repeat (2) fabric_tick();
+        ahb_hresetn <= 1'b1;
+        address_phase(12'h048, 1'b0, 3'b010);
+        for (int i = 0; i < 48; i++) begin
+          @(negedge fabric_clk);
+          if (i > 0 && ahb_hrdata !== 32'h0) begin
+            $display("ERROR %0t: STATUS read %h in read %0d after both resets", $time, ahb_hrdata, i);
+            errors++;
+          end
+          if (irq !== 1'b0) begin
+            irq_high++;
+          end
+          fabric_tick();
+        end
+        idle_phase();
+      end
+    join
+    if (irq_high != 0) begin
+      $display("ERROR: irq high in %0d cycles after both resets", irq_high);
+      errors++;
+    end
+    wait_applied(1);
+    check_applied("after both resets", snapshot_of(reset_value));
+    pulse_fault();
+    fabric_cycles(12);
+    read_check(12'h048, 32'h2);
+    ahb_write(12'h048, 32'h2);
+    read_check(12'h048, 32'h0);
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test));
     shadow = reset_value;
     legal.push_back(snapshot_of(reset_value));
+    if (test == "powerup") begin
+      through_path = 1'b1;
+      test_powerup();
+      finish();
+    end
     core_rst_n <= 1'b0;
     ahb_hresetn <= 1'b0;
     fabric_cycles(4);
@@ -681,6 +781,7 @@ module regs_tb;
     end
     if (test == "all" || test == "fault") begin
       test_fault();
+      test_fault_after_reset();
       test_fault_w1c_race();
     end
     if (test == "all" || test == "resets") begin
@@ -688,6 +789,10 @@ module regs_tb;
       test_core_reset_sweep();
       test_resets_together();
     end
+    finish();
+  end
+
+  task automatic finish();
     fabric_cycles(20);
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -695,7 +800,7 @@ module regs_tb;
       $display("BENCH FAIL (%0d errors)", errors);
     end
     $finish;
-  end
+  endtask
 
   initial begin
     #(2_000_000_000);
