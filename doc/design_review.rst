@@ -86,7 +86,8 @@ that covers the case. The results are in the run table in runs/.
        grid, so R0 and R180 copies do not share tracks.
      - minor
      - Every outline, channel and strip is a multiple of 1.728 um across and
-       8.64 um up. The slot is 126.144 x 103.68 um, the channels 6.912 um.
+       8.64 um up. The slot is 146.88 x 129.6 um (resized from 126.144 x
+       103.68 um for 56% starting utilization), the channels 6.912 um.
      - Floorplan check in CI
    * - R10
      - The spine count leaves out TUSER, control and configuration, so a
