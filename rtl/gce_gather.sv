@@ -26,6 +26,7 @@ module gce_gather
   localparam int OUT_W = OUT_DATA_W + OUT_USER_W + 3 + 1 + 4;
 
   logic [SLOTS-1:0]      beat_valid;
+  logic [SLOTS-1:0]      beat_valid_next;
   logic [SLOTS-1:0]      beat_take;
   logic [OUT_DATA_W-1:0] beat_data [SLOTS];
   logic [2:0]            beat_end_index [SLOTS];
@@ -42,6 +43,7 @@ module gce_gather
       .in_user        (pix_tuser[s*PIX_USER_W +: PIX_USER_W]),
       .in_last        (pix_tlast[s]),
       .beat_valid     (beat_valid[s]),
+      .beat_valid_next (beat_valid_next[s]),
       .beat_take      (beat_take[s]),
       .beat_data      (beat_data[s]),
       .beat_end_index (beat_end_index[s]),
@@ -56,28 +58,33 @@ module gce_gather
     logic [1:0]            pick;
     logic                  merge_ready;
     logic [3:0]            pixels;
-    logic [OUT_DATA_W-1:0] masked;
     logic [OUT_W-1:0]      merged;
     logic                  out_valid;
     logic [OUT_W-1:0]      out_data;
     logic [3:0]            out_pixels;
 
-    // round robin over the slots with a complete row
+    // round robin over the slots with a complete row. the choice is made a
+    // cycle ahead from the next row flags and pointer and held in flops,
+    // because the select fans out to the whole merged word
     logic [GROUP-1:0] offer;
+    logic [1:0]       pointer_next;
+    logic             choice_valid;
+    logic [1:0]       choice;
     logic [2:0]       slot;
 
-    assign offer = beat_valid[g*GROUP +: GROUP];
+    assign offer = beat_valid_next[g*GROUP +: GROUP];
     assign slot = {1'(g), pick};
+    assign pointer_next = (pick_valid && merge_ready) ? pick + 2'd1 : pointer;
 
     always_comb begin
       logic [1:0] candidate;
-      pick_valid = 1'b0;
-      pick = pointer;
+      choice_valid = 1'b0;
+      choice = pointer_next;
       for (int k = GROUP - 1; k >= 0; k--) begin
-        candidate = pointer + 2'(k);
+        candidate = pointer_next + 2'(k);
         if (offer[candidate]) begin
-          pick_valid = 1'b1;
-          pick = candidate;
+          choice_valid = 1'b1;
+          choice = candidate;
         end
       end
       for (int k = 0; k < GROUP; k++) begin
@@ -88,18 +95,19 @@ module gce_gather
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         pointer <= '0;
-      end else if (pick_valid && merge_ready) begin
-        pointer <= pick + 2'd1;
+        pick_valid <= 1'b0;
+        pick <= '0;
+      end else begin
+        pointer <= pointer_next;
+        pick_valid <= choice_valid;
+        pick <= choice;
       end
     end
 
-    // bytes past the row end are cleared
+    // merged word
     always_comb begin
       pixels = 4'(({1'b0, beat_end_index[slot]} + 4'd1) * 4'(LANES));
-      for (int p = 0; p < 8; p++) begin
-        masked[p*32 +: 32] = (4'(p) < pixels) ? beat_data[slot][p*32 +: 32] : 32'd0;
-      end
-      merged = {pixels, beat_last[slot], slot, beat_user[slot], masked};
+      merged = {pixels, beat_last[slot], slot, beat_user[slot], beat_data[slot]};
     end
 
     gce_slice #(

@@ -13,6 +13,7 @@ module gce_pack
 
   // one tile row, waiting for the merge
   output logic                    beat_valid,
+  output logic                    beat_valid_next,
   input  logic                    beat_take,
   output logic [OUT_DATA_W-1:0]   beat_data,
   output logic [2:0]              beat_end_index,
@@ -73,13 +74,16 @@ module gce_pack
     end
   end
 
+  // transfers past the row end are cleared here, from the local count, so
+  // the merge select does not reach the mask
   always_comb begin
     for (int k = 0; k < TRANSFERS; k++) begin
-      beat_data[k*LANE_BITS +: LANE_BITS] = slot_data[k];
+      beat_data[k*LANE_BITS +: LANE_BITS] = (INDEX_W'(k) <= count) ? slot_data[k] : '0;
     end
   end
 
   assign beat_valid = full;
+  assign beat_valid_next = accept ? in_end : (full && !restart);
   assign beat_end_index = 3'(count);
 
 endmodule

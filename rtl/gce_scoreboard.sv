@@ -229,11 +229,17 @@ module gce_scoreboard
     end
   end
 
-  // one shared lookup of the column counters
+  // one shared lookup of the column counters, in two steps: a request is
+  // picked and its column registered, then the counter is read and compared
+  // in the next cycle. a completion in the picking cycle is already in the
+  // counter, and one in the reading cycle comes in through the event match
   logic                  up_known [DECODERS];
   logic                  left_known [DECODERS];
   logic                  up_ok [DECODERS];
   logic                  left_ok [DECODERS];
+  logic                  pick_valid;
+  logic [1:0]            pick_decoder;
+  logic                  pick_left;
   logic                  lookup_valid;
   logic [1:0]            lookup_decoder;
   logic                  lookup_left;
@@ -244,24 +250,42 @@ module gce_scoreboard
   logic                  lookup_ok;
 
   always_comb begin
-    lookup_valid = 1'b0;
-    lookup_decoder = '0;
-    lookup_left = 1'b0;
+    pick_valid = 1'b0;
+    pick_decoder = '0;
+    pick_left = 1'b0;
     for (int d = DECODERS - 1; d >= 0; d--) begin
-      if (req_valid[d] && image_ready[d] && !left_known[d] && !req_first_col[d]) begin
-        lookup_valid = 1'b1;
-        lookup_decoder = 2'(d);
-        lookup_left = 1'b1;
+      if (req_valid[d] && image_ready[d] && !left_known[d] && !req_first_col[d]
+          && !(lookup_valid && lookup_left && (lookup_decoder == 2'(d)))) begin
+        pick_valid = 1'b1;
+        pick_decoder = 2'(d);
+        pick_left = 1'b1;
       end
-      if (req_valid[d] && image_ready[d] && !up_known[d] && !req_first_row[d]) begin
-        lookup_valid = 1'b1;
-        lookup_decoder = 2'(d);
-        lookup_left = 1'b0;
+      if (req_valid[d] && image_ready[d] && !up_known[d] && !req_first_row[d]
+          && !(lookup_valid && !lookup_left && (lookup_decoder == 2'(d)))) begin
+        pick_valid = 1'b1;
+        pick_decoder = 2'(d);
+        pick_left = 1'b0;
       end
     end
-    lookup_ctx = req_ctx[lookup_decoder];
-    lookup_col = lookup_left ? req_col[lookup_decoder] - 1'b1 : req_col[lookup_decoder];
-    lookup_threshold = {1'b0, req_row[lookup_decoder]} + (ROW_W + 1)'(lookup_left);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lookup_valid <= 1'b0;
+    end else begin
+      lookup_valid <= pick_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lookup_decoder <= pick_decoder;
+    lookup_left <= pick_left;
+    lookup_ctx <= req_ctx[pick_decoder];
+    lookup_col <= pick_left ? req_col_left[pick_decoder] : req_col[pick_decoder];
+    lookup_threshold <= {1'b0, req_row[pick_decoder]} + (ROW_W + 1)'(pick_left);
+  end
+
+  always_comb begin
     lookup_count = column_count[lookup_ctx][lookup_col];
     lookup_ok = lookup_count >= lookup_threshold;
   end
@@ -271,7 +295,7 @@ module gce_scoreboard
 
   always_ff @(posedge clk) begin
     for (int d = 0; d < DECODERS; d++) begin
-      if (!rst_n || !req_valid[d] || decoder_grant[d]) begin
+      if (!rst_n || !req_valid[d]) begin
         up_known[d] <= 1'b0;
         left_known[d] <= 1'b0;
         up_ok[d] <= 1'b0;
