@@ -83,8 +83,9 @@ $(FLOW_BUILD)/gce_slot/abstract/gce_slot_tt.lib: $(FLOW_BUILD)/gce_slot/abstract
 flow-abstract-gce_slot: $(FLOW_BUILD)/gce_slot/abstract/gce_slot.lef $(FLOW_BUILD)/gce_slot/abstract/gce_slot_ff.lib \
   $(FLOW_BUILD)/gce_slot/abstract/gce_slot_tt.lib
 
-# a pin moved to the wrong edge, settings with a wrong top layer and a utilization
-# target off the floorplan's, and an sram moved onto another must each fail
+# a pin moved to the wrong edge with supply pins and straps lost on one side, settings with
+# a wrong top layer and a utilization target off the floorplan's, and an sram moved onto
+# another must each fail
 FLOW_BAD := $(FLOW_BUILD)/gce_slot/bad
 FLOW_BAD_CHECK = CHECK_FLOORPLAN=$(FLOW_BUILD)/gce_slot/2_floorplan.odb CHECK_LIMITS=signoff/gce_slot.limits.toml \
   openroad -no_splash -exit scripts/check_floorplan.tcl
@@ -96,6 +97,8 @@ flow-check-bad: $(FLOW_BUILD)/gce_slot/4_place.odb
 	  flow/gce_slot/setup.tcl > $(FLOW_BAD)/setup.tcl
 	if CHECK_SETUP=flow/gce_slot/setup.tcl CHECK_ODB=$(FLOW_BAD)/moved_pin.odb $(FLOW_BAD_CHECK) > $(FLOW_BAD)/moved_pin.txt 2>&1; then exit 1; fi
 	grep "FAIL: pin seam_in_data" $(FLOW_BAD)/moved_pin.txt
+	grep "FAIL: VDD pin at .* has no VDD pin where a turned copy puts it" $(FLOW_BAD)/moved_pin.txt
+	grep "FAIL: VDD strap on M5 at .* has no VDD strap where a turned copy puts it" $(FLOW_BAD)/moved_pin.txt
 	if CHECK_SETUP=$(FLOW_BAD)/setup.tcl CHECK_ODB=$(FLOW_BUILD)/gce_slot/4_place.odb $(FLOW_BAD_CHECK) > $(FLOW_BAD)/bad_settings.txt 2>&1; then exit 1; fi
 	grep "FAIL: flow routes up to M7" $(FLOW_BAD)/bad_settings.txt
 	grep "FAIL: starting utilization .*, planned 70.0%" $(FLOW_BAD)/bad_settings.txt
@@ -131,11 +134,27 @@ $(FLOW_BUILD)/pictures/gce_top_congestion.png: $(FLOW_BUILD)/gce_top/reports/spi
 flow-pictures: $(FLOW_BUILD)/pictures/gce_slot_place.png $(FLOW_BUILD)/pictures/gce_top_place.png \
   $(FLOW_BUILD)/pictures/gce_top_congestion.png
 
+# short excerpts of the placed levels and the spine for the run records
+$(FLOW_BUILD)/excerpts/slot_place.txt: flow-check-gce_slot
+	@mkdir -p $(FLOW_BUILD)/excerpts
+	sh flow/common/excerpt.sh place $(FLOW_BUILD)/gce_slot > $@
+
+$(FLOW_BUILD)/excerpts/top_place.txt: flow-check-gce_top
+	@mkdir -p $(FLOW_BUILD)/excerpts
+	sh flow/common/excerpt.sh place $(FLOW_BUILD)/gce_top > $@
+
+$(FLOW_BUILD)/excerpts/top_spine.txt: $(FLOW_BUILD)/gce_top/reports/spine_congestion.txt
+	@mkdir -p $(FLOW_BUILD)/excerpts
+	sh flow/common/excerpt.sh spine $(FLOW_BUILD)/gce_top > $@
+
+flow-excerpts: $(FLOW_BUILD)/excerpts/slot_place.txt $(FLOW_BUILD)/excerpts/top_place.txt \
+  $(FLOW_BUILD)/excerpts/top_spine.txt
+
 # continuous integration: the slot through global placement, held to its floorplan and scan plan
 flow-ci: flow-place-gce_slot flow-check-gce_slot flow-check-bad
 
 # the whole flow as far as it goes
-flow: flow-place-gce_slot flow-check-gce_slot flow-place-gce_top flow-check-gce_top flow-congestion-gce_top flow-pictures
+flow: flow-place-gce_slot flow-check-gce_slot flow-place-gce_top flow-check-gce_top flow-congestion-gce_top flow-pictures flow-excerpts
 
-.PHONY: flow-force flow-abstract-gce_slot flow-check-bad flow-congestion-gce_top flow-pictures flow-ci flow
+.PHONY: flow-force flow-abstract-gce_slot flow-check-bad flow-congestion-gce_top flow-pictures flow-excerpts flow-ci flow
 flow-force:

@@ -86,4 +86,89 @@ foreach inst $macros {
 }
 pass "[llength $macros] srams checked on the north edge"
 
+# supply pins on the highest layer, where the top lands its grid: turned by 180 degrees
+# about the outline's centre, each falls on a pin of its own net
+set pin_boxes {}
+set pin_level 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach shape [$bpin getBoxes] {
+      set layer [$shape getTechLayer]
+      set pin_level [expr {max($pin_level, [$layer getRoutingLevel])}]
+      dict lappend pin_boxes [$bterm getName] [list [$layer getRoutingLevel] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+}
+set unmatched 0
+set supply_pins 0
+dict for {net boxes} $pin_boxes {
+  foreach box $boxes {
+    lassign $box level x1 y1 x2 y2
+    if {$level != $pin_level} {
+      continue
+    }
+    set turned [list $level [expr {[$die xMax] + [$die xMin] - $x2}] [expr {[$die yMax] + [$die yMin] - $y2}] \
+      [expr {[$die xMax] + [$die xMin] - $x1}] [expr {[$die yMax] + [$die yMin] - $y1}]]
+    incr supply_pins
+    if {$turned ni $boxes} {
+      incr unmatched
+      if {$unmatched <= 3} {
+        fail supply_symmetry "$net pin at [um $x1],[um $y1] has no $net pin where a turned copy puts it"
+      }
+    }
+  }
+}
+set pin_layer [expr {$pin_level > 0 ? [[[$block getTech] findRoutingLayer $pin_level] getName] : "none"}]
+if {$supply_pins == 0} {
+  fail supply_symmetry "no supply pins"
+} elseif {$unmatched == 0} {
+  pass "$supply_pins supply pins on $pin_layer symmetric under R180"
+}
+
+# straps: the centre lines of each net's straps on every layer above the rails, turned by
+# 180 degrees, fall on straps of the same net
+set strap_lines {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {[$shape isVia]} {
+        continue
+      }
+      set layer [$shape getTechLayer]
+      if {[$layer getRoutingLevel] <= 2} {
+        continue
+      }
+      if {[$layer getDirection] eq "VERTICAL"} {
+        set centre [expr {[$shape xMin] + [$shape xMax]}]
+        set turned [expr {2 * ([$die xMin] + [$die xMax]) - $centre}]
+      } else {
+        set centre [expr {[$shape yMin] + [$shape yMax]}]
+        set turned [expr {2 * ([$die yMin] + [$die yMax]) - $centre}]
+      }
+      dict set strap_lines "[$net getName] [$layer getName] $centre" $turned
+    }
+  }
+}
+set unmatched 0
+dict for {key turned} $strap_lines {
+  lassign $key net layer centre
+  if {![dict exists $strap_lines "$net $layer $turned"]} {
+    incr unmatched
+    if {$unmatched <= 3} {
+      fail supply_symmetry [format "%s strap on %s at %.3f um has no %s strap where a turned copy puts it" $net $layer [um [expr {$centre / 2}]] $net]
+    }
+  }
+}
+if {[dict size $strap_lines] == 0} {
+  fail supply_symmetry "no supply straps"
+} elseif {$unmatched == 0} {
+  pass "[dict size $strap_lines] supply strap lines symmetric under R180"
+}
+
 check_chains $scan_chains [file dirname $::env(CHECK_ODB)]/sync_flops.txt

@@ -67,6 +67,7 @@ set_output_delay {*}$fabric_outside -max 400.0 [get_ports {scan_out[9]}]
 set_output_delay {*}$fabric_outside -min 0.0 [get_ports {scan_out[9]}]
 
 # core reset: asynchronous, into its two-flop synchronizer
+set_input_delay {*}$core_outside 0.0 [get_ports core_rst_n]
 # bounded to one core period so every release reaches the synchronizer in one cycle
 set_max_delay -ignore_clock_latency 888.9 -from [get_ports core_rst_n]
 # asynchronous input: hold is meaningless before the synchronizer

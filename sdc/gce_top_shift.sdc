@@ -47,6 +47,7 @@ set_output_delay {*}$fabric_outside -max 2000.0 $fabric_outputs
 set_output_delay {*}$fabric_outside -min 0.0 $fabric_outputs
 
 # core reset: asynchronous, into its two-flop synchronizer
+set_input_delay {*}$core_outside 0.0 [get_ports core_rst_n]
 # bounded to the port budget of the shift period
 set_max_delay -ignore_clock_latency 2000.0 -from [get_ports core_rst_n]
 # asynchronous input: hold is meaningless before the synchronizer

@@ -6,22 +6,23 @@ load_stage 4_place
 read_constraints sdc/${design}_func.sdc
 set_routing_rc
 set_global_routing_layer_adjustment $min_route_layer-$max_route_layer 0.25
-global_route -allow_congestion -congestion_report_file [report_file congestion_markers.rpt]
+# routed without timing weights: estimating slack in every rip-up round kept the top
+# in global routing for over a quarter of an hour
+global_route -verbose -allow_congestion -critical_nets_percentage 0 -congestion_report_file [report_file congestion_markers.rpt]
 
-# gcell of a coordinate on an evenly spaced grid
-proc gcell_index {lines value} {
-  set step [expr {[lindex $lines 1] - [lindex $lines 0]}]
-  set index [expr {($value - [lindex $lines 0]) / $step}]
-  return [expr {max(0, min([llength $lines] - 2, $index))}]
-}
-
-# demand against tracks in each gcell, from the route guides
-proc layer_usage {layers} {
+# east-west use of the given layers: for each gcell row and each boundary between gcell
+# columns, the nets whose route guides cross it; the grid lists where each gcell starts,
+# so the die's far edges close the last ones
+proc crossings {layers} {
   set block_db [ord::get_db_block]
   set grid [$block_db getGCellGrid]
-  set xs [$grid getGridX]
-  set ys [$grid getGridY]
-  set demand {}
+  set xs [concat [$grid getGridX] [[$block_db getDieArea] xMax]]
+  set ys [concat [$grid getGridY] [[$block_db getDieArea] yMax]]
+  set x_step [expr {[lindex $xs 1] - [lindex $xs 0]}]
+  set y_step [expr {[lindex $ys 1] - [lindex $ys 0]}]
+  set last_column [expr {[llength $xs] - 2}]
+  set last_row [expr {[llength $ys] - 2}]
+  array set count {}
   foreach net [$block_db getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
       continue
@@ -32,18 +33,18 @@ proc layer_usage {layers} {
         continue
       }
       set box [$guide getBox]
-      set first_column [gcell_index $xs [$box xMin]]
-      set last_column [gcell_index $xs [expr {[$box xMax] - 1}]]
-      set first_row [gcell_index $ys [$box yMin]]
-      set last_row [gcell_index $ys [expr {[$box yMax] - 1}]]
-      for {set column $first_column} {$column <= $last_column} {incr column} {
-        for {set row $first_row} {$row <= $last_row} {incr row} {
-          dict incr demand "$layer $column $row"
+      set first_column [expr {min($last_column, ([$box xMin] - [lindex $xs 0]) / $x_step)}]
+      set end_column [expr {min($last_column, ([$box xMax] - 1 - [lindex $xs 0]) / $x_step)}]
+      set first_row [expr {min($last_row, ([$box yMin] - [lindex $ys 0]) / $y_step)}]
+      set end_row [expr {min($last_row, ([$box yMax] - 1 - [lindex $ys 0]) / $y_step)}]
+      for {set column [expr {$first_column + 1}]} {$column <= $end_column} {incr column} {
+        for {set row $first_row} {$row <= $end_row} {incr row} {
+          incr count($layer,$column,$row)
         }
       }
     }
   }
-  return [list $xs $ys $demand]
+  return [list $xs $ys [array get count]]
 }
 
 # track capacity of a gcell on a layer, along the layer's direction

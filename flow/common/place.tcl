@@ -39,10 +39,16 @@ set handle [open [report_file scan_chains.txt] w]
 puts $handle [join $chain_report "\n"]
 close $handle
 
+# the functional constraints hold scan_en and test_mode constant, and repair would leave
+# their fanout unbuffered, so it runs without that case analysis, restored after
 estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+read_constraints sdc/${design}_func.sdc
 detailed_placement
 check_placement -verbose
+global_connect
+check_supplies
 check_constraints
 
 source flow/common/report.tcl

@@ -41,6 +41,21 @@ proc report_stage {stage} {
   }
   close $handle
 
+  # the ten worst endpoints over every path group
+  set ends [find_timing_paths -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack]
+  set ends [lrange [lsort -command {apply {{a b} {expr {[get_property $a slack] < [get_property $b slack] ? -1 : 1}}}} $ends] 0 9]
+  set handle [open [report_file ${stage}_worst_ten.txt] w]
+  puts $handle "slack_ps startpoint endpoint"
+  foreach path_end $ends {
+    puts $handle [format "%.1f %s %s" [get_property $path_end slack] \
+      [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+  }
+  close $handle
+  if {[llength $ends] > 0} {
+    report_checks -path_delay max -to [get_property [lindex $ends 0] endpoint] -fields {slew cap input_pins fanout} -digits 1 \
+      > [report_file ${stage}_worst_path.txt]
+  }
+
   report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end > [report_file ${stage}_worst_endpoints.txt]
   report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format summary > [report_file ${stage}_worst_paths.txt]
   report_checks -path_delay max -group_path_count 3 -fields {slew cap input_pins fanout} -digits 1 > [report_file ${stage}_worst_paths_full.txt]

@@ -10,13 +10,13 @@ proc scan_port_net {name} {
   return [$bterm getNet]
 }
 
-# the flops that synthesis found inside gce_sync
+# the flops that synthesis found inside gce_sync, named as the database escapes them
 proc scan_sync_flops {} {
   global out
   set names {}
   set handle [open $out/sync_flops.txt]
   foreach name [split [read -nonewline $handle] "\n"] {
-    dict set names $name 1
+    dict set names [string map {[ \\[ ] \\]} $name] 1
   }
   close $handle
   return $names
@@ -29,6 +29,7 @@ proc scan_swap_flops {} {
   set scan_enable [scan_port_net scan_en]
   set sync [scan_sync_flops]
   set swapped 0
+  set kept 0
   foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
     if {![regexp {^DFFHQNx([123])_ASAP7_75t_(L|R|SL)$} $master_name -> size flavour]} {
@@ -36,6 +37,7 @@ proc scan_swap_flops {} {
     }
     set name [$inst getName]
     if {[dict exists $sync $name]} {
+      incr kept
       continue
     }
     set connections {}
@@ -70,7 +72,7 @@ proc scan_swap_flops {} {
     $test_enable connect $scan_enable
     incr gates
   }
-  puts "scan: $swapped flops swapped, [dict size $sync] synchronizer flops kept, $gates clock gates on scan_en"
+  puts "scan: $swapped flops swapped, $kept of [dict size $sync] synchronizer flops kept, $gates clock gates on scan_en"
 }
 
 proc scan_tied_low {net} {

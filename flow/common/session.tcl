@@ -90,3 +90,22 @@ proc check_constraints {} {
     error "constraints: check_setup reports problems"
   }
 }
+
+# every supply pin on its net, and each supply one connected grid
+proc check_supplies {} {
+  set unconnected 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        incr unconnected
+      }
+    }
+  }
+  puts "supplies: $unconnected supply pins on no net"
+  if {$unconnected > 0} {
+    error "supplies: $unconnected supply pins on no net"
+  }
+  foreach net {VDD VSS} {
+    check_power_grid -net $net
+  }
+}

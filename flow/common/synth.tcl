@@ -21,6 +21,14 @@ read_slang {*}$slang_args {*}$::env(FLOW_RTL)
 setattr -unset init
 hierarchy -check -top $design
 
+# hardened blocks take no parameters in the netlist
+foreach module $blackboxes {
+  set cells [tee -q -s result.string dump $design/t:$module]
+  foreach {match name} [regexp -all -inline {parameter \\(\S+)} $cells] {
+    setparam -unset $name $design/t:$module
+  }
+}
+
 synth -top $design -flatten -noabc -run :fine
 synth -top $design -flatten -noabc -run fine:check
 chformal -remove
@@ -67,4 +75,6 @@ foreach cell [tee -q -s result.string select -list a:src=*gce_sync.sv* t:DFF* %i
 }
 close $handle
 
-write_verilog -noexpr -noattr -nohex -nodec $out/1_synth.v
+# the netlist appears only once it is complete
+write_verilog -noexpr -noattr -nohex -nodec $out/1_synth.v.partial
+file rename -force $out/1_synth.v.partial $out/1_synth.v

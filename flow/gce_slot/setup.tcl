@@ -1,8 +1,8 @@
 set design gce_slot
 
 # outline: a multiple of 1.728 um across and 8.64 um up, so both orientations share the top's grid
-set die_width 126.144
-set die_height 103.68
+set die_width 146.88
+set die_height 129.6
 set utilization_target 56.0
 
 # core: two rows in from the north and south edges, so the outer rails keep their vias

@@ -2,54 +2,79 @@
 set spine_layers {M2 M4 M6}
 set spine_bottom [ord::microns_to_dbu [expr {$margin_height + $slot_height}]]
 set spine_top [ord::microns_to_dbu [expr {$margin_height + $slot_height + $spine_height}]]
-lassign [layer_usage $spine_layers] xs ys demand
+lassign [crossings $spine_layers] xs ys counts
+array set count $counts
+set columns [expr {[llength $xs] - 1}]
+set rows [expr {[llength $ys] - 1}]
 
-set handle [open [report_file spine_congestion.txt] w]
-puts $handle "layer gcells demand tracks average_pct worst_pct"
-set map {}
+# tracks of each layer in each gcell row
 foreach layer $spine_layers {
-  set total_demand 0
-  set total_tracks 0.0
-  set worst 0.0
-  set gcells 0
-  for {set column 0} {$column < [llength $xs] - 1} {incr column} {
-    for {set row 0} {$row < [llength $ys] - 1} {incr row} {
-      set x1 [lindex $xs $column]
-      set x2 [lindex $xs $column + 1]
-      set y1 [lindex $ys $row]
-      set y2 [lindex $ys $row + 1]
-      set used [expr {[dict exists $demand "$layer $column $row"] ? [dict get $demand "$layer $column $row"] : 0}]
-      set tracks [gcell_tracks $layer $x1 $y1 $x2 $y2]
-      dict set map "$column $row $layer" [list $used $tracks]
-      if {$y1 < $spine_bottom || $y2 > $spine_top} {
-        continue
-      }
-      incr gcells
-      incr total_demand $used
-      set total_tracks [expr {$total_tracks + $tracks}]
-      set worst [expr {max($worst, 100.0 * $used / $tracks)}]
+  set pitch [ord::dbu_to_microns [[[ord::get_db_tech] findLayer $layer] getPitch]]
+  for {set row 0} {$row < $rows} {incr row} {
+    set tracks($layer,$row) [expr {[ord::dbu_to_microns [expr {[lindex $ys [expr {$row + 1}]] - [lindex $ys $row]}]] / $pitch}]
+  }
+}
+set spine_rows {}
+for {set row 0} {$row < $rows} {incr row} {
+  if {[lindex $ys $row] >= $spine_bottom && [lindex $ys [expr {$row + 1}]] <= $spine_top} {
+    lappend spine_rows $row
+  }
+}
+
+# every cut across the spine at a gcell boundary: nets crossing it against the tracks
+set handle [open [report_file spine_congestion.txt] w]
+puts $handle "layer cuts tracks average_nets worst_nets worst_at_um average_pct worst_pct"
+foreach layer [concat $spine_layers [list [join $spine_layers +]]] {
+  set layer_list [split $layer +]
+  set available 0.0
+  foreach row $spine_rows {
+    foreach one $layer_list {
+      set available [expr {$available + $tracks($one,$row)}]
     }
   }
-  set line [format "%s %d %d %.0f %.1f %.1f" $layer $gcells $total_demand $total_tracks [expr {100.0 * $total_demand / $total_tracks}] $worst]
+  set total 0
+  set worst 0
+  set worst_column 0
+  for {set column 1} {$column < $columns} {incr column} {
+    set nets 0
+    foreach row $spine_rows {
+      foreach one $layer_list {
+        if {[info exists count($one,$column,$row)]} {
+          incr nets $count($one,$column,$row)
+        }
+      }
+    }
+    incr total $nets
+    if {$nets > $worst} {
+      set worst $nets
+      set worst_column $column
+    }
+  }
+  set average [expr {double($total) / ($columns - 1)}]
+  set line [format "%s %d %.0f %.0f %d %.1f %.1f %.1f" $layer [expr {$columns - 1}] $available $average $worst \
+    [ord::dbu_to_microns [lindex $xs $worst_column]] [expr {100.0 * $average / $available}] [expr {100.0 * $worst / $available}]]
   puts $handle $line
   puts "spine: $line"
 }
 close $handle
 
-# per-gcell use of the east-west layers, for the picture
+# per-gcell share of the east-west tracks crossed at its west edge, for the picture
 set handle [open [report_file congestion_map.txt] w]
-puts $handle "[llength $xs] [llength $ys]"
-for {set row 0} {$row < [llength $ys] - 1} {incr row} {
+puts $handle "$columns $rows [ord::dbu_to_microns $spine_bottom] [ord::dbu_to_microns $spine_top] [ord::dbu_to_microns [lindex $ys 0]] [ord::dbu_to_microns [lindex $ys end]]"
+for {set row 0} {$row < $rows} {incr row} {
+  set available 0.0
+  foreach layer $spine_layers {
+    set available [expr {$available + $tracks($layer,$row)}]
+  }
   set line {}
-  for {set column 0} {$column < [llength $xs] - 1} {incr column} {
-    set used 0
-    set tracks 0.0
+  for {set column 0} {$column < $columns} {incr column} {
+    set nets 0
     foreach layer $spine_layers {
-      lassign [dict get $map "$column $row $layer"] layer_used layer_tracks
-      incr used $layer_used
-      set tracks [expr {$tracks + $layer_tracks}]
+      if {[info exists count($layer,$column,$row)]} {
+        incr nets $count($layer,$column,$row)
+      }
     }
-    lappend line [format %.2f [expr {$used / $tracks}]]
+    lappend line [format %.2f [expr {$nets / $available}]]
   }
   puts $handle $line
 }

@@ -10,6 +10,14 @@ set block [ord::get_db_block]
 set south_row_y $margin_height
 set north_row_y [expr {$margin_height + $slot_height + $spine_height}]
 set slots [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq "gce_slot" ? $inst : [continue]}}]
+
+# the die is sized from the planned slot outline, so the slot's own view must match it
+set slot_master [[lindex $slots 0] getMaster]
+set view_width [ord::dbu_to_microns [$slot_master getWidth]]
+set view_height [ord::dbu_to_microns [$slot_master getHeight]]
+if {abs($view_width - $slot_width) > 0.001 || abs($view_height - $slot_height) > 0.001} {
+  error "floorplan: slot view is $view_width x $view_height um, planned $slot_width x $slot_height"
+}
 foreach inst $slots {
   regexp {(\d+)$} [$inst getName] -> index
   if {$index < 4} {
@@ -36,12 +44,37 @@ foreach inst $slots {
     [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
 }
 
-# channels between slot columns carry wires only
+# channels between slot columns carry wires only: blocked, and their rows cut so that
+# no tap or legalized cell lands there
+proc cut_rows_across {block x1 x2 y1 y2} {
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] <= $x1 || [$box xMin] >= $x2 || [$box yMax] <= $y1 || [$box yMin] >= $y2} {
+      continue
+    }
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    lassign [$row getOrigin] origin_x origin_y
+    set orient [$row getOrient]
+    set name [$row getName]
+    set west_sites [expr {($x1 - [$box xMin]) / $site_width}]
+    set east_start [expr {[$box xMin] + (($x2 - [$box xMin] + $site_width - 1) / $site_width) * $site_width}]
+    set east_sites [expr {([$box xMax] - $east_start) / $site_width}]
+    odb::dbRow_destroy $row
+    if {$west_sites > 0} {
+      odb::dbRow_create $block ${name}_west $site [$box xMin] $origin_y $orient HORIZONTAL $west_sites $site_width
+    }
+    if {$east_sites > 0} {
+      odb::dbRow_create $block ${name}_east $site $east_start $origin_y $orient HORIZONTAL $east_sites $site_width
+    }
+  }
+}
 for {set column 1} {$column < 4} {incr column} {
   set x [expr {$strip_width + $column * ($slot_width + $channel_width) - $channel_width}]
   foreach y [list $south_row_y $north_row_y] {
-    odb::dbBlockage_create $block [ord::microns_to_dbu $x] [ord::microns_to_dbu $y] \
-      [ord::microns_to_dbu [expr {$x + $channel_width}]] [ord::microns_to_dbu [expr {$y + $slot_height}]]
+    set box [lmap value [list $x [expr {$x + $channel_width}] $y [expr {$y + $slot_height}]] {ord::microns_to_dbu $value}]
+    odb::dbBlockage_create $block [lindex $box 0] [lindex $box 2] [lindex $box 1] [lindex $box 3]
+    cut_rows_across $block {*}$box
   }
 }
 

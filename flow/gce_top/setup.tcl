@@ -6,8 +6,8 @@ set strip_width 15.552
 set channel_width 6.912
 set margin_height 8.64
 set spine_height 51.84
-set slot_width 126.144
-set slot_height 103.68
+set slot_width 146.88
+set slot_height 129.6
 set die_width [expr {2 * $strip_width + 4 * $slot_width + 3 * $channel_width}]
 set die_height [expr {2 * $margin_height + 2 * $slot_height + $spine_height}]
 

@@ -1,0 +1,49 @@
+Run table
+=========
+
+Placement figures are at SS with 5% OCV and ideal clocks. Overflow is the
+global router's. DRC is not counted before routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Level
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - r04
+     - gce_slot
+     - c4ee6d6
+     - global and detailed placement
+     - -48.7
+     - -1,288
+     - -8.2
+     - not run
+     - not run
+     - 126.144 x 103.68 um, 84.5% placed
+   * - r05
+     - gce_top
+     - c4ee6d6
+     - placement, global route
+     - -229.5
+     - -7,056
+     - -8.1
+     - 0
+     - not run
+     - 556.416 x 276.48 um
+   * - r06
+     - gce_slot
+     - 0611cdf
+     - global and detailed placement
+     - +16.6
+     - 0
+     - -8.2
+     - not run
+     - not run
+     - 146.88 x 129.6 um, 56.2% starting, 56.6% placed
