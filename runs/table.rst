@@ -47,3 +47,13 @@ global router's. DRC is not counted before routing.
      - not run
      - not run
      - 146.88 x 129.6 um, 56.2% starting, 56.6% placed
+   * - r07
+     - gce_top
+     - b6bf808
+     - placement
+     - -94.2
+     - -1,032
+     - -7.9
+     - 1,162 (spine step, RTL b2bc96a)
+     - not run
+     - 639.36 x 328.32 um, 76.3% with slots

@@ -20,20 +20,20 @@ done yet.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Sustained throughput, workload | at least 12 pixels per cycle | 12.552 | signoff bench, `test=workload` | 1606a61 |
-| Slot setup at SS, 5% OCV, placed, ideal clock | slack at least 0 (placement aim -45 ps) | +16.6 ps, TNS 0 | r06 | 0611cdf |
-| Top setup at SS, 5% OCV, placed, ideal clock | slack at least 0 (placement aim -45 ps) | TOPWNS | r06 | TOPCOMMIT |
+| Sustained throughput, workload | at least 12 pixels per cycle | 12.474 | signoff bench, `test=workload` | b6bf808 |
+| Slot setup at SS, 5% OCV, placed, ideal clock | slack at least 0 (placement aim -45 ps) | +16.6 ps, TNS 0 | r06 | b387111 |
+| Top setup at SS, 5% OCV, placed, ideal clock | slack at least 0 (placement aim -45 ps) | -94.2 ps, TNS -1,032 ps | r07 | b6bf808 |
 | Hold at SS and FF, both modes | slack at least 0 | not run (no clock tree) | | |
-| Slot starting utilization | 56% | 56.2% at floorplan, 56.6% placed | r06 | 0611cdf |
-| Channels between slots | at most 8 um | 6.912 um | r06 | 0611cdf |
-| SLVT share, slot | at most 32% of cells | 8.8% placed | r06 | 0611cdf |
-| SLVT share, top | at most 32% of cells | TOPSLVT placed | r06 | TOPCOMMIT |
-| Spine congestion (review R10) | M4 and M6 under 70% | no overflow; spine guides up to 45% on average | r05 | c4ee6d6 |
+| Slot starting utilization | 56% | 55.3% at floorplan, 56.6% placed | r06 | b387111 |
+| Channels between slots | at most 8 um | 6.912 um | r07 | b6bf808 |
+| SLVT share, slot | at most 32% of cells | 8.8% placed | r06 | b387111 |
+| SLVT share, top | at most 32% of cells | 5.1% placed | r07 | b6bf808 |
+| Spine congestion (review R10) | M4 and M6 under 70% | old die: no overflow; resized die: 1,162 overflow, M4 45% average and 73.5% worst in the spine | r05, r07 | c4ee6d6, b2bc96a |
 | Slot cells, first synthesis | planned 26,000 | 44,228 | r04 | c4ee6d6 |
 | Top's own cells, first synthesis | planned 15,000 | 45,744 | r05 | c4ee6d6 |
 | Static IR drop | at most 3% per rail (1.0% slot, 2.0% top) | not run | | |
 | Port budgets and flat timing, eight contexts | met | not run | | |
-| Bench mutants (all / control) | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 | signoff mutants | 1606a61 |
+| Bench mutants (all / control) | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 | signoff mutants | 1606a61 (passed again on b387111) |
 | Coverage, lines and branches | 90% | passed | r03 | c4ee6d6 |
 | Four-state reset simulation | no unknown control output | passes | `make fourstate` | 1606a61 |
 
@@ -46,7 +46,10 @@ figure, not a sign-off figure.
 - Clock tree, routing, GDS and every sign-off check that needs them (timing
   with parasitics, hold, clocks, power, IR drop, DRC, LVS, equivalence,
   gate-level simulation), at both levels.
-- The top's placed setup slack (see the table and record r06).
+- The top's placed setup slack: the output slice of `rgba0` misses by 94 ps,
+  mostly wire from the west slots' packers to the east strip (record r07).
+  A register stage at mid-die is the fix.
+- Spine congestion on the resized die (record r07).
 - Both levels are well over their planned cell counts. The slot is sized for
   56% starting utilization at its real area (146.88 x 129.6 um), and the die
   grew to 639.36 x 328.32 um. The top's own logic is at 45,744 cells, just
