@@ -136,4 +136,6 @@ that covers the case. The results are in the run table in runs/.
      - serious
      - The top accepts and drops such blocks. They get no release, seam or
        pixels and count for no neighbour or completion.
-     - ``crop`` (canvas of 448 from two 256-wide tiles)
+     - ``crop`` (a grid of 80x48 tiles cropped to 200 x 80, so the last
+       block of each tile row lies wholly outside), ``orientations``,
+       ``reset_min``
