@@ -92,7 +92,7 @@ FLOW_BAD_CHECK = CHECK_FLOORPLAN=$(FLOW_BUILD)/gce_slot/2_floorplan.odb CHECK_LI
 flow-check-bad: $(FLOW_BUILD)/gce_slot/4_place.odb
 	@mkdir -p $(FLOW_BAD)
 	cp $(FLOW_BUILD)/gce_slot/sync_flops.txt $(FLOW_BAD)/
-	FLOW_OUT=$(FLOW_BAD) openroad -no_splash -exit scripts/make_bad_floorplan.tcl > $(FLOW_BAD)/make_bad.log 2>&1
+	FLOW_PLACED=$(FLOW_BUILD)/gce_slot/4_place.odb FLOW_OUT=$(FLOW_BAD) openroad -no_splash -exit scripts/make_bad_floorplan.tcl > $(FLOW_BAD)/make_bad.log 2>&1
 	sed -e 's/^set max_route_layer M6$$/set max_route_layer M7/' -e 's/^set utilization_target .*/set utilization_target 70.0/' \
 	  flow/gce_slot/setup.tcl > $(FLOW_BAD)/setup.tcl
 	if CHECK_SETUP=flow/gce_slot/setup.tcl CHECK_ODB=$(FLOW_BAD)/moved_pin.odb $(FLOW_BAD_CHECK) > $(FLOW_BAD)/moved_pin.txt 2>&1; then exit 1; fi

@@ -1,4 +1,4 @@
-read_db build/flow/gce_slot/4_place.odb
+read_db $::env(FLOW_PLACED)
 set block [ord::get_db_block]
 
 # a placed slot with one sram moved onto its partner

@@ -6,9 +6,10 @@ load_stage 4_place
 read_constraints sdc/${design}_func.sdc
 set_routing_rc
 set_global_routing_layer_adjustment $min_route_layer-$max_route_layer 0.25
-# routed without timing weights: estimating slack in every rip-up round kept the top
-# in global routing for over a quarter of an hour
-global_route -verbose -allow_congestion -critical_nets_percentage 0 -congestion_report_file [report_file congestion_markers.rpt]
+# routed without timing weights and with ten rip-up rounds at most: the full fifty, with
+# slack estimated in each, kept the top in global routing for over half an hour
+global_route -verbose -allow_congestion -critical_nets_percentage 0 -congestion_iterations 10 \
+  -congestion_report_file [report_file congestion_markers.rpt]
 
 # east-west use of the given layers: for each gcell row and each boundary between gcell
 # columns, the nets whose route guides cross it; the grid lists where each gcell starts,

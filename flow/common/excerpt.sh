@@ -36,6 +36,12 @@ spine)
   echo "global route ($dir/logs/congestion.log)"
   sed -n '/Final congestion report/,/^Total /p' "$dir/logs/congestion.log"
   grep -E "GRT-0018|GRT-0303" "$dir/logs/congestion.log"
+  if [ -s "$reports/congestion_markers.rpt" ]; then
+    echo
+    echo "overflow gcells by direction, and the nets in the most of them ($reports/congestion_markers.rpt)"
+    grep -o "violation type: [A-Za-z]*" "$reports/congestion_markers.rpt" | sort | uniq -c
+    grep -A1 "violation type" "$reports/congestion_markers.rpt" | grep -o "srcs: .*" | sort | uniq -c | sort -rn | head -4 | cut -c1-120
+  fi
   echo
   echo "spine use of the east-west layers ($reports/spine_congestion.txt)"
   cat "$reports/spine_congestion.txt"

@@ -4,13 +4,14 @@ set out $::env(FLOW_OUT)
 source flow/$block/setup.tcl
 set_thread_count $::env(FLOW_THREADS)
 
-# views of hardened blocks, written by their own flow
+# views of hardened blocks, written by their own flow beside this one
 set block_lefs {}
 set block_libs {}
 foreach child $blackboxes {
-  lappend block_lefs build/flow/$child/abstract/$child.lef
+  set views [file dirname $out]/$child/abstract
+  lappend block_lefs $views/$child.lef
   foreach corner $timing_corners {
-    dict lappend block_libs $corner build/flow/$child/abstract/${child}_$corner.lib
+    dict lappend block_libs $corner $views/${child}_$corner.lib
   }
 }
 

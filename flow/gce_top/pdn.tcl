@@ -5,23 +5,26 @@ set_voltage_domain -power VDD -ground VSS
 
 # top cells: rails on M1 and M2, M5 and M6 straps as in the slot
 # M8 runs over every M6 strap of both slot rows (VSS at 4.32 um past each 8.64 um
-# step, VDD on the step), so each M6 pin meets M8 through a via stack with an M7 landing;
-# M9 crosses M8 and carries the pins
+# step, VDD on the step); M6 and M8 meet only through narrow M7 straps, because a
+# direct M6 to M8 stack puts an M7 bar along every strap and leaves M7 no vertical
+# track across a slot; M9 crosses M8 and carries the pins
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 3.336 -pitch 6.912 -offset 0.648
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 4.032 -pitch 8.64 -offset 3.78
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 8.096 -pitch 17.28 -offset 4.32 -extend_to_boundary
 add_pdn_stripe -grid core -layer M8 -width 1.0 -spacing 3.32 -pitch 8.64 -offset 3.78 -extend_to_boundary
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 7.04 -pitch 17.28 -offset 8.424 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M8}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# slots: their M6 pins meet the M8 mesh
+# slots: their M6 pins meet the M7 straps
 define_pdn_grid -name slot -macro -cells gce_slot -halo 1.08
-add_pdn_connect -grid slot -layers {M6 M8}
+add_pdn_connect -grid slot -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen
