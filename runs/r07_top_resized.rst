@@ -58,24 +58,34 @@ budget (one cycle for about 250 um) asks. It has not been made.
      - 4.2%
      - 5.1%
 
-Spine congestion on the resized die (global route after placement, RTL of
-commit b2bc96a) is worse than on the old die of record r05, which had no
-overflow::
+Spine congestion on the resized die, global route after placement (10
+rip-up rounds), RTL of commit b6bf808 and flow scripts of commit 3ad435f::
 
     Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
-    M2             1554533        468383           30.13%             1 /  0 / 50
-    M3             2010866        320723           15.95%             0 /  1 / 908
-    M4             1527003        545080           35.70%             2 /  0 / 76
-    M6              979243        247249           25.25%             1 /  0 / 128
-    M7              938732           733            0.08%             0 /  0 /  0
-    Total          8493938       1692653           19.93%             4 /  1 / 1162
+    M2             1554285        463446           29.82%             1 /  0 /  3
+    M3             2010866        309212           15.38%             0 /  1 / 681
+    M4             1527003        543530           35.59%             1 /  0 /  4
+    M6              986434        257577           26.11%             1 /  0 / 132
+    M7              971071          2757            0.28%             0 /  0 /  0
+    Total          8533220       1678967           19.68%             4 /  1 / 821
 
     layer    cuts tracks average_nets worst_nets worst_at_um average_pct worst_pct
-    M4       1120 1069   481          785        303.2       45.0        73.5
-    M6       1120 802    220          506        294.7       27.5        63.1
+    M4       1120 1069   480          741        303.2       44.9        69.3
+    M6       1120 802    230          490        301.0       28.6        61.1
 
-Across the spine M4 averages 45% and reaches 73.5% at its centre, over the
-70% of the plan. Most of the overflow is on M3, the vertical layer that takes
-the wiring between the slots' spine edges and the spine. M7 carries almost
-nothing, so nets that cross a slot are not yet using it. The cause has not
-been analysed further, and the spine height stands at 51.84 um until it is.
+Across the spine M4 averages 45% and reaches 69.3% at its centre, just under
+the 70% of the plan, and the spine itself has 8 overflowing gcells. 681 of
+the 821 overflowing gcells belong to three nets that each run 227 gcells
+straight down over a north-row slot on M3. They join the scan ports on the
+north edge to the north-row slots' scan pins on their spine edges. The router
+also treats M7 over every slot as fully used, although the slot's abstract
+blocks only M1 to M6, so nets cannot cross a slot on M7 as the plan intends.
+That cause is not found yet.
+
+An earlier run on the same die joined the slots' M6 power pins to M8 with a
+146.88 um M7 bar on every strap, which left M7 no vertical track over a slot
+(1,162 overflowing gcells, M3 908). The slots now meet the M8 mesh through
+0.544 um M7 straps at a 17.28 um pitch (commit 3ad435f).
+
+The spine height stands at 51.84 um. The scan routing from the north edge and
+the M7 blockage over the slots are the next work.

@@ -54,6 +54,6 @@ global router's. DRC is not counted before routing.
      - -94.2
      - -1,032
      - -7.9
-     - 1,162 (spine step, RTL b2bc96a)
+     - 821 gcells (flow scripts 3ad435f)
      - not run
      - 639.36 x 328.32 um, 76.3% with slots

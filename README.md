@@ -28,7 +28,7 @@ done yet.
 | Channels between slots | at most 8 um | 6.912 um | r07 | b6bf808 |
 | SLVT share, slot | at most 32% of cells | 8.8% placed | r06 | b387111 |
 | SLVT share, top | at most 32% of cells | 5.1% placed | r07 | b6bf808 |
-| Spine congestion (review R10) | M4 and M6 under 70% | old die: no overflow; resized die: 1,162 overflow, M4 45% average and 73.5% worst in the spine | r05, r07 | c4ee6d6, b2bc96a |
+| Spine congestion (review R10) | M4 and M6 under 70% | M4 69.3% and M6 61.1% worst in the spine; 821 overflowing gcells on the die, 681 of them three scan nets over the north slots | r07 | b6bf808, flow 3ad435f |
 | Slot cells, first synthesis | planned 26,000 | 44,228 | r04 | c4ee6d6 |
 | Top's own cells, first synthesis | planned 15,000 | 45,744 | r05 | c4ee6d6 |
 | Static IR drop | at most 3% per rail (1.0% slot, 2.0% top) | not run | | |
@@ -49,7 +49,9 @@ figure, not a sign-off figure.
 - The top's placed setup slack: the output slice of `rgba0` misses by 94 ps,
   mostly wire from the west slots' packers to the east strip (record r07).
   A register stage at mid-die is the fix.
-- Spine congestion on the resized die (record r07).
+- Global-route overflow on the resized die: three scan nets from the north
+  edge run over the north-row slots, and M7 over the slots is treated as
+  fully used (record r07).
 - Both levels are well over their planned cell counts. The slot is sized for
   56% starting utilization at its real area (146.88 x 129.6 um), and the die
   grew to 639.36 x 328.32 um. The top's own logic is at 45,744 cells, just
