@@ -69,3 +69,5 @@ ideal clock.
     ok: starting utilization 55.3% at floorplan (cells after scan swap plus SRAMs over core: 6544 + 3872 um2 over 18821 um2; 55.8% with taps)
     ok: chain 0: scan_in[0] to scan_out[0] through 4186 flops on core_clk
     ok: chain 1: scan_in[1] to scan_out[1] through 4187 flops on core_clk
+
+.. image:: pictures/gce_slot_place.png

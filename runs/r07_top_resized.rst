@@ -89,3 +89,7 @@ An earlier run on the same die joined the slots' M6 power pins to M8 with a
 
 The spine height stands at 51.84 um. The scan routing from the north edge and
 the M7 blockage over the slots are the next work.
+
+.. image:: pictures/gce_top_place.png
+
+.. image:: pictures/gce_top_congestion.png
