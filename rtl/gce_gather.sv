@@ -59,6 +59,9 @@ module gce_gather
     logic                  merge_ready;
     logic [3:0]            pixels;
     logic [OUT_W-1:0]      merged;
+    logic                  mid_valid;
+    logic                  mid_ready;
+    logic [OUT_W-1:0]      mid_data;
     logic                  out_valid;
     logic [OUT_W-1:0]      out_data;
     logic [3:0]            out_pixels;
@@ -110,14 +113,30 @@ module gce_gather
       merged = {pixels, beat_last[slot], slot, beat_user[slot], beat_data[slot]};
     end
 
+    // the packers stand by their slots, up to 600 um from the output strip:
+    // the merged word is registered once at mid-die and again at the strip,
+    // so that no cycle carries more than about 300 um of wire
     gce_slice #(
       .WIDTH (OUT_W)
-    ) u_out_slice (
+    ) u_mid_slice (
       .clk       (clk),
       .rst_n     (rst_n),
       .in_valid  (pick_valid),
       .in_ready  (merge_ready),
       .in_data   (merged),
+      .out_valid (mid_valid),
+      .out_ready (mid_ready),
+      .out_data  (mid_data)
+    );
+
+    gce_slice #(
+      .WIDTH (OUT_W)
+    ) u_out_slice (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .in_valid  (mid_valid),
+      .in_ready  (mid_ready),
+      .in_data   (mid_data),
       .out_valid (out_valid),
       .out_ready (rgba_tready[g] && port_enable),
       .out_data  (out_data)
