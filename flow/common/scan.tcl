@@ -154,6 +154,10 @@ proc scan_release_port {bterm prune} {
     odb::dbNet_destroy $net
     set net $next
   }
+  # a net that stays keeps the port's name, which a written netlist would join to the port
+  if {$net ne "NULL" && [llength [$net getBTerms]] == 0 && [$net getName] eq [$bterm getName]} {
+    $net rename "[$bterm getName]_released"
+  }
 }
 
 # stitch the scan flops of each clock domain into its chains by placement
