@@ -3,20 +3,25 @@
 SHELL := /bin/bash
 SIGNOFF_JOBS ?= 4
 
-.PHONY: all test ci bench model signoff-function signoff-early clean-ci
+.PHONY: all test ci ci-checks bench model signoff-function signoff-early signoff signoff-runs own-checks handoff
 
 all: flow
 
 include tb/bench.mk
 include mk/model.mk
 include mk/flow.mk
+include mk/own.mk
 include mk/checks.mk
 
 # landing checks: RTL function at both levels, the slot through global placement,
-# early constraint checks on both levels, floorplan and scan targets
+# early constraint checks on both levels, floorplan and scan targets; the top's early
+# check reads the placed slot's views, so that no routing runs here
 test: ci
 
-ci: signoff-function flow-ci signoff-early
+ci:
+	$(MAKE) ci-checks FLOW_ABSTRACT_STAGE=4_place
+
+ci-checks: signoff-function flow-ci signoff-early
 
 signoff-function:
 	signoff run signoff/gce_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/ci/top-function
@@ -25,3 +30,29 @@ signoff-function:
 signoff-early: flow-place-gce_slot flow-abstract-gce_slot flow-synth-gce_top
 	signoff run signoff/gce_slot.toml --early build/flow/gce_slot/4_place.odb -j $(SIGNOFF_JOBS) --out build/ci/slot-early
 	signoff run signoff/gce_top.toml --early build/flow/gce_top/1_synth.v -j $(SIGNOFF_JOBS) --out build/ci/top-early
+
+# sign-off: both levels to GDS, the command on each (slot first, since the top's
+# levels check reads the slot's run), then the project's own checks
+signoff: signoff-runs own-checks
+
+signoff-runs: flow-gds-gce_slot flow-abstract-gce_slot flow-gds-gce_top
+	signoff run signoff/gce_slot.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/gce_top.toml -j $(SIGNOFF_JOBS)
+
+own-checks: signoff-runs
+	$(MAKE) scan-shift-slot scan-shift-top SCAN_STAGE=final
+	$(MAKE) fourstate
+	$(MAKE) own-targets
+
+# hand-off views of both levels: GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC
+HANDOFF := build/handoff
+handoff: signoff-runs flow-abstract-gce_top
+	rm -rf $(HANDOFF)
+	for level in gce_slot gce_top; do \
+	  mkdir -p $(HANDOFF)/$$level; \
+	  cp build/flow/$$level/final.gds build/flow/$$level/abstract/$$level.lef build/flow/$$level/abstract/$${level}_*.lib $(HANDOFF)/$$level/; \
+	  cp build/signoff/$$level/layout/final.v $(HANDOFF)/$$level/$$level.v; \
+	  cp build/signoff/$$level/parasitics/*.spef $(HANDOFF)/$$level/; \
+	  cp sdc/$${level}_*.sdc $(HANDOFF)/$$level/; \
+	done
+	ls -l $(HANDOFF)/*
