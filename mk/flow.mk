@@ -13,11 +13,20 @@ FLOW_SYNTH_INPUTS = flow/common/synth.tcl flow/common/platform.tcl flow/$(1)/set
 FLOW_FLOORPLAN_INPUTS = $(FLOW_SESSION) flow/common/floorplan.tcl flow/common/scan.tcl flow/$(1)/floorplan.tcl
 FLOW_PDN_INPUTS = $(FLOW_SESSION) flow/common/pdn.tcl flow/$(1)/pdn.tcl
 FLOW_PLACE_INPUTS = $(FLOW_SESSION) flow/common/place.tcl flow/common/scan.tcl flow/common/report.tcl sdc/$(1)_func.sdc
+FLOW_CTS_INPUTS = $(FLOW_SESSION) flow/common/cts.tcl flow/common/balance.tcl flow/$(1)/clock.tcl flow/common/report.tcl sdc/$(1)_func.sdc
+FLOW_GRT_INPUTS = $(FLOW_SESSION) flow/common/grt.tcl flow/$(1)/clock.tcl flow/$(1)/route.tcl flow/common/report.tcl sdc/$(1)_func.sdc
+FLOW_ROUTE_INPUTS = $(FLOW_SESSION) flow/common/route.tcl flow/$(1)/clock.tcl
+FLOW_FINAL_INPUTS = $(FLOW_SESSION) flow/common/final.tcl flow/common/report.tcl sdc/$(1)_func.sdc
+FLOW_GDS_INPUTS = scripts/gds.sh
 
 # the top reads the slot's views from its own flow
 FLOW_VIEWS_gce_top := $(FLOW_BUILD)/gce_slot/abstract.key
 FLOW_VIEW_FILES_gce_top := $(FLOW_BUILD)/gce_slot/abstract/gce_slot.lef
-FLOW_ABSTRACT_STAGE := 4_place
+FLOW_ABSTRACT_STAGE ?= final
+
+# the top's stream takes in the slot's
+FLOW_GDS_KEYS_gce_top := $(FLOW_BUILD)/gce_slot/gds.key
+FLOW_GDS_FILES_gce_top := $(FLOW_BUILD)/gce_slot/final.gds
 
 # each stage runs again only when the hash of its inputs changes: a stage's key
 # covers its own scripts and the key of the stage before it
@@ -40,6 +49,33 @@ $(FLOW_BUILD)/$(1)/3_pdn.key: $(FLOW_BUILD)/$(1)/2_floorplan.key flow-force
 $(FLOW_BUILD)/$(1)/4_place.key: $(FLOW_BUILD)/$(1)/3_pdn.key flow-force
 	@$(FLOW_STAMP) $$@ $(FLOW_BUILD)/$(1)/3_pdn.key $(call FLOW_PLACE_INPUTS,$(1))
 
+$(FLOW_BUILD)/$(1)/5_cts.key: $(FLOW_BUILD)/$(1)/4_place.key flow-force
+	@$(FLOW_STAMP) $$@ $(FLOW_BUILD)/$(1)/4_place.key $(call FLOW_CTS_INPUTS,$(1))
+
+$(FLOW_BUILD)/$(1)/6_grt.key: $(FLOW_BUILD)/$(1)/5_cts.key flow-force
+	@$(FLOW_STAMP) $$@ $(FLOW_BUILD)/$(1)/5_cts.key $(call FLOW_GRT_INPUTS,$(1))
+
+$(FLOW_BUILD)/$(1)/7_route.key: $(FLOW_BUILD)/$(1)/6_grt.key flow-force
+	@$(FLOW_STAMP) $$@ $(FLOW_BUILD)/$(1)/6_grt.key $(call FLOW_ROUTE_INPUTS,$(1))
+
+$(FLOW_BUILD)/$(1)/final.key: $(FLOW_BUILD)/$(1)/7_route.key flow-force
+	@$(FLOW_STAMP) $$@ $(FLOW_BUILD)/$(1)/7_route.key $(call FLOW_FINAL_INPUTS,$(1))
+
+$(FLOW_BUILD)/$(1)/gds.key: $(FLOW_BUILD)/$(1)/final.key $(FLOW_GDS_KEYS_$(1)) flow-force
+	@$(FLOW_STAMP) $$@ $(FLOW_BUILD)/$(1)/final.key $(FLOW_GDS_KEYS_$(1)) $(FLOW_GDS_INPUTS)
+
+$(FLOW_BUILD)/$(1)/5_cts.odb: $(FLOW_BUILD)/$(1)/5_cts.key | $(FLOW_BUILD)/$(1)/4_place.odb
+$(FLOW_BUILD)/$(1)/6_grt.odb: $(FLOW_BUILD)/$(1)/6_grt.key | $(FLOW_BUILD)/$(1)/5_cts.odb
+$(FLOW_BUILD)/$(1)/7_route.odb: $(FLOW_BUILD)/$(1)/7_route.key | $(FLOW_BUILD)/$(1)/6_grt.odb
+
+$(FLOW_BUILD)/$(1)/final.odb: $(FLOW_BUILD)/$(1)/final.key | $(FLOW_BUILD)/$(1)/7_route.odb
+	@mkdir -p $(FLOW_BUILD)/$(1)/logs
+	FLOW_BLOCK=$(1) FLOW_OUT=$(FLOW_BUILD)/$(1) $(FLOW_ENV) \
+	  $(FLOW_OPENROAD) -log $(FLOW_BUILD)/$(1)/logs/final.log flow/common/final.tcl > /dev/null
+
+$(FLOW_BUILD)/$(1)/final.gds: $(FLOW_BUILD)/$(1)/gds.key | $(FLOW_BUILD)/$(1)/final.odb $(FLOW_GDS_FILES_$(1))
+	sh scripts/gds.sh $(1) $(FLOW_BUILD)/$(1) $(FLOW_GDS_FILES_$(1))
+
 $(FLOW_BUILD)/$(1)/2_floorplan.odb: $(FLOW_BUILD)/$(1)/2_floorplan.key | $(FLOW_BUILD)/$(1)/1_synth.v $(FLOW_VIEW_FILES_$(1))
 $(FLOW_BUILD)/$(1)/3_pdn.odb: $(FLOW_BUILD)/$(1)/3_pdn.key | $(FLOW_BUILD)/$(1)/2_floorplan.odb
 $(FLOW_BUILD)/$(1)/4_place.odb: $(FLOW_BUILD)/$(1)/4_place.key | $(FLOW_BUILD)/$(1)/3_pdn.odb
@@ -59,29 +95,36 @@ flow-synth-$(1): $(FLOW_BUILD)/$(1)/1_synth.v
 flow-floorplan-$(1): $(FLOW_BUILD)/$(1)/2_floorplan.odb
 flow-pdn-$(1): $(FLOW_BUILD)/$(1)/3_pdn.odb
 flow-place-$(1): $(FLOW_BUILD)/$(1)/4_place.odb
-.PHONY: flow-synth-$(1) flow-floorplan-$(1) flow-pdn-$(1) flow-place-$(1)
+flow-cts-$(1): $(FLOW_BUILD)/$(1)/5_cts.odb
+flow-grt-$(1): $(FLOW_BUILD)/$(1)/6_grt.odb
+flow-route-$(1): $(FLOW_BUILD)/$(1)/7_route.odb
+flow-final-$(1): $(FLOW_BUILD)/$(1)/final.odb
+flow-gds-$(1): $(FLOW_BUILD)/$(1)/final.gds
+.PHONY: flow-synth-$(1) flow-floorplan-$(1) flow-pdn-$(1) flow-place-$(1) flow-cts-$(1) flow-grt-$(1) flow-route-$(1) flow-final-$(1) flow-gds-$(1)
 endef
 
 $(foreach block,gce_slot gce_top,$(eval $(call flow_block,$(block))))
 
-# slot views for the top: LEF from the placed slot, one Liberty model per corner
-$(FLOW_BUILD)/gce_slot/abstract.key: $(FLOW_BUILD)/gce_slot/$(FLOW_ABSTRACT_STAGE).key flow-force
-	@$(FLOW_STAMP) $@ $< $(FLOW_SESSION) flow/common/abstract.tcl sdc/gce_slot_func.sdc
+# views of a level for the level above and for hand-off: LEF, and one Liberty model
+# per corner, each corner in a session of its own
+define flow_abstract
+$(FLOW_BUILD)/$(1)/abstract.key: $(FLOW_BUILD)/$(1)/$(FLOW_ABSTRACT_STAGE).key flow-force
+	@$(FLOW_STAMP) $$@ $$< $(FLOW_SESSION) flow/common/abstract.tcl sdc/$(1)_func.sdc
 
-$(FLOW_BUILD)/gce_slot/abstract/gce_slot.lef: $(FLOW_BUILD)/gce_slot/abstract.key | $(FLOW_BUILD)/gce_slot/$(FLOW_ABSTRACT_STAGE).odb
-	FLOW_BLOCK=gce_slot FLOW_OUT=$(FLOW_BUILD)/gce_slot FLOW_STAGE=$(FLOW_ABSTRACT_STAGE) FLOW_CORNER=ss FLOW_LEF=1 $(FLOW_ENV) \
-	  $(FLOW_OPENROAD) -log $(FLOW_BUILD)/gce_slot/logs/abstract_ss.log flow/common/abstract.tcl > /dev/null
+$(FLOW_BUILD)/$(1)/abstract/$(1).lef: $(FLOW_BUILD)/$(1)/abstract.key | $(FLOW_BUILD)/$(1)/$(FLOW_ABSTRACT_STAGE).odb
+	FLOW_BLOCK=$(1) FLOW_OUT=$(FLOW_BUILD)/$(1) FLOW_STAGE=$(FLOW_ABSTRACT_STAGE) FLOW_CORNER=ss FLOW_LEF=1 $(FLOW_ENV) \
+	  $(FLOW_OPENROAD) -log $(FLOW_BUILD)/$(1)/logs/abstract_ss.log flow/common/abstract.tcl > /dev/null
 
-$(FLOW_BUILD)/gce_slot/abstract/gce_slot_ff.lib: $(FLOW_BUILD)/gce_slot/abstract.key | $(FLOW_BUILD)/gce_slot/$(FLOW_ABSTRACT_STAGE).odb
-	FLOW_BLOCK=gce_slot FLOW_OUT=$(FLOW_BUILD)/gce_slot FLOW_STAGE=$(FLOW_ABSTRACT_STAGE) FLOW_CORNER=ff FLOW_LEF=0 $(FLOW_ENV) \
-	  $(FLOW_OPENROAD) -log $(FLOW_BUILD)/gce_slot/logs/abstract_ff.log flow/common/abstract.tcl > /dev/null
+$(FLOW_BUILD)/$(1)/abstract/$(1)_%.lib: $(FLOW_BUILD)/$(1)/abstract.key | $(FLOW_BUILD)/$(1)/$(FLOW_ABSTRACT_STAGE).odb
+	FLOW_BLOCK=$(1) FLOW_OUT=$(FLOW_BUILD)/$(1) FLOW_STAGE=$(FLOW_ABSTRACT_STAGE) FLOW_CORNER=$$* FLOW_LEF=0 $(FLOW_ENV) \
+	  $(FLOW_OPENROAD) -log $(FLOW_BUILD)/$(1)/logs/abstract_$$*.log flow/common/abstract.tcl > /dev/null
 
-$(FLOW_BUILD)/gce_slot/abstract/gce_slot_tt.lib: $(FLOW_BUILD)/gce_slot/abstract.key | $(FLOW_BUILD)/gce_slot/$(FLOW_ABSTRACT_STAGE).odb
-	FLOW_BLOCK=gce_slot FLOW_OUT=$(FLOW_BUILD)/gce_slot FLOW_STAGE=$(FLOW_ABSTRACT_STAGE) FLOW_CORNER=tt FLOW_LEF=0 $(FLOW_ENV) \
-	  $(FLOW_OPENROAD) -log $(FLOW_BUILD)/gce_slot/logs/abstract_tt.log flow/common/abstract.tcl > /dev/null
+flow-abstract-$(1): $(FLOW_BUILD)/$(1)/abstract/$(1).lef $(FLOW_BUILD)/$(1)/abstract/$(1)_ff.lib \
+  $(FLOW_BUILD)/$(1)/abstract/$(1)_tt.lib
+.PHONY: flow-abstract-$(1)
+endef
 
-flow-abstract-gce_slot: $(FLOW_BUILD)/gce_slot/abstract/gce_slot.lef $(FLOW_BUILD)/gce_slot/abstract/gce_slot_ff.lib \
-  $(FLOW_BUILD)/gce_slot/abstract/gce_slot_tt.lib
+$(foreach block,gce_slot gce_top,$(eval $(call flow_abstract,$(block))))
 
 # a pin moved to the wrong edge with supply pins and straps lost on one side, settings with
 # a wrong top layer and a utilization target off the floorplan's, and an sram moved onto
@@ -156,5 +199,5 @@ flow-ci: flow-place-gce_slot flow-check-gce_slot flow-check-bad
 # the whole flow as far as it goes
 flow: flow-place-gce_slot flow-check-gce_slot flow-place-gce_top flow-check-gce_top flow-congestion-gce_top flow-pictures flow-excerpts
 
-.PHONY: flow-force flow-abstract-gce_slot flow-check-bad flow-congestion-gce_top flow-pictures flow-excerpts flow-ci flow
+.PHONY: flow-force flow-check-bad flow-congestion-gce_top flow-pictures flow-excerpts flow-ci flow
 flow-force:

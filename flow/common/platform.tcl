@@ -62,3 +62,8 @@ set platform_tie_low {TIELOx1_ASAP7_75t_L L}
 set platform_buffer {BUFx2_ASAP7_75t_L A Y}
 set platform_tap_cell TAPCELL_ASAP7_75t_L
 set platform_clock_gate ICGx1_ASAP7_75t_R
+
+# clock tree, hold repair and fill
+set platform_clock_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set platform_clock_root BUFx24_ASAP7_75t_L
+set platform_fillers {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
