@@ -85,7 +85,8 @@ set_io_pin_constraint -region left:2-[expr {$die_height - 2}] -pin_names [get_po
 set_io_pin_constraint -region right:2-[expr {$die_height - 2}] -pin_names [get_ports rgba*]
 set_io_pin_constraint -region top:[expr {$middle - 60}]-[expr {$middle + 60}] \
   -pin_names [get_ports {ahb_* irq fabric_clk core_rst_n scan_* test_mode}]
-place_pin -pin_name $clock_port -layer $pin_layer_across -location [list $middle $die_height] -pin_size {0.024 0.192}
+place_pin -pin_name $clock_port -layer $pin_layer_across -location [list $middle $die_height] -pin_size {0.024 0.192} \
+  -force_to_die_boundary
 place_pins -hor_layers $pin_layer_up -ver_layers $pin_layer_across -min_distance 0.096 -corner_avoidance 2
 
 # well taps
