@@ -24,7 +24,7 @@ ci:
 ci-checks: signoff-function flow-ci signoff-early
 
 signoff-function:
-	signoff run signoff/gce_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/ci/top-function
+	signoff run signoff/gce_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/ci/top-function
 	signoff run signoff/gce_slot.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/ci/slot-function
 
 signoff-early: flow-place-gce_slot flow-abstract-gce_slot flow-synth-gce_top

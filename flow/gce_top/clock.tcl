@@ -5,8 +5,10 @@ set cts_buffers $platform_clock_buffers
 set cts_cluster_size 24
 set cts_cluster_diameter 20
 
-# leaves more than 12 ps ahead of the median get a delay buffer
-set cts_balanced_clocks {core_clk fabric_clk}
+# leaves more than 12 ps ahead of the median get a delay buffer; the core clock
+# is left alone here, since its slot pins are meant to lead the registers by the
+# slots' own insertion delay and the balancing would count them as early leaves
+set cts_balanced_clocks {fabric_clk}
 set cts_delay_buffer BUFx4_ASAP7_75t_L
 set cts_balance_window 12.0
 
