@@ -21,7 +21,8 @@ FLOW_GDS_INPUTS = scripts/gds.sh
 
 # the top reads the slot's views from its own flow
 FLOW_VIEWS_gce_top := $(FLOW_BUILD)/gce_slot/abstract.key
-FLOW_VIEW_FILES_gce_top := $(FLOW_BUILD)/gce_slot/abstract/gce_slot.lef
+FLOW_VIEW_FILES_gce_top := $(FLOW_BUILD)/gce_slot/abstract/gce_slot.lef $(FLOW_BUILD)/gce_slot/abstract/gce_slot_ff.lib \
+  $(FLOW_BUILD)/gce_slot/abstract/gce_slot_tt.lib
 FLOW_ABSTRACT_STAGE ?= final
 
 # the top's stream takes in the slot's
@@ -174,6 +175,12 @@ $(FLOW_BUILD)/pictures/gce_top_congestion.png: $(FLOW_BUILD)/gce_top/reports/spi
 	@mkdir -p $(FLOW_BUILD)/pictures
 	$(PYTHON_EXE) scripts/congestion_picture.py $(FLOW_BUILD)/gce_top/reports/congestion_map.txt $@ 1
 
+$(FLOW_BUILD)/pictures/%_final.png: $(FLOW_BUILD)/%/final.gds scripts/gds_picture.py
+	@mkdir -p $(FLOW_BUILD)/pictures
+	$(PYTHON_EXE) scripts/gds_picture.py $< $@ 800
+
+flow-pictures-final: $(FLOW_BUILD)/pictures/gce_slot_final.png $(FLOW_BUILD)/pictures/gce_top_final.png
+
 flow-pictures: $(FLOW_BUILD)/pictures/gce_slot_place.png $(FLOW_BUILD)/pictures/gce_top_place.png \
   $(FLOW_BUILD)/pictures/gce_top_congestion.png
 
@@ -199,5 +206,5 @@ flow-ci: flow-place-gce_slot flow-check-gce_slot flow-check-bad
 # the whole flow as far as it goes
 flow: flow-place-gce_slot flow-check-gce_slot flow-place-gce_top flow-check-gce_top flow-congestion-gce_top flow-pictures flow-excerpts
 
-.PHONY: flow-force flow-check-bad flow-congestion-gce_top flow-pictures flow-excerpts flow-ci flow
+.PHONY: flow-force flow-pictures-final flow-check-bad flow-congestion-gce_top flow-pictures flow-excerpts flow-ci flow
 flow-force:

@@ -57,3 +57,23 @@ global router's. DRC is not counted before routing.
      - 821 gcells (flow scripts 3ad435f)
      - not run
      - 639.36 x 328.32 um, 76.3% with slots
+   * - r08
+     - gce_slot
+     - 303edc9 (flow 67496a6)
+     - clock tree, global route and repair
+     - +8.2
+     - 0
+     - +2.0 (FF)
+     - 0
+     - not run
+     - 146.88 x 129.6 um, 63.1% after repair
+   * - r09
+     - gce_slot
+     - 303edc9 (flow 67496a6)
+     - detailed route, GDS, sign-off
+     - +1.6 (SS, extracted)
+     - 0
+     - -1.3 (FF)
+     - 0
+     - 0 (router and kit deck); 18 pin-to-strap shorts
+     - 146.88 x 129.6 um, 63.1%

@@ -24,10 +24,10 @@ $PYTHON_EXE $FLOW_HOME/util/generate_klayout_tech.py --template $platform/KLayou
 
 # the sram models have no layout, as for any stock block
 GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$block -rd in_def=$dir/final.def -rd in_files="$gds" \
-  -rd seal_file= -rd out_file=$dir/final.gds.partial -rd tech_file=$dir/klayout.lyt -rd layer_map= \
+  -rd seal_file= -rd out_file=$dir/final.partial.gds -rd tech_file=$dir/klayout.lyt -rd layer_map= \
   -r $FLOW_HOME/util/def2stream.py > $dir/logs/gds.log 2>&1 || { tail -20 $dir/logs/gds.log; exit 1; }
 if grep -q "ERROR" $dir/logs/gds.log; then
   grep "ERROR" $dir/logs/gds.log | head
   exit 1
 fi
-mv $dir/final.gds.partial $dir/final.gds
+mv $dir/final.partial.gds $dir/final.gds

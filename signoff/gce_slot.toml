@@ -45,3 +45,18 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by placement in the flow; the RTL ties scan_out low"
+
+[[allow]]
+what = "unread_input"
+names = ["blk_tlast"]
+reason = "the loader ends a block on the beat count that follows from its size in blk_tuser; the port keeps the slot's block input a whole AXI4-Stream interface"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_data[27]", "cfg_data[28]", "cfg_data[29]", "cfg_data[30]", "cfg_data[31]"]
+reason = "no slot configuration word has a field above bit 26, so synthesis drops those bits of the write register"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the slot has no test-mode logic: its resets are synchronous inputs and its clock gates take scan_en; the port keeps the slot's pin set as planned"

@@ -4,7 +4,9 @@
 # stays the target, so the delays do not chase each other
 proc clock_leaf_arrivals {clock corner} {
   set by_net {}
-  dict for {pin corners} [dict get [::clock_arrival::latencies] $clock] {
+  # hardened blocks' clock pins lead the registers by their own insertion delay
+  global blackboxes
+  dict for {pin corners} [dict get [::clock_arrival::latencies $blackboxes] $clock] {
     # a session with one corner names it default
     set seconds [expr {[dict exists $corners $corner] ? [dict get $corners $corner] : [lindex [dict values $corners] 0]}]
     set net [get_full_name [get_nets -of_objects $pin]]

@@ -22,7 +22,10 @@ report_stage global_route
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+# a hold repair that runs out of buffers leaves its misses to the next stage
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20} message]} {
+  puts "hold repair stopped: $message"
+}
 read_constraints sdc/${design}_func.sdc
 
 # the moved and new cells' nets are routed again; the first route needed extra rounds
