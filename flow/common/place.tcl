@@ -43,6 +43,7 @@ close $handle
 # their fanout unbuffered, so it runs without that case analysis, restored after
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
+buffer_ports -inputs
 repair_design
 read_constraints sdc/${design}_func.sdc
 detailed_placement
