@@ -14,7 +14,15 @@ set_dont_use $platform_dont_use
 foreach {layers adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layers $adjustment
 }
-global_route -congestion_iterations 50 -congestion_report_file [report_file route_congestion.rpt] -verbose
+# overflow left after the rip-up rounds goes on to the detailed router, counted here
+global_route -congestion_iterations $route_iterations -allow_congestion -congestion_report_file [report_file route_congestion.rpt] -verbose
+set overflow 0
+if {[file exists [report_file route_congestion.rpt]]} {
+  set handle [open [report_file route_congestion.rpt]]
+  set overflow [regexp -all -line {^violation} [read $handle]]
+  close $handle
+}
+puts "route: $overflow congestion markers after the global route"
 estimate_parasitics -global_routing
 report_stage global_route
 

@@ -6,3 +6,7 @@ set max_route_layer M8
 
 # thin the lower layers as in the slot; the spine is judged on M4 and M6
 set route_adjustments {M2 0.45 M3 0.35 M4-M7 0.15 M8 1.0}
+
+# rip-up rounds of the global route: each of the top's takes over a minute, and
+# after ten the overflow left is about 140 gcells on M6 at the spine's north edge
+set route_iterations 15

@@ -12,58 +12,64 @@ partition `gce_slot` (six SRAMs each, 48 in all), and AHB-Lite registers on a
 
 ![placed top](runs/pictures/gce_top_place.png)
 
-The design is not signed off. It has been taken through placement at both
-levels. Clock trees, routing, GDS and the full sign-off runs have not been
-done yet.
+The design is not signed off. The slot `gce_slot` is routed to GDS and has a
+whole sign-off run on record (21 of 27 checks pass, record r09). The top is
+routed as far as the table below states, on the routed slot's views.
+
+RTL freeze: commit 303edc9 (2026-12-25). The die outline that the floorplan
+needs is 639.36 x 328.32 um (209,915 um2): four slot columns of 146.88 um with
+6.912 um channels and 15.552 um strips, two slot rows of 129.6 um with a
+51.84 um spine and 8.64 um margins. At that outline the slot starts at 55.3%
+utilization and ends at 63.1% after routing (r09), and the top is 76.6% full
+at placement with its eight slots (r10). After freeze an RTL change needs a
+reason from a report, a review or a failing test.
 
 ## Targets
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Sustained throughput, workload | at least 12 pixels per cycle | 12.474 | signoff bench, `test=workload` | b6bf808 |
-| Slot setup at SS, 5% OCV, placed, ideal clock | slack at least 0 (placement aim -45 ps) | +16.6 ps, TNS 0 | r06 | b387111 |
-| Top setup at SS, 5% OCV, placed, ideal clock | slack at least 0 (placement aim -45 ps) | -94.2 ps, TNS -1,032 ps | r07 | b6bf808 |
-| Hold at SS and FF, both modes | slack at least 0 | not run (no clock tree) | | |
-| Slot starting utilization | 56% | 55.3% at floorplan, 56.6% placed | r06 | b387111 |
-| Channels between slots | at most 8 um | 6.912 um | r07 | b6bf808 |
-| SLVT share, slot | at most 32% of cells | 8.8% placed | r06 | b387111 |
-| SLVT share, top | at most 32% of cells | 5.1% placed | r07 | b6bf808 |
-| Spine congestion (review R10) | M4 and M6 under 70% | M4 69.3% and M6 61.1% worst in the spine; 821 overflowing gcells on the die, 681 of them three scan nets over the north slots | r07 | b6bf808, flow 3ad435f |
-| Slot cells, first synthesis | planned 26,000 | 44,228 | r04 | c4ee6d6 |
-| Top's own cells, first synthesis | planned 15,000 | 45,744 | r05 | c4ee6d6 |
-| Static IR drop | at most 3% per rail (1.0% slot, 2.0% top) | not run | | |
-| Port budgets and flat timing, eight contexts | met | not run | | |
-| Bench mutants (all / control) | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 | signoff mutants | 1606a61 (passed again on b387111) |
-| Coverage, lines and branches | 90% | passed | r03 | c4ee6d6 |
-| Four-state reset simulation | no unknown control output | passes | `make fourstate` | 1606a61 |
+| Sustained throughput, workload | at least 12 pixels per cycle | 12.474 | signoff bench, `test=workload` | 303edc9 |
+| Slot setup at SS, 5% OCV, extracted | slack at least 0 | +1.6 ps (TT +79.6, FF +102.9) | r09, sign-off | 303edc9, flow 67496a6 |
+| Slot hold, SS and FF, both modes | slack at least 0 | -1.3 ps at FF on two inputs (SS +15.4) | r09, sign-off | 303edc9, flow 67496a6 |
+| Slot port registers near the mean arrival | within 5% of the period | port skew 30.3 ps, passes | r09, sign-off | 303edc9, flow 67496a6 |
+| Top setup at SS | slack at least 0 | -72.3 ps placed, ideal clock; routed: see r10 | r10 | 303edc9 |
+| Slot starting utilization | 56% | 55.3% at floorplan, 63.1% routed | r06, r09 | 303edc9 |
+| Channels between slots | at most 8 um | 6.912 um | r07, `make own-channels` | 303edc9 |
+| SLVT share, slot | at most 32% of cells | 7.2% routed | r09 | 303edc9 |
+| SLVT share, top | at most 32% of cells | 4.7% after the clock tree | r10 | 303edc9 |
+| Spine congestion (review R10) | M4 and M6 under 70% | M4 67.8% worst; 143 overflowing gcells in the trial route, 140 on M6 | r07 follow-up, commit 68a2892 | 303edc9 |
+| Slot cells, synthesis | planned 26,000, at most 52,000 | 41,160 logic cells (42,197 with buffers) | r09, sign-off size | 303edc9 |
+| Top's own cells, synthesis | at most 45,000 logic cells | 44,437 logic cells (48,644 with buffers) | synthesis of 303edc9 | 303edc9 |
+| Static IR drop, slot | at most 1.0% (of the 3% per rail) | 1.379% VDD, 1.001% VSS | r09, sign-off | 303edc9, flow 67496a6 |
+| Static IR drop, top | at most 2.0% | not run | | |
+| Port budgets and flat timing, eight contexts | met | not run (needs the top's sign-off run) | | |
+| Clock-pin slew | at most 60 ps at TT (sign-off) | slot 52.4 ps at register pins; 164.1 ps worst at a leaf buffer input | r09, `make own-clock-slew` | 303edc9 |
+| Bench mutants (all / control) | 85% / 70% | 90% / 80% | r09, sign-off | 303edc9 |
+| Coverage, lines and branches | 90% | 99.9% / 96.8% | r09, sign-off | 303edc9 |
+| Scan shift through every chain | every chain shifts | slot routed: 2 chains, 8,373 flops pass | `make scan-shift-slot SCAN_STAGE=final` | 303edc9, flow 67496a6 |
+| Four-state reset simulation | no unknown control output | passes | `make fourstate` | 303edc9 |
 
-Figures that rest on the SRAMs' typical-only timing views are estimates. Every
-placed figure above is at placement with ideal clocks, so it is a trial
-figure, not a sign-off figure.
+Figures of paths that touch the SRAMs, and the SRAMs' share of power, rest on
+the SRAMs' typical-only views and are estimates.
 
 ## What is open
 
-- Clock tree, routing, GDS and every sign-off check that needs them (timing
-  with parasitics, hold, clocks, power, IR drop, DRC, LVS, equivalence,
-  gate-level simulation), at both levels.
-- The top's placed setup slack: the output slice of `rgba0` misses by 94 ps,
-  mostly wire from the west slots' packers to the east strip (record r07).
-  A register stage at mid-die is the fix.
-- Global-route overflow on the resized die: three scan nets from the north
-  edge run over the north-row slots, and M7 over the slots is treated as
-  fully used (record r07).
-- Both levels are well over their planned cell counts. The slot is sized for
-  56% starting utilization at its real area (146.88 x 129.6 um), and the die
-  grew to 639.36 x 328.32 um. The top's own logic is at 45,744 cells, just
-  over 1.5 times the specification's 30,000.
-- The scan shift simulation fails on the placed slot database because a
-  net left behind by the scan stitch keeps the name of a scan port, which a
-  written netlist then shorts to that port. The top's scan shift passes at
-  the floorplan stage.
+- Slot sign-off misses (signoff/pending, record r09): 18 spine-edge pins lie
+  on M5 strap ends (routing and LVS shorts), `seam_out_ready` has no input
+  buffer, hold misses by 1.3 ps at FF, static drop is 1.379% against the
+  slot's 1.0%, and the RTL check finds 38 registers of `slot_pipe` it cannot
+  match. The grid and port-buffer fixes are committed (9a4149f) and pass the
+  flow through placement, but the slot has not been routed with them.
+- The top: see record r10 for how far it got in this commit's runs. Its
+  clock tree balances its own flops 312 ps behind the slots' pins, and hold
+  repair ran out of buffers (12,123 inserted, -37 ps left) before routing.
+  The func-mode paths from the north scan ports to the slots' scan inputs
+  miss by up to 164 ps.
+- Flat timing across the hierarchy has its script (`make own-flat-timing`)
+  but has not run, because it needs the top's sign-off run.
 - An output row of the canvas holds at most four tiles, and tiles side by side
   in one output row must come from different decoders (see *Beverley-GCE
   interface*, section Delivery order).
-- Flat timing across the hierarchy has no script yet.
 
 ## Using the repository
 
@@ -78,6 +84,10 @@ needs rumur (Debian package).
 | `make bench` | the top testbench's ten runs on Verilator |
 | `make model` | the Murphi models of the seam link and the scoreboard pipeline |
 | `make flow` | both levels through placement, floorplan checks, spine congestion and pictures |
+| `make flow-gds-gce_slot`, `make flow-gds-gce_top` | a level through clock tree, global and detailed route to its final database and GDS |
+| `make signoff` | both levels to GDS, `signoff run` on each, then the own checks below |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF per corner and SDC of both levels in build/handoff |
+| `make own-targets`, `make own-targets-bad` | flat timing, clock-pin slew, SLVT share, utilization and channel widths, and their runs on bad inputs that must fail |
 | `make fourstate`, `make fourstate-bad` | the four-state reset simulation, and its run on a broken copy that must fail |
 | `make scan-shift-slot`, `make scan-shift-top`, `make scan-shift-bad` | scan shift through every chain of a stitched database |
 
