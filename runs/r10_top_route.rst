@@ -1,0 +1,63 @@
+Top on the routed slot's views
+==============================
+
+Runs: ``make flow-grt-gce_top`` (8 threads) with the RTL of commit 303edc9
+on the views of the routed slot of record r09, through placement; then the
+clock-tree and global-route stages run by hand with the same environment
+(``FLOW_BLOCK=gce_top FLOW_OUT=build/flow/gce_top openroad ...
+flow/common/cts.tcl``), with the scripts of commits 39b11ac and 639ccf4,
+because make would first have rebuilt the slot after its own scripts changed.
+
+Placement on the routed slot's views read -72.3 ps (TNS -770 ps), in the
+scoreboard's lookup, against -44.5 ps for the same RTL on the placed slot's
+views before the ``core_clk`` pin was moved inside the die (commit 68a2892).
+
+The slot view's ``max_clock_tree_path`` is 312.6 ps at SS, and the tree
+builder clocks the eight slot pins that much ahead of the top's flops. The
+top's flops then arrive late and far apart::
+
+    balance: pass 0, 9775 registers from 601.2 to 765.2 ps, target 677.5, 252 leaves early
+    balance: pass 3, 9775 registers from 660.2 to 765.2 ps, target 677.5, 0 leaves early
+    balance: 322 delay buffers
+
+The leaf balancing of record r08, with the slot pins left out, raised the
+early leaves, but the late tail stays, and the top's 105 ps of spread left
+7,088 endpoints short of hold at FF, most of them scan shift paths from one
+chain flop to the next. Repair stopped at its 20% buffer limit::
+
+    [INFO RSZ-0046] Found 7088 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 12123 hold buffers.
+    [ERROR RSZ-0060] Max buffer count reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Placement
+     - Clock tree and repair
+   * - WNS / TNS (ps)
+     - -72.3 / -770
+     - -164.2 / -1,738
+   * - Hold WNS (ps)
+     - -8.0 (ideal clock)
+     - -37.0
+   * - Cells
+     - 50,807
+     - 65,230
+   * - Utilization with the slots
+     - 76.6%
+     - 77.3%
+   * - SLVT share
+     - 3.7%
+     - 4.7%
+
+After the tree the worst setup paths are func-mode paths from the north
+scan ports to the slots' scan inputs (``scan_in[4]`` to ``u_slot4/scan_in[0]``
+at -164.2 ps, ``scan_in[0]`` to ``u_slot0`` at -119.2 ps), whose 400 ps
+input budget and the wire across a slot row leave no room, and the slots'
+pixel outputs into the enables of the gather's clock gates
+(``u_slot0/pix_tvalid`` at -112.0 ps).
+
+The top's first global route with 50 rip-up rounds and timing weights was
+still running after half an hour and was stopped; the route now runs 15
+rounds and leaves what overflow remains to the detailed router.

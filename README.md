@@ -13,8 +13,10 @@ partition `gce_slot` (six SRAMs each, 48 in all), and AHB-Lite registers on a
 ![placed top](runs/pictures/gce_top_place.png)
 
 The design is not signed off. The slot `gce_slot` is routed to GDS and has a
-whole sign-off run on record (21 of 27 checks pass, record r09). The top is
-routed as far as the table below states, on the routed slot's views.
+whole sign-off run on record (21 checks pass, 6 fail, record r09). The top is
+placed and has its clock tree on the routed slot's views, but its global
+route did not finish, so it has no routed database, GDS or sign-off run yet
+(record r10).
 
 RTL freeze: commit 303edc9 (2026-12-25). The die outline that the floorplan
 needs is 639.36 x 328.32 um (209,915 um2): four slot columns of 146.88 um with
@@ -32,11 +34,12 @@ reason from a report, a review or a failing test.
 | Slot setup at SS, 5% OCV, extracted | slack at least 0 | +1.6 ps (TT +79.6, FF +102.9) | r09, sign-off | 303edc9, flow 67496a6 |
 | Slot hold, SS and FF, both modes | slack at least 0 | -1.3 ps at FF on two inputs (SS +15.4) | r09, sign-off | 303edc9, flow 67496a6 |
 | Slot port registers near the mean arrival | within 5% of the period | port skew 30.3 ps, passes | r09, sign-off | 303edc9, flow 67496a6 |
-| Top setup at SS | slack at least 0 | -72.3 ps placed, ideal clock; routed: see r10 | r10 | 303edc9 |
+| Top setup at SS | slack at least 0 | -72.3 ps placed (ideal clock), -164.2 ps after the clock tree | r10 | 303edc9 |
+| Top hold at FF | slack at least 0 | -37.0 ps after the clock tree and 12,123 hold buffers | r10 | 303edc9 |
 | Slot starting utilization | 56% | 55.3% at floorplan, 63.1% routed | r06, r09 | 303edc9 |
-| Channels between slots | at most 8 um | 6.912 um | r07, `make own-channels` | 303edc9 |
+| Channels between slots | at most 8 um | 6.912 um, all six | r10, scripts/channels.tcl on the top after the tree | 303edc9 |
 | SLVT share, slot | at most 32% of cells | 7.2% routed | r09 | 303edc9 |
-| SLVT share, top | at most 32% of cells | 4.7% after the clock tree | r10 | 303edc9 |
+| SLVT share, top | at most 32% of cells | 4.72% after the clock tree | r10, scripts/slvt_share.tcl | 303edc9 |
 | Spine congestion (review R10) | M4 and M6 under 70% | M4 67.8% worst; 143 overflowing gcells in the trial route, 140 on M6 | r07 follow-up, commit 68a2892 | 303edc9 |
 | Slot cells, synthesis | planned 26,000, at most 52,000 | 41,160 logic cells (42,197 with buffers) | r09, sign-off size | 303edc9 |
 | Top's own cells, synthesis | at most 45,000 logic cells | 44,437 logic cells (48,644 with buffers) | synthesis of 303edc9 | 303edc9 |
@@ -60,11 +63,13 @@ the SRAMs' typical-only views and are estimates.
   slot's 1.0%, and the RTL check finds 38 registers of `slot_pipe` it cannot
   match. The grid and port-buffer fixes are committed (9a4149f) and pass the
   flow through placement, but the slot has not been routed with them.
-- The top: see record r10 for how far it got in this commit's runs. Its
-  clock tree balances its own flops 312 ps behind the slots' pins, and hold
-  repair ran out of buffers (12,123 inserted, -37 ps left) before routing.
-  The func-mode paths from the north scan ports to the slots' scan inputs
-  miss by up to 164 ps.
+- The top (record r10): its clock tree clocks the slot pins 312 ps ahead of
+  its own flops, which then arrive 660 to 765 ps after the port; hold repair
+  stopped at its limit (12,123 buffers, -37 ps left), and the global route
+  after the tree was still in FastRoute's maze routing after 55 minutes. The
+  func-mode paths from the north scan ports into the slots' scan inputs miss
+  by up to 164 ps. A hand-built trunk down the middle channel, as the plan
+  asks, and a lighter hold target are the next steps.
 - Flat timing across the hierarchy has its script (`make own-flat-timing`)
   but has not run, because it needs the top's sign-off run.
 - An output row of the canvas holds at most four tiles, and tiles side by side
