@@ -61,3 +61,9 @@ pixel outputs into the enables of the gather's clock gates
 The top's first global route with 50 rip-up rounds and timing weights was
 still running after half an hour and was stopped; the route now runs 15
 rounds and leaves what overflow remains to the detailed router.
+
+The top's cells after the tree, with the hold buffers, all stand in the spine
+and the two strips; the spine's centre holds the scoreboard, the crossbar and
+the gather's merge, and that is where the global route spent its rounds.
+
+.. image:: pictures/gce_top_cts.png

@@ -77,3 +77,13 @@ global router's. DRC is not counted before routing.
      - 0
      - 0 (router and kit deck); 18 pin-to-strap shorts
      - 146.88 x 129.6 um, 63.1%
+   * - r10
+     - gce_top
+     - 303edc9 (flow 639ccf4)
+     - clock tree and repair; global route not finished
+     - -164.2
+     - -1,738
+     - -37.0 (FF)
+     - not finished
+     - not run
+     - 639.36 x 328.32 um, 77.3% with slots

@@ -23,8 +23,10 @@ needs is 639.36 x 328.32 um (209,915 um2): four slot columns of 146.88 um with
 6.912 um channels and 15.552 um strips, two slot rows of 129.6 um with a
 51.84 um spine and 8.64 um margins. At that outline the slot starts at 55.3%
 utilization and ends at 63.1% after routing (r09), and the top is 76.6% full
-at placement with its eight slots (r10). After freeze an RTL change needs a
-reason from a report, a review or a failing test.
+at placement with its eight slots (r10). The top's global route after its
+clock tree has not converged at this outline (r10), so the spine height, and
+with it the die height, may still have to grow. After freeze an RTL change
+needs a reason from a report, a review or a failing test.
 
 ## Targets
 
