@@ -59,8 +59,25 @@ pixel outputs into the enables of the gather's clock gates
 (``u_slot0/pix_tvalid`` at -112.0 ps).
 
 The top's first global route with 50 rip-up rounds and timing weights was
-still running after half an hour and was stopped; the route now runs 15
-rounds and leaves what overflow remains to the detailed router.
+still running after half an hour and was stopped. The stage now runs 15
+rounds and leaves what overflow remains to the detailed router, but two runs
+of it, with and without timing weights, were still in FastRoute's maze
+routing (``mazeRouteMSMD``, seen in gdb) after 55 and 50 minutes. A probe of
+the same database with three rounds and no timing weights finished in 17
+minutes and shows where the demand is::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1114753        368858           33.09%             2 /  0 / 168
+    M4             1702194        648299           38.09%             3 /  0 / 191
+    M6             1129237        281997           24.97%             2 /  0 / 90
+    M7             2373426         10451            0.44%             0 /  0 /  0
+    Total          9657175       1774398           18.37%             7 /  0 / 449
+
+Against the trial route of the placed top (143 overflowing gcells, commit
+68a2892), the tree and the 12,123 hold buffers tripled the overflow, all of
+it on the horizontal layers in the spine. The next run needs a lighter hold
+target for the scan shift paths (or chains ordered along the tree's
+branches), and a spine one row pitch taller if the overflow stays.
 
 The top's cells after the tree, with the hold buffers, all stand in the spine
 and the two strips; the spine's centre holds the scoreboard, the crossbar and
