@@ -72,6 +72,9 @@ the SRAMs' typical-only views and are estimates.
   func-mode paths from the north scan ports into the slots' scan inputs miss
   by up to 164 ps. A hand-built trunk down the middle channel, as the plan
   asks, and a lighter hold target are the next steps.
+- The scan shift through all ten chains of the top after its clock tree,
+  with the routed slots (77,535 flops, 10,025 shift cycles), did not finish
+  within 30 minutes; the top passed at its floorplan in an earlier run.
 - Flat timing across the hierarchy has its script (`make own-flat-timing`)
   but has not run, because it needs the top's sign-off run.
 - An output row of the canvas holds at most four tiles, and tiles side by side
