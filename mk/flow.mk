@@ -9,11 +9,13 @@ FLOW_RTL_gce_slot ?= $(call flow_files,gce_slot)
 FLOW_RTL_gce_top ?= $(call flow_files,gce_top)
 
 FLOW_SESSION := flow/common/platform.tcl flow/common/session.tcl
+# a stage's script: the block's own stage_NAME.tcl where it has one (the top's clock tree), else the common one
+flow_script = $(firstword $(wildcard flow/$(1)/stage_$(2).tcl) flow/common/$(2).tcl)
 FLOW_SYNTH_INPUTS = flow/common/synth.tcl flow/common/platform.tcl flow/$(1)/setup.tcl $(FLOW_RTL_$(1))
 FLOW_FLOORPLAN_INPUTS = $(FLOW_SESSION) flow/common/floorplan.tcl flow/common/scan.tcl flow/$(1)/floorplan.tcl
 FLOW_PDN_INPUTS = $(FLOW_SESSION) flow/common/pdn.tcl flow/$(1)/pdn.tcl
 FLOW_PLACE_INPUTS = $(FLOW_SESSION) flow/common/place.tcl flow/common/scan.tcl flow/common/report.tcl sdc/$(1)_func.sdc
-FLOW_CTS_INPUTS = $(FLOW_SESSION) flow/common/cts.tcl flow/common/balance.tcl flow/$(1)/clock.tcl flow/common/report.tcl sdc/$(1)_func.sdc
+FLOW_CTS_INPUTS = $(FLOW_SESSION) $(call flow_script,$(1),cts) flow/common/balance.tcl flow/$(1)/clock.tcl flow/common/report.tcl sdc/$(1)_func.sdc
 FLOW_GRT_INPUTS = $(FLOW_SESSION) flow/common/grt.tcl flow/$(1)/clock.tcl flow/$(1)/route.tcl flow/common/report.tcl sdc/$(1)_func.sdc
 FLOW_ROUTE_INPUTS = $(FLOW_SESSION) flow/common/route.tcl flow/$(1)/clock.tcl
 FLOW_FINAL_INPUTS = $(FLOW_SESSION) flow/common/final.tcl flow/common/report.tcl sdc/$(1)_func.sdc
@@ -84,7 +86,7 @@ $(FLOW_BUILD)/$(1)/4_place.odb: $(FLOW_BUILD)/$(1)/4_place.key | $(FLOW_BUILD)/$
 $(FLOW_BUILD)/$(1)/%.odb:
 	@mkdir -p $(FLOW_BUILD)/$(1)/logs
 	FLOW_BLOCK=$(1) FLOW_OUT=$(FLOW_BUILD)/$(1) $(FLOW_ENV) \
-	  $(FLOW_OPENROAD) -log $(FLOW_BUILD)/$(1)/logs/$$*.log flow/common/$$(word 2,$$(subst _, ,$$*)).tcl > /dev/null
+	  $(FLOW_OPENROAD) -log $(FLOW_BUILD)/$(1)/logs/$$*.log $$(call flow_script,$(1),$$(word 2,$$(subst _, ,$$*))) > /dev/null
 
 # floorplan and scan targets of the placed block; the bad-input run must fail
 flow-check-$(1): $(FLOW_BUILD)/$(1)/4_place.odb

@@ -63,6 +63,11 @@ set_output_delay {*}$core_outside -max 400.0 $core_scan_outputs
 set_output_delay {*}$core_outside -min 0.0 $core_scan_outputs
 set_input_delay {*}$fabric_outside -max 400.0 [get_ports {scan_in[9]}]
 set_input_delay {*}$fabric_outside -min 0.0 [get_ports {scan_in[9]}]
+# functional mode: scan_en is held low, so no scan input reaches a register's next
+# state (the rtl and equiv checks prove the final netlist equal to the RTL, which reads
+# no scan input, with scan_en = 0); setup from them is a shift-mode path at 10 ns, and
+# hold stays, so that the flow, which frees scan_en, repairs the shift paths' hold
+set_false_path -setup -from [get_ports {scan_in[*]}]
 set_output_delay {*}$fabric_outside -max 400.0 [get_ports {scan_out[9]}]
 set_output_delay {*}$fabric_outside -min 0.0 [get_ports {scan_out[9]}]
 

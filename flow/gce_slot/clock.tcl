@@ -10,7 +10,8 @@ set cts_delay_buffer BUFx4_ASAP7_75t_L
 set cts_balance_window 12.0
 
 # repair at both corners; the hold margin covers the 4 to 6 ps that flat timing
-# reads worse inside a partition than the partition alone
+# reads worse inside a partition than the partition alone, and the 11 ps by which
+# r09's input paths read worse routed than at global route (-1.3 ps at FF)
 set repair_corners {ss ff}
 set setup_margin 10.0
-set hold_margin 10.0
+set hold_margin 15.0

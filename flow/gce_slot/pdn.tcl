@@ -9,8 +9,10 @@ set_voltage_domain -power VDD -ground VSS
 define_pdn_grid -name core -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-# the M5 straps stop at the core edge, clear of the M5 pins on the outline
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 3.336 -pitch 6.912 -offset 0.648
+# the M5 straps stop at the core edge, clear of the M5 pins on the outline; a pair
+# every 3.456 um (every other one of r09's 6.912 pitch) halves the rail length between
+# via stacks, since r09's drop of 1.379% peaked on the rails beside the srams
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 1.608 -pitch 3.456 -offset 0.648
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 4.032 -pitch 8.64 -offset 3.78 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

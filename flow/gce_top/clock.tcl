@@ -1,12 +1,20 @@
-# tree: lvt buffers, leaves of up to 24 sinks within 20 um; the slots' clock pins
-# are macro sinks, balanced by the insertion delay of the routed slot's views
+# register tree (flow/gce_top/cts.tcl): lvt buffers, leaves of up to 24 sinks within 20 um
 set cts_root_buffer $platform_clock_root
 set cts_buffers $platform_clock_buffers
 set cts_cluster_size 24
 set cts_cluster_diameter 20
 
-# leaves more than 12 ps ahead of the median get a delay buffer; the slots' clock
-# pins are left out, since they lead the registers by the slots' insertion delay
+# trunk to the slots' clock pins: the entry and the spine's centre on the root buffer,
+# the two halves of the spine on the largest clock buffer, a buffer beside each pin;
+# the registers' mean arrival is brought within the window of the slots' pins plus
+# their own insertion
+set cts_trunk_clock core_clk
+set cts_trunk_root $platform_clock_root
+set cts_trunk_buffer BUFx16f_ASAP7_75t_L
+set cts_trunk_leaf BUFx12_ASAP7_75t_L
+set cts_trunk_window 6.0
+
+# leaves more than 12 ps ahead of the median get a delay buffer
 set cts_balanced_clocks {core_clk fabric_clk}
 set cts_delay_buffer BUFx4_ASAP7_75t_L
 set cts_balance_window 12.0
@@ -18,3 +26,8 @@ foreach child $blackboxes {
 }
 set setup_margin 10.0
 set hold_margin 10.0
+
+# hold repair may use the kit's delay cells (HB1xp67 to HB4xp67), which the platform's
+# *xp* pattern bars with the weak cells: r10's repair stopped at 12,123 buffers
+set platform_dont_use [concat [lsearch -all -inline -not -exact $platform_dont_use {*xp*_ASAP7*}] \
+  [lmap letter {A B C D E F G I J K L M N O P Q R S T U V W X Y Z} {string cat $letter {*xp*_ASAP7*}}] {HAxp*_ASAP7*}]

@@ -5,7 +5,7 @@ set design gce_top
 set strip_width 15.552
 set channel_width 6.912
 set margin_height 8.64
-set spine_height 51.84
+set spine_height 60.48
 set slot_width 146.88
 set slot_height 129.6
 set die_width [expr {2 * $strip_width + 4 * $slot_width + 3 * $channel_width}]

@@ -1,0 +1,240 @@
+# The top's clock tree: a register tree that the tree builder makes for the top's own
+# flops, and a trunk of placed buffers from the north-centre entry down the middle
+# channel to the spine's centre and along the spine to a buffer beside each slot's
+# clock pin. The register tree hangs from the trunk's entry buffer, and delay buffers
+# ahead of the trunk's two halves (or at the register tree's root) bring the slots' pins
+# plus the slots' own insertion delay to the top's registers' mean arrival.
+#
+# Record r10 let the tree builder balance the slots' pins as macro sinks: it clocked the
+# pins 312 ps ahead of the registers and left the registers 601 to 765 ps late, and the
+# 164 ps of spread took hold repair to its buffer limit.
+source flow/common/session.tcl
+source flow/$block/clock.tcl
+source flow/common/balance.tcl
+
+set timing_corners $repair_corners
+load_stage 4_place
+read_constraints sdc/${design}_func.sdc
+set_routing_rc
+set_dont_use $platform_dont_use
+
+# clock wires on M5 rather than the kit's 51 ohm/um estimate
+set_wire_rc -clock -layer M5
+
+set block_db [ord::get_db_block]
+set trunk_clock [$block_db findNet $cts_trunk_clock]
+
+# the slots' clock pins leave the tree builder and join the trunk afterwards
+set slot_pins {}
+foreach inst [$block_db getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set iterm [$inst findITerm $cts_trunk_clock]
+  if {$iterm ne "NULL" && [$iterm getNet] eq $trunk_clock} {
+    $iterm disconnect
+    lappend slot_pins $iterm
+  }
+}
+puts "cts: [llength $slot_pins] slot clock pins held out of the tree"
+
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_enable \
+  -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter -repair_clock_nets
+
+# the register tree's roots: what the tree builder hung on the port's net
+set register_roots {}
+foreach iterm [$trunk_clock getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend register_roots $iterm
+  }
+}
+puts "cts: register tree roots [lmap iterm $register_roots {[$iterm getInst] getName}]"
+
+# a placed buffer with a new output net; the detailed placer legalises it later
+proc trunk_buffer {name master x y input} {
+  set block_db [ord::get_db_block]
+  set inst [odb::dbInst_create $block_db [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set net [odb::dbNet_create $block_db ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  return $net
+}
+
+proc pin_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
+# the trunk's points follow from the entry pin and the slots' pins
+set entry [lindex [$trunk_clock getBTerms] 0]
+set entry_box [$entry getBBox]
+set entry_x [ord::dbu_to_microns [expr {([$entry_box xMin] + [$entry_box xMax]) / 2}]]
+set pin_points [lmap iterm $slot_pins {pin_xy $iterm}]
+set spine_y [expr {[tcl::mathop::+ {*}[lmap p $pin_points {lindex $p 1}]] / [llength $pin_points]}]
+set west_x {}
+set east_x {}
+foreach p $pin_points {
+  if {[lindex $p 0] < $entry_x} {
+    lappend west_x [lindex $p 0]
+  } else {
+    lappend east_x [lindex $p 0]
+  }
+}
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# entry buffer just inside the north edge, the centre buffer in the spine under the
+# middle channel, and one buffer for each half of the spine between its two slot columns
+set entry_y [expr {[ord::dbu_to_microns [[$block_db getCoreArea] yMax]] - 2.0}]
+set entry_net [trunk_buffer clktrunk_entry $cts_trunk_root $entry_x $entry_y $trunk_clock]
+set centre_net [trunk_buffer clktrunk_centre $cts_trunk_root $entry_x $spine_y $entry_net]
+set half_net(west) [trunk_buffer clktrunk_west $cts_trunk_buffer [mean $west_x] $spine_y $centre_net]
+set half_net(east) [trunk_buffer clktrunk_east $cts_trunk_buffer [mean $east_x] $spine_y $centre_net]
+foreach iterm $slot_pins {
+  lassign [pin_xy $iterm] x y
+  set half [expr {$x < $entry_x ? "west" : "east"}]
+  set name clktrunk_[[$iterm getInst] getName]
+  set net [trunk_buffer $name $cts_trunk_leaf $x $y $half_net($half)]
+  $iterm connect $net
+  puts [format "cts: %s/%s on %s at (%.1f, %.1f), from the %s half" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] $name $x $y $half]
+}
+
+# the register tree hangs from the entry buffer, where the tree builder put its root
+# and its latency buffers (moving them to the spine's centre sent the registers' branch
+# down the channel and back)
+foreach iterm $register_roots {
+  $iterm disconnect
+  $iterm connect $entry_net
+}
+
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+
+# port budgets now count from the built tree's mean arrival, once early leaves
+# are brought up to the tree's median
+set ::clock_tree_built 1
+read_constraints sdc/${design}_func.sdc
+foreach clock $cts_balanced_clocks {
+  balance_clock_leaves $clock ss $cts_delay_buffer $cts_balance_window 4
+}
+
+# the slots' own insertion at the slow corner, midway between their views' shortest and
+# longest clock paths
+proc slot_insertion {master} {
+  global block_libs
+  set handle [open [lindex [dict get $block_libs ss] 0]]
+  set text [read $handle]
+  close $handle
+  set values {}
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    set pattern [string cat "timing_type : $kind;" {\s*cell_rise\(scalar\)\s*.\s*values\("([0-9.]+)"\)}]
+    if {![regexp $pattern $text -> value]} {
+      error "cts: no $kind in the slow view of $master"
+    }
+    lappend values $value
+  }
+  return [mean $values]
+}
+
+proc pin_arrival {name corner} {
+  sta::worst_slack_cmd max
+  set pin [sta::find_pin $name]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  set corners [dict get $times $::cts_trunk_clock]
+  set seconds [expr {[dict exists $corners $corner] ? [dict get $corners $corner] : [lindex [dict values $corners] 0]}]
+  return [expr {1e12 * $seconds}]
+}
+
+proc register_mean {corner} {
+  lassign [::clock_arrival::measure $::cts_trunk_clock] name pins means
+  set seconds [expr {[dict exists $means $corner] ? [dict get $means $corner] : [lindex [dict values $means] 0]}]
+  return [expr {1e12 * $seconds}]
+}
+
+# delay buffers at the register tree's root until its mean arrival comes within the
+# window of the slots' pins plus their insertion, or ahead of the two halves' buffers
+# if the registers are the later, until the two meet
+set insertion [slot_insertion gce_slot]
+set slot_names [lmap iterm $slot_pins {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+set added 0
+set last_side 0
+for {set step 0} {$step < 60} {incr step} {
+  estimate_parasitics -placement
+  set slots [mean [lmap name $slot_names {pin_arrival $name ss}]]
+  set target [expr {$slots + $insertion}]
+  set registers [register_mean ss]
+  puts [format "cts: step %d, slot pins %.1f ps + insertion %.1f = %.1f, registers %.1f ps" \
+    $step $slots $insertion $target $registers]
+  # a step is about a buffer's delay, so the loop stops once the two come within the
+  # window or pass each other
+  set side [expr {$registers < $target ? -1 : 1}]
+  if {abs($registers - $target) <= $cts_trunk_window || ($step > 0 && $side != $last_side)} {
+    break
+  }
+  set last_side $side
+  if {$registers < $target} {
+    # a small buffer right at the register tree's root: a fine step
+    set loads [lmap iterm $register_roots {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+    lassign [pin_xy [lindex $register_roots 0]] x y
+    set cell $cts_delay_buffer
+  } else {
+    # a root buffer ahead of the two halves, which drives their long wires as the centre
+    # buffer did
+    set loads {clktrunk_west/A clktrunk_east/A}
+    set x $entry_x
+    set y [expr {$spine_y + 2.0}]
+    set cell $cts_trunk_root
+  }
+  insert_buffer -buffer_cell $cell -load_pins [get_pins $loads] -location [list $x $y] \
+    -buffer_name clktrunk_delay_$added -net_name clktrunk_delay_net_$added
+  if {$registers < $target} {
+    # the new buffer drives the old root: it is the root now
+    set driver ""
+    foreach iterm [[[lindex $register_roots 0] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    set register_roots [list [$driver findITerm A]]
+  }
+  incr added
+  detailed_placement
+}
+puts "cts: $added trunk delay buffers"
+
+read_constraints sdc/${design}_func.sdc
+estimate_parasitics -placement
+report_clock_skew -digits 1 > [report_file cts_skew.txt]
+report_clock_latency -digits 1 > [report_file cts_latency.txt]
+set handle [open [report_file cts_trunk.txt] w]
+foreach name $slot_names {
+  puts $handle [format "%-24s %.1f ps" $name [pin_arrival $name ss]]
+}
+puts $handle [format "%-24s %.1f ps" "slot insertion (view)" $insertion]
+puts $handle [format "%-24s %.1f ps" "register mean" [register_mean ss]]
+puts $handle "delay buffers $added"
+close $handle
+
+# shift paths need hold repair too, so the scan enable and test mode stay free here
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+# a hold repair that runs out of buffers leaves its misses to the next stage
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20} message]} {
+  puts "hold repair stopped: $message"
+}
+read_constraints sdc/${design}_func.sdc
+detailed_placement
+check_placement -verbose
+global_connect
+check_supplies
+check_constraints
+
+source flow/common/report.tcl
+report_stage cts
+
+save_stage 5_cts
