@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 
 import argparse
+import glob
+import gzip
 import os
 import random
 import re
@@ -298,7 +300,8 @@ class Tracer:
         return ("none", None, 0)
 
     def trace(self, module_name, index):
-        """Returns (end port, flop paths, inversions, problem) for scan_in[index] of a module."""
+        """Returns (end port, flops, inversions, problem) for scan_in[index] of a module.
+        Each flop is its instance path and the parity from scan_in to its SI."""
         key = (module_name, index)
         if key in self.cache:
             return self.cache[key]
@@ -318,7 +321,7 @@ class Tracer:
                     result = (None, path, inversions, f"loops back to {item}")
                     break
                 visited.add(item)
-                path.append([item])
+                path.append(([item], inversions))
                 inversions ^= 1
                 position = net.outputs.get((item, "QN", None))
                 if position is None:
@@ -326,7 +329,7 @@ class Tracer:
             elif kind == "block":
                 cell, instance, pin_index = item
                 end, inner, inverted, problem = self.trace(cell, pin_index)
-                path.extend([instance] + names for names in inner)
+                path.extend(([instance] + names, parity ^ inversions) for names, parity in inner)
                 inversions ^= inverted
                 if problem is not None:
                     result = (None, path, inversions, f"inside {instance} ({cell}): {problem}")
@@ -392,6 +395,213 @@ def kit_models(kit_dir, cells):
     return "\n\n".join(out) + "\n", missing
 
 
+# cell models from the liberty functions, for simulators without UDP support
+
+LIBERTY_TOKEN = re.compile(r'"[^"]*"|[{}();:,]|[^\s{}();:,"\\]+')
+LIBERTY_CELL = re.compile(r'^\s*cell\s*\(\s*"?(\w+)"?\s*\)\s*\{', flags=re.M)
+
+
+def liberty_group(tokens, index):
+    """Attributes and subgroups of the group body that starts at tokens[index]."""
+    attributes = {}
+    groups = []
+    while index < len(tokens) and tokens[index] != "}":
+        name = tokens[index]
+        following = tokens[index + 1] if index + 1 < len(tokens) else None
+        if following == ":":
+            attributes[name] = tokens[index + 2].strip('"')
+            index += 3
+        elif following == "(":
+            close = tokens.index(")", index)
+            arguments = [token.strip('"') for token in tokens[index + 2:close] if token != ","]
+            index = close + 1
+            if index < len(tokens) and tokens[index] == "{":
+                inner, subgroups, index = liberty_group(tokens, index + 1)
+                groups.append((name, arguments, inner, subgroups))
+        else:
+            index += 1
+    return attributes, groups, index + 1
+
+
+def liberty_cells(lib_dir, names):
+    """Parsed liberty groups of the named cells, from the RVT typical libraries."""
+    found = {}
+    files = sorted(glob.glob(os.path.join(lib_dir, "*RVT_TT*.lib*")))
+    if not files:
+        raise CheckError(f"no RVT typical liberty files in {lib_dir}")
+    for file in files:
+        opener = gzip.open if file.endswith(".gz") else open
+        with opener(file, "rt") as handle:
+            text = handle.read()
+        starts = list(LIBERTY_CELL.finditer(text))
+        for position, match in enumerate(starts):
+            if match.group(1) not in names or match.group(1) in found:
+                continue
+            end = starts[position + 1].start() if position + 1 < len(starts) else len(text)
+            body = re.sub(r"/\*.*?\*/", " ", text[match.end():end], flags=re.S)
+            attributes, groups, _ = liberty_group(LIBERTY_TOKEN.findall(body), 0)
+            found[match.group(1)] = (attributes, groups)
+    return found
+
+
+class BooleanParser:
+    """Liberty function syntax to a Verilog expression."""
+
+    TOKEN = re.compile(r"\s*([A-Za-z_][\w\[\]]*|[01]|[!'()*&+|^])")
+
+    def __init__(self, text):
+        self.tokens = []
+        position = 0
+        text = text.strip()
+        while position < len(text):
+            match = self.TOKEN.match(text, position)
+            if match is None:
+                raise CheckError(f"liberty function '{text}' not understood")
+            self.tokens.append(match.group(1))
+            position = match.end()
+        self.index = 0
+
+    def peek(self):
+        return self.tokens[self.index] if self.index < len(self.tokens) else None
+
+    def take(self):
+        if self.peek() is None:
+            raise CheckError("liberty function ends early")
+        self.index += 1
+        return self.tokens[self.index - 1]
+
+    def parse(self):
+        result = self.alternatives()
+        if self.peek() is not None:
+            raise CheckError(f"liberty function: unexpected '{self.peek()}'")
+        return result
+
+    def alternatives(self):
+        terms = [self.product()]
+        while self.peek() in ("+", "|"):
+            self.take()
+            terms.append(self.product())
+        return terms[0] if len(terms) == 1 else "(" + " | ".join(terms) + ")"
+
+    # juxtaposition is an AND in liberty
+    def product(self):
+        factors = [self.exclusive()]
+        while self.peek() is not None and self.peek() not in ("+", "|", ")"):
+            if self.peek() in ("*", "&"):
+                self.take()
+            factors.append(self.exclusive())
+        return factors[0] if len(factors) == 1 else "(" + " & ".join(factors) + ")"
+
+    def exclusive(self):
+        operands = [self.unary()]
+        while self.peek() == "^":
+            self.take()
+            operands.append(self.unary())
+        return operands[0] if len(operands) == 1 else "(" + " ^ ".join(operands) + ")"
+
+    def unary(self):
+        if self.peek() == "!":
+            self.take()
+            return f"(~{self.unary()})"
+        token = self.take()
+        if token == "(":
+            result = self.alternatives()
+            if self.take() != ")":
+                raise CheckError("liberty function: unbalanced parentheses")
+        elif token in ("0", "1"):
+            result = f"1'b{token}"
+        elif re.match(r"[A-Za-z_]", token):
+            result = token
+        else:
+            raise CheckError(f"liberty function: unexpected '{token}'")
+        while self.peek() == "'":
+            self.take()
+            result = f"(~{result})"
+        return result
+
+
+def verilog_function(text):
+    return BooleanParser(text).parse()
+
+
+def clock_edge(text):
+    text = text.strip()
+    if re.fullmatch(r"\w+", text):
+        return f"posedge {text}"
+    inverted = re.fullmatch(r"!\s*(\w+)|(\w+)\s*'", text)
+    if inverted:
+        return f"negedge {inverted.group(1) or inverted.group(2)}"
+    raise CheckError(f"liberty clock '{text}' not supported")
+
+
+def liberty_model(cell, attributes, groups):
+    pins = {arguments[0]: pin for kind, arguments, pin, _ in groups if kind == "pin"}
+    inputs = [name for name, pin in pins.items() if pin.get("direction") == "input"]
+    outputs = [name for name, pin in pins.items() if pin.get("direction") == "output"]
+    lines = [f"module {cell} ({', '.join(outputs + inputs)});"]
+    lines += [f"  input {name};" for name in inputs]
+    lines += [f"  output {name};" for name in outputs]
+
+    # flops
+    for kind, arguments, group, _ in groups:
+        if kind == "ff":
+            if "clear" in group or "preset" in group:
+                raise CheckError(f"{cell}: flops with clear or preset are not modelled")
+            state, inverse = arguments
+            lines.append(f"  reg {state};")
+            lines.append(f"  wire {inverse} = ~{state};")
+            lines.append(f"  always @({clock_edge(group['clocked_on'])}) {state} <= {verilog_function(group['next_state'])};")
+        elif kind in ("latch", "ff_bank", "latch_bank"):
+            raise CheckError(f"{cell}: liberty group {kind} is not modelled")
+
+    # integrated clock gate
+    gating = attributes.get("clock_gating_integrated_cell")
+    if gating is not None:
+        if gating != "latch_posedge_precontrol":
+            raise CheckError(f"{cell}: clock gate style {gating} is not modelled")
+        role = {}
+        for name, pin in pins.items():
+            for attribute in ("clock_gate_clock_pin", "clock_gate_enable_pin", "clock_gate_test_pin"):
+                if pin.get(attribute) == "true":
+                    role[attribute] = name
+        internal = [pin.get("internal_node", name) for name, pin in pins.items() if pin.get("direction") == "internal"]
+        if len(role) != 3 or len(internal) != 1:
+            raise CheckError(f"{cell}: clock gate pins not recognised")
+        clock = role["clock_gate_clock_pin"]
+        lines.append(f"  reg {internal[0]};")
+        lines.append(f"  always_latch if (!{clock}) {internal[0]} = {role['clock_gate_enable_pin']} | {role['clock_gate_test_pin']};")
+
+    # outputs
+    for name in outputs:
+        function = pins[name].get("function") or pins[name].get("state_function")
+        if function is None:
+            raise CheckError(f"{cell}: output {name} has no function")
+        lines.append(f"  assign {name} = {verilog_function(function)};")
+    lines.append("endmodule")
+    return "\n".join(lines)
+
+
+def liberty_models(lib_dir, cells, physical):
+    """Models of the cells from their liberty functions. Cells without liberty data that
+    are never connected (taps, fillers, decaps) become empty modules."""
+    bases = {}
+    for cell in cells:
+        match = CELL_NAME.match(cell)
+        bases[cell] = f"{match.group(1)}_ASAP7_75t_R" if match else cell
+    found = liberty_cells(lib_dir, set(bases.values()))
+    out = []
+    missing = []
+    for cell in sorted(cells):
+        if bases[cell] in found:
+            attributes, groups = found[bases[cell]]
+            out.append(liberty_model(cell, attributes, groups))
+        elif cell in physical:
+            out.append(f"module {cell};\nendmodule")
+        else:
+            missing.append(cell)
+    return "\n\n".join(out) + "\n", missing
+
+
 # testbench
 
 def write_bench(path, top, module, chains, cycles, pattern_file, clocks, paths):
@@ -435,9 +645,9 @@ def write_bench(path, top, module, chains, cycles, pattern_file, clocks, paths):
         "      scan_in_value = pattern[cycle];",
         "    end",
     ]
-    for index in chains:
+    for index in chains if paths is not None else []:
         lines.append(f"    $write(\"state {index} \");")
-        for names in paths[index]:
+        for names, _ in paths[index]:
             reference = ".".join(f"\\{name} " for name in names)
             lines.append(f"    $write(\"%b\", dut.{reference}.QN);")
         lines.append("    $write(\"\\n\");")
@@ -481,6 +691,54 @@ def measure(sent, seen, window=128):
     return None
 
 
+def expected_state(sent, path, cycles):
+    """QN of every flop after the shift. The bench stops one half cycle after the last
+    bit was applied, so flop k holds the bit sent 2 + k cycles before the end, inverted."""
+    return "".join(str(int(sent[cycles - 2 - k]) ^ parity ^ 1) for k, (_, parity) in enumerate(path))
+
+
+def run_logged(command, log, **options):
+    with open(log, "w") as handle:
+        return subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, **options).returncode
+
+
+def simulate_icarus(out, sources):
+    binary = os.path.join(out, "sim.vvp")
+    compile_log = os.path.join(out, "iverilog.log")
+    if run_logged(["iverilog", "-g2012", "-o", binary, "-s", "scan_shift_tb"] + sources, compile_log) != 0:
+        raise CheckError(f"iverilog failed (see {compile_log})")
+    compiled = time.time()
+    status = run_logged(["vvp", "-n", binary], os.path.join(out, "sim.log"))
+    return compiled, status
+
+
+# the bench and cell models are two-state here, so flops start from random values
+# instead of x; a chain that never carries the pattern still fails on the stream
+def simulate_verilator(args, out, sources, blocks):
+    build = os.path.join(out, "verilator")
+    compile_log = os.path.join(out, "verilator.log")
+    command = ["verilator", "--binary", "--timing", "-j", str(args.jobs), "--timescale", "1ns/10ps",
+               "-Wno-fatal", "-Wno-lint", "-Wno-style", "--x-initial", "unique",
+               "--top-module", "scan_shift_tb", "-Mdir", build, "-o", "scan_shift_sim"]
+
+    # verilate each partition once as a block of its own; flat, verilator orders the
+    # logic of all eight copies together and the top takes twice as long to build
+    if blocks:
+        config = os.path.join(out, "blocks.vlt")
+        with open(config, "w") as handle:
+            handle.write("`verilator_config\n")
+            handle.writelines(f"hier_block -module \"{name}\"\n" for name in blocks)
+        command += ["--hierarchical", config]
+
+    command += sources
+    if run_logged(command, compile_log) != 0:
+        raise CheckError(f"verilator failed (see {compile_log})")
+    compiled = time.time()
+    command = [os.path.join(build, "scan_shift_sim"), "+verilator+rand+reset+2", f"+verilator+seed+{args.seed}"]
+    status = run_logged(command, os.path.join(out, "sim.log"))
+    return compiled, status
+
+
 def write_netlist(odb, path, log):
     script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "write_netlist.tcl")
     environment = dict(os.environ, SCAN_ODB=odb, SCAN_NETLIST=path)
@@ -498,16 +756,20 @@ def main():
     parser.add_argument("--chains", type=int, required=True, help="number of chains expected at the top")
     parser.add_argument("--macro-model", action="append", default=[], dest="macro_models", help="model of a memory macro, repeated")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--simulator", choices=("icarus", "verilator"), default="icarus")
+    parser.add_argument("--jobs", type=int, default=4, help="compile jobs for verilator")
     parser.add_argument("inputs", nargs="+", help="netlists (.v) or databases (.odb); the first holds the top")
     args = parser.parse_args()
 
     started = time.time()
-    for tool in ("iverilog", "vvp"):
+    tools = ("iverilog", "vvp") if args.simulator == "icarus" else ("verilator", "make")
+    for tool in tools:
         if shutil.which(tool) is None:
             raise CheckError(f"{tool} not found")
-    kit_dir = os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7/verilog/stdcell")
+    platform = os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7")
+    kit_dir = os.path.join(platform, "verilog/stdcell" if args.simulator == "icarus" else "lib/NLDM")
     if not os.path.isdir(kit_dir):
-        raise CheckError(f"kit cell models not found ({kit_dir}); is FLOW_HOME set?")
+        raise CheckError(f"kit cell data not found ({kit_dir}); is FLOW_HOME set?")
     os.makedirs(args.out, exist_ok=True)
 
     # netlists
@@ -529,6 +791,7 @@ def main():
     if args.top not in modules:
         raise CheckError(f"module {args.top} not found in {' '.join(netlists)}")
     top = modules[args.top]
+    blocks = sorted({cell for module in modules.values() for cell, _, _ in module.instances if cell in modules})
 
     # chains in the netlist
     tracer = Tracer(modules)
@@ -575,17 +838,23 @@ def main():
 
     # cell models and bench
     cells = set()
+    connected = set()
     for module in modules.values():
-        for cell, _, _ in module.instances:
+        for cell, _, pins in module.instances:
             if cell not in modules:
                 cells.add(cell)
+                if pins:
+                    connected.add(cell)
     macro_names = set()
     for path in args.macro_models:
         if not os.path.isfile(path):
             raise CheckError(f"missing macro model {path}")
         with open(path) as handle:
             macro_names.update(re.findall(r"^\s*module\s+(\w+)", handle.read(), flags=re.M))
-    library, missing = kit_models(kit_dir, cells - macro_names)
+    if args.simulator == "icarus":
+        library, missing = kit_models(kit_dir, cells - macro_names)
+    else:
+        library, missing = liberty_models(kit_dir, cells - macro_names, cells - connected)
     if missing:
         raise CheckError(f"no model for {', '.join(sorted(missing))}")
     cell_file = os.path.join(args.out, "cells.v")
@@ -601,22 +870,22 @@ def main():
             handle.write("".join(sent[index][cycle] for index in reversed(chains)) + "\n")
     clocks = [port for port, kind in top.ports.items() if kind == "input" and port.endswith("clk")]
     bench = os.path.join(args.out, "scan_shift_tb.v")
-    write_bench(bench, args.top, top, chains, cycles, os.path.abspath(pattern_file), clocks, paths)
+    # flop states after the shift are read back only where no block is verilated on
+    # its own, because verilator can't reach into one
+    read_state = args.simulator == "icarus" or not blocks
+    write_bench(bench, args.top, top, chains, cycles, os.path.abspath(pattern_file), clocks,
+                paths if read_state else None)
     say(f"clocks {', '.join(clocks)} at {1000 // PERIOD_NS} MHz, scan_en = 1, test_mode = 1, {cycles} shift cycles")
 
     # simulation
-    binary = os.path.join(args.out, "sim.vvp")
-    compile_log = os.path.join(args.out, "iverilog.log")
-    with open(compile_log, "w") as handle:
-        status = subprocess.run(["iverilog", "-g2012", "-o", binary, "-s", "scan_shift_tb", bench, cell_file]
-                                + args.macro_models + netlists, stdout=handle, stderr=subprocess.STDOUT).returncode
-    if status != 0:
-        raise CheckError(f"iverilog failed (see {compile_log})")
-    compiled = time.time()
-    sim_log = os.path.join(args.out, "sim.log")
-    with open(sim_log, "w") as handle:
-        status = subprocess.run(["vvp", "-n", binary], stdout=handle, stderr=subprocess.STDOUT).returncode
+    prepared = time.time()
+    sources = [bench, cell_file] + args.macro_models + netlists
+    if args.simulator == "icarus":
+        compiled, status = simulate_icarus(args.out, sources)
+    else:
+        compiled, status = simulate_verilator(args, args.out, sources, blocks)
     simulated = time.time()
+    sim_log = os.path.join(args.out, "sim.log")
     seen = {index: [] for index in chains}
     states = {}
     finished = False
@@ -632,7 +901,8 @@ def main():
                     seen[index].append(fields[2 + position].lower().replace("z", "x"))
     if status != 0 or not finished:
         raise CheckError(f"simulation ended early (exit {status}, see {sim_log})")
-    say(f"compile {compiled - started:.0f} s, simulation {simulated - compiled:.0f} s")
+    say(f"netlists and bench {prepared - started:.0f} s, {args.simulator} compile {compiled - prepared:.0f} s, "
+        f"simulation {simulated - compiled:.0f} s")
 
     # judge every chain
     for index in chains:
@@ -640,17 +910,21 @@ def main():
         stream = "".join(seen[index])
         found = measure(sent[index], stream)
         polarity = "inverted" if inversions else "true"
+        state = states.get(index, "")
+        expected = expected_state(sent[index], paths[index], cycles) if read_state else ""
+        wrong = next((k for k in range(len(expected)) if k >= len(state) or state[k] != expected[k]), None)
+        if wrong is not None:
+            names = ".".join(paths[index][wrong][0])
+            held = "unknown" if wrong < len(state) and state[wrong] in "xz" else "wrong"
+            where = f"first flop holding a {held} bit after the shift is number {wrong}, {names}"
         if found is None:
             unknown = stream[-MARGIN:].count("x")
             problems.append(f"chain {index}: pattern not seen at scan_out[{index}] after {cycles} cycles ({unknown} unknown bits in the last {MARGIN})")
             say(f"chain {index}: traced {flops} flops ({polarity}), pattern not seen")
-            state = states.get(index, "")
-            first = re.search(r"[xz]", state)
-            if first is not None:
-                names = paths[index][first.start()]
-                say(f"chain {index}: first flop left unknown is number {first.start()}, {'.'.join(names)}")
+            if wrong is not None:
+                say(f"chain {index}: {where}")
             elif state:
-                say(f"chain {index}: every traced flop holds a known value, so the fault lies after the last one")
+                say(f"chain {index}: every traced flop holds its expected bit, so the fault lies after the last one")
             continue
         delay, seen_polarity = found
         verdict = "ok"
@@ -659,6 +933,9 @@ def main():
             verdict = "FAIL"
         if seen_polarity != inversions:
             problems.append(f"chain {index}: polarity {'inverted' if seen_polarity else 'true'}, expected {polarity}")
+            verdict = "FAIL"
+        if wrong is not None:
+            problems.append(f"chain {index}: {where}")
             verdict = "FAIL"
         say(f"chain {index}: traced {flops} flops ({polarity}), shifted length {delay} "
             f"({'inverted' if seen_polarity else 'true'}) {verdict}")
