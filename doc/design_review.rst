@@ -94,7 +94,9 @@ that covers the case. The results are in the run table in runs/.
        40 um spine fills M4 and M6 past 70%.
      - minor
      - The spine is 51.84 um, derived from the full net count and confirmed
-       by global routing before the outline is frozen.
+       by global routing before the outline is frozen; the global route of
+       the placed top after its clock tree overflowed in the spine (record
+       r10), so it grew one step to 60.48 um (record r11).
      - Global route of the first placed top (congestion map, overflow)
    * - S1
      - A core reset alone clears the slots' configuration, and nothing

@@ -37,7 +37,7 @@ every view rests on typical-only SRAM models, so it is an estimate.
 Outline, pins and layers
 ------------------------
 
-The outline is 639.36 x 328.32 um. Decoder ports are on the west edge, pixel
+The outline is 639.36 x 336.96 um. Decoder ports are on the west edge, pixel
 outputs on the east edge, and AHB-Lite, ``irq``, both clocks, ``core_rst_n``
 and scan on the north edge. The macro routes on M1 to M7 over its whole
 outline, and M8 and M9 carry its power, so the chip can neither route signals

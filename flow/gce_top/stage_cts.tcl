@@ -227,6 +227,10 @@ repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20} message]} {
   puts "hold repair stopped: $message"
 }
+# long two-pin nets along the spine and across the slot rows, and the delay cells' nets,
+# left 113 slews over the limit after the global route of record r11: repeaters every
+# 100 um at most, with a margin for the routed estimate, while no cell can stand over a slot
+repair_design -max_wire_length 100 -slew_margin 20 -cap_margin 20
 read_constraints sdc/${design}_func.sdc
 detailed_placement
 check_placement -verbose
