@@ -98,7 +98,8 @@ overflow, where record r10's did not finish in 55 minutes::
 Setup after the global route
 ----------------------------
 
-The worst endpoints after the repair at global route::
+The worst endpoints after the repair at global route, without the
+repeaters described below::
 
     scan_out[7] (output)                                      -198.82
     g_request[0].u_request.state[0]$_DFF_P_/D                 -115.46
@@ -120,3 +121,42 @@ the north edge against the locked 400 ps budget. The func-mode scan inputs'
 setup paths (-164 ps in record r10) are gone: with ``scan_en`` held low no
 scan input reaches a register's next state, so ``sdc/gce_top_func.sdc`` makes
 their setup false and keeps their hold.
+
+Repeaters on long nets
+----------------------
+
+That global route also left 113 pins over the 320 ps slew limit: long
+two-pin nets in the spine (a crossbar output on an INVx3 across 120 um, a
+BUFx3 across 173 um), delay cells' nets down the middle channel, and the
+scan enable at the clock gates' clones. Nothing can stand over a slot or in
+a channel, so the tree stage of the top now runs ``repair_design
+-max_wire_length 100 -slew_margin 20 -cap_margin 20`` after hold repair
+(commit 7a22a69). A third probe from the same placement with it::
+
+    [INFO RSZ-0037] Found 2880 long wires.
+    [INFO RSZ-0038] Inserted 3678 buffers in 2897 nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the global route and its repair
+     - Without repeaters
+     - With repeaters
+   * - WNS / TNS (ps)
+     - -198.8 / -7,042
+     - -134.0 / -4,623
+   * - Hold WNS (ps)
+     - +1.7
+     - +2.3
+   * - Pins over the slew limit
+     - 113
+     - 4
+   * - Cells
+     - 61,198
+     - 64,431
+   * - Overflow
+     - 0
+     - 0
+
+With the repeaters the worst endpoints are the clock-gate enables of the
+decoder slices (-134.0 ps), and ``scan_out[7]`` no longer leads.

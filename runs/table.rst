@@ -87,3 +87,23 @@ global router's. DRC is not counted before routing.
      - not finished
      - not run
      - 639.36 x 328.32 um, 77.3% with slots
+   * - r11
+     - gce_top
+     - 303edc9 (flow 7a22a69)
+     - probe on the r09 slot views: placement, clock tree, global route and repair; spine 60.48 um
+     - -134.0
+     - -4,623
+     - +2.3 (FF)
+     - 0
+     - not run
+     - 639.36 x 336.96 um, 75.2% with slots after the tree
+   * - r12
+     - gce_slot
+     - 303edc9 (flow 6346819)
+     - routed, GDS, whole sign-off run
+     - -14.5
+     - -20.1
+     - +1.3 (FF)
+     - 0
+     - 0 (router and kit deck)
+     - 146.88 x 129.6 um, 63.9%
