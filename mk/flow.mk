@@ -17,7 +17,7 @@ FLOW_PDN_INPUTS = $(FLOW_SESSION) flow/common/pdn.tcl flow/$(1)/pdn.tcl
 FLOW_PLACE_INPUTS = $(FLOW_SESSION) flow/common/place.tcl flow/common/scan.tcl flow/common/report.tcl sdc/$(1)_func.sdc
 FLOW_CTS_INPUTS = $(FLOW_SESSION) $(call flow_script,$(1),cts) flow/common/balance.tcl flow/$(1)/clock.tcl flow/common/report.tcl sdc/$(1)_func.sdc
 FLOW_GRT_INPUTS = $(FLOW_SESSION) flow/common/grt.tcl flow/$(1)/clock.tcl flow/$(1)/route.tcl flow/common/report.tcl sdc/$(1)_func.sdc
-FLOW_ROUTE_INPUTS = $(FLOW_SESSION) flow/common/route.tcl flow/$(1)/clock.tcl
+FLOW_ROUTE_INPUTS = $(FLOW_SESSION) $(call flow_script,$(1),route) flow/$(1)/clock.tcl
 FLOW_FINAL_INPUTS = $(FLOW_SESSION) flow/common/final.tcl flow/common/report.tcl sdc/$(1)_func.sdc
 FLOW_GDS_INPUTS = scripts/gds.sh
 
