@@ -107,3 +107,13 @@ global router's. DRC is not counted before routing.
      - 0
      - 0 (router and kit deck)
      - 146.88 x 129.6 um, 63.9%
+   * - r13
+     - gce_top
+     - 303edc9 (flow 7a22a69, route 2fe28ed)
+     - placement, clock tree, global route and repair; detailed route not finished
+     - -141.8
+     - -31,398
+     - -11.1 (estimate)
+     - 0
+     - not finished
+     - 639.36 x 336.96 um, 75.5% with slots
