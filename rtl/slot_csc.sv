@@ -126,9 +126,12 @@ module slot_csc
     end
   end
 
-  logic [WIDTH-1:0] partial_sum [LANES][3];
-  logic [WIDTH-1:0] partial_carry [LANES][3];
-  logic [7:0]       alpha_partial [LANES];
+  // packed, so that synthesis and the equivalence reader give these registers
+  // the same names. The upper bits of the sums behave too much alike to be
+  // paired by behaviour alone.
+  logic [LANES-1:0][2:0][WIDTH-1:0] partial_sum;
+  logic [LANES-1:0][2:0][WIDTH-1:0] partial_carry;
+  logic [7:0]                       alpha_partial [LANES];
 
   always_ff @(posedge core_clk) begin
     if (advance) begin
@@ -143,9 +146,9 @@ module slot_csc
   end
 
   // carry-propagate add, keeping the integer part
-  logic [WIDTH-1:0]  total [LANES][3];
-  logic [WIDTH-11:0] integer_part [LANES][3];
-  logic [7:0]        alpha_total [LANES];
+  logic [WIDTH-1:0]                  total [LANES][3];
+  logic [LANES-1:0][2:0][WIDTH-11:0] integer_part;
+  logic [7:0]                        alpha_total [LANES];
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin

@@ -288,11 +288,13 @@ module slot_pipe
   // transfer position follows the data for nine stages
   localparam int DEPTH = 9;
 
-  logic       item_valid [DEPTH];
-  logic       item_last [DEPTH];
-  logic [5:0] item_u [DEPTH];
-  logic [5:0] item_v [DEPTH];
-  logic       item_beat_end [DEPTH];
+  // packed, because synthesis and the equivalence reader number the bits of a
+  // one-bit unpacked register array in opposite orders
+  logic [DEPTH-1:0] item_valid;
+  logic [DEPTH-1:0] item_last;
+  logic [5:0]       item_u [DEPTH];
+  logic [5:0]       item_v [DEPTH];
+  logic [DEPTH-1:0] item_beat_end;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
