@@ -28,7 +28,10 @@ the rule of *Beverley-GCE specification*, section Spine, after the global
 route of the top overflowed in it (records r10, r11). At that outline the slot
 starts at 55.3% utilization and ends at 63.9% after routing (r12), and the top
 is 74.6% full at placement with its eight slots (r13). After freeze an RTL
-change needs a reason from a report, a review or a failing test.
+change needs a reason from a report, a review or a failing test. Since the
+freeze one RTL change has landed: commit ce15c54 packs two register arrays of
+the slot with no change of function, for the sign-off RTL check's report
+(record r12).
 
 ## Targets
 
