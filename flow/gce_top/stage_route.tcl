@@ -28,7 +28,7 @@ foreach child $blackboxes {
   puts $handle "read_db [file dirname $out]/$child/final.odb"
   puts $handle "write_abstract_lef $out/route/$child.lef"
   close $handle
-  exec openroad -no_splash -exit -threads 1 $script > $out/route/abstract_$child.log 2>&1
+  exec openroad -no_splash -exit -threads 1 $script > $out/route/abstract_$child.log 2>@1
   lappend lefs $out/route/$child.lef
 }
 
