@@ -28,10 +28,16 @@ report_stage global_route
 
 # repair on the routed estimate, with the scan enable and test mode free as at the tree
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+# where a block sets hold_setup_margin, hold buffers go in only where the path keeps
+# that much setup slack
+set hold_setup_args {}
+if {[info exists hold_setup_margin]} {
+  set hold_setup_args [list -setup_margin $hold_setup_margin]
+}
 # a hold repair that runs out of buffers leaves its misses to the next stage
-if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20} message]} {
+if {[catch {repair_timing -hold -hold_margin $hold_margin {*}$hold_setup_args -max_buffer_percent 20} message]} {
   puts "hold repair stopped: $message"
 }
 read_constraints sdc/${design}_func.sdc

@@ -44,7 +44,9 @@ close $handle
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
 buffer_ports -inputs
-repair_design
+# a fifth of slew and load in hand: the fast corner's slews on a wide fanout came out
+# over the limit at sign-off where the placed estimate had them just under (record r12)
+repair_design -slew_margin 20 -cap_margin 20
 read_constraints sdc/${design}_func.sdc
 detailed_placement
 check_placement -verbose

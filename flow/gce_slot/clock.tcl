@@ -15,3 +15,7 @@ set cts_balance_window 12.0
 set repair_corners {ss ff}
 set setup_margin 10.0
 set hold_margin 15.0
+
+# hold buffers keep the setup margin: without it three input paths took three each
+# and missed setup by 14.5 ps at sign-off (record r12)
+set hold_setup_margin $setup_margin
