@@ -117,3 +117,13 @@ global router's. DRC is not counted before routing.
      - 0
      - not finished
      - 639.36 x 336.96 um, 75.5% with slots
+   * - r14
+     - gce_slot
+     - ce15c54 (flow 8f04354)
+     - routed, GDS, whole sign-off run
+     - +14.5
+     - 0
+     - +0.2 (FF)
+     - 0
+     - 0 (router and kit deck)
+     - 146.88 x 129.6 um, 63.4% after the global route
