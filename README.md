@@ -12,13 +12,15 @@ partition `gce_slot` (six SRAMs each, 48 in all), and AHB-Lite registers on a
 
 ![placed top](runs/pictures/gce_top_place.png)
 
-The design is not signed off. The slot `gce_slot` is routed to GDS and has a
-whole sign-off run on record (record r12): 21 checks pass, and setup (-14.5
-ps on three input paths), slew at the fast corner and the RTL check are open.
-The top is built by make through placement, its clock tree (a hand-placed
-trunk to the slot pins beside the tree builder's register tree) and a global
-route without overflow on the re-routed slot's views; its detailed route
-reads the slot's full abstract (records r11, r13). See section What is open.
+The design is not signed off. The slot `gce_slot` on the current RTL is
+routed to GDS with a whole sign-off run on record (record r14): 23 checks pass,
+setup +14.5 ps and hold +0.2 ps, and one register's clock-pin slew (69.24 ps
+at TT against 60 ps) is open. The top `gce_top` has been routed once, on the
+slot of record r12, with a whole sign-off run, flat timing and a scan shift on
+record (record r16); it misses setup by 190.1 ps, hold by 13.6 ps (35.5 ps
+flat at the slots' inputs), clock and signal slews, port skew and one supply
+connection, and its levels check has no passing slot run. The make flow has
+not yet built the top on the current slot. See section What is open.
 
 RTL freeze: commit 303edc9 (2026-12-25). The die outline that the floorplan
 needs is 639.36 x 336.96 um (215,439 um2): four slot columns of 146.88 um with
@@ -26,8 +28,8 @@ needs is 639.36 x 336.96 um (215,439 um2): four slot columns of 146.88 um with
 60.48 um spine and 8.64 um margins. The spine grew one step from 51.84 um by
 the rule of *Beverley-GCE specification*, section Spine, after the global
 route of the top overflowed in it (records r10, r11). At that outline the slot
-starts at 55.3% utilization and ends at 63.9% after routing (r12), and the top
-is 74.6% full at placement with its eight slots (r13). After freeze an RTL
+starts at 55.3% utilization and ends at 63.4% after routing (r14), and the top
+is 74.6% full at placement with its eight slots (r13) and 75.5% routed (r16). After freeze an RTL
 change needs a reason from a report, a review or a failing test. Since the
 freeze one RTL change has landed: commit ce15c54 packs two register arrays of
 the slot with no change of function, for the sign-off RTL check's report
@@ -37,27 +39,27 @@ the slot with no change of function, for the sign-off RTL check's report
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Sustained throughput, workload | at least 12 pixels per cycle | 12.474 | signoff bench, `test=workload` (r12) | 303edc9 |
-| Slot setup at SS, 5% OCV, extracted | slack at least 0 | -14.5 ps on 3 input paths (TT +76.1, FF +112.4) | r12, sign-off | 303edc9, flow 6346819 |
-| Slot hold, SS, TT and FF, both modes | slack at least 0 | +1.3 ps at FF (SS +19.3, TT +14.5) | r12, sign-off | 303edc9, flow 6346819 |
-| Slot port registers near the mean arrival | within 5% of the period | port skew 36.1 ps, passes | r12, sign-off | 303edc9, flow 6346819 |
-| Top setup at SS | slack at least 0 | -141.8 ps after the global route and its repair (placed -91.0 ps); not routed | r13 | 303edc9, flow 2fe28ed |
-| Top hold at FF | slack at least 0 | -11.1 ps on the global-route estimate after repair (3,931 hold buffers after the tree) | r13 | 303edc9, flow 2fe28ed |
+| Sustained throughput, workload | at least 12 pixels per cycle | 12.474 | signoff bench, `test=workload` (r14 slot run, r16 top run) | ce15c54 |
+| Slot setup at SS, 5% OCV, extracted | slack at least 0 | +14.5 ps (TT +80.1, FF +110.0) | r14, sign-off | ce15c54, flow 8f04354 |
+| Slot hold, SS, TT and FF, both modes | slack at least 0 | +0.2 ps at FF on an input path (SS +4.2, TT +12.7) | r14, sign-off | ce15c54, flow 8f04354 |
+| Slot port registers near the mean arrival | within 5% of the period | port skew 37.7 ps, passes | r14, sign-off | ce15c54, flow 8f04354 |
+| Top setup at SS | slack at least 0 | -190.1 ps (900 endpoints, the scoreboard's column counters); -141.8 ps on the global-route estimate (r13) | r16, sign-off of the top routed on slot r12 | 92c12b5 (top flow 7a22a69, route 2fe28ed) |
+| Top hold at FF | slack at least 0 | -13.6 ps (17 endpoints, inside the scoreboard) | r16, sign-off | 92c12b5 |
 | Top placed slack (issue aim) | no worse than -45 ps | -91.0 ps (`scan_out[7]`, the gather's mid slice) | r13, placement | 303edc9, flow 2fe28ed |
-| Slot starting utilization | 56% | 55.3% at floorplan, 63.9% routed | r06, r12 | 303edc9 |
+| Slot starting utilization | 56% | 55.3% at floorplan, 63.4% routed | r06, r14 (own script) | ce15c54 |
 | Channels between slots | at most 8 um | 6.912 um, all six | r10, scripts/channels.tcl on the top after the tree (unchanged by the spine) | 303edc9 |
-| SLVT share, slot | at most 32% of cells | 7.1% routed (flow report) | r12 | 303edc9 |
-| SLVT share, top | at most 32% of cells | 5.6% after the global route (flow report) | r13 | 303edc9 |
+| SLVT share, slot | at most 32% of cells | 5.96% routed | r14, `scripts/slvt_share.tcl` | ce15c54 |
+| SLVT share, top | at most 32% of cells | 5.65% routed | r16, `scripts/slvt_share.tcl` | 92c12b5 |
 | Spine congestion (review R10) | M4 and M6 under 70% | M4 64.4%, M6 56.9% at the worst cut of the placed top's trial route; no overflow in the global route after the tree | r11, r13 | 303edc9 |
-| Slot cells, synthesis | planned 26,000, at most 52,000 | 41,160 logic cells (42,197 with buffers) | r12, sign-off size | 303edc9 |
+| Slot cells, synthesis | planned 26,000, at most 52,000 | 42,017 cells with buffers | r14, sign-off size | ce15c54 |
 | Top's own cells, synthesis | at most 45,000 logic cells | 44,437 logic cells (48,644 with buffers) | synthesis of 303edc9 | 303edc9 |
-| Static IR drop, slot | at most 1.0% (of the 3% per rail) | 0.620% VDD, 0.480% VSS (estimate: typical-only SRAM views) | r12, sign-off | 303edc9, flow 6346819 |
-| Static IR drop, top | at most 2.0% | not run (no routed top) | | |
-| Port budgets and flat timing, eight contexts | met | not run (needs the top's sign-off run) | | |
-| Clock-pin slew | at most 60 ps at TT (sign-off) | slot 52.1 ps at register pins; top not run | r12, r13 | 303edc9 |
+| Static IR drop, slot | at most 1.0% (of the 3% per rail) | 0.676% on the worse rail (estimate: typical-only SRAM views) | r14, sign-off | ce15c54, flow 8f04354 |
+| Static IR drop, top | at most 2.0% | VSS 57.57% (403 mV) at one repeater, `wire29656`, in the spine's top row under a slot; not traced yet (a drop that size points to a rail cut off from the grid); VDD passes | r16, sign-off | 92c12b5 |
+| Port budgets and flat timing, eight contexts | met | func: setup -190.1 ps (SS), hold -35.5 ps (FF) on `u_xbar` into `u_slot1`'s input skid register, -1.7 ps at TT; boundary setup down to -186.8 ps (a slot's `pix_tvalid` into a decoder slice's clock-gate enable) | r16, `make own-flat-timing` | 92c12b5 |
+| Clock-pin slew | at most 60 ps at TT (sign-off) | slot 69.24 ps at one register (r14); top 201.23 ps at `u_reset.u_sync.stage[1]`, 3 pins (r16) | r14, r16, sign-off | ce15c54, 92c12b5 |
 | Bench mutants (all / control) | 85% / 70% | 90% / 80% | r12, sign-off | 303edc9 |
 | Coverage, lines and branches | 90% | 99.9% / 96.8% | r12, sign-off | 303edc9 |
-| Scan shift through every chain | every chain shifts | slot routed: 2 chains, 8,373 flops pass (r09); top on Verilator: 10 chains, 77,535 flops pass on the top after its r10 tree with the r09 slot | `make scan-shift-slot`, `make scan-shift-top` | 303edc9 |
+| Scan shift through every chain | every chain shifts | slot routed: 2 chains, 8,373 flops pass (r14, Icarus); top routed: 10 chains, 77,535 flops pass (r16, Verilator, slot r12) | `make scan-shift-slot`, `make scan-shift-top` | ce15c54, 92c12b5 |
 | Four-state reset simulation | no unknown control output | passes | `make fourstate` | 303edc9 |
 
 Figures of paths that touch the SRAMs, and the SRAMs' share of power, rest on
@@ -65,27 +67,41 @@ the SRAMs' typical-only views and are estimates.
 
 ## What is open
 
-- The top (record r13) has no routed database, GDS or whole sign-off run: its
-  detailed route, which reads the slot's full abstract because the bloated
-  one leaves a slot pin without an access point, had finished its first pass
-  (16,923 violations) when this was committed. Flat timing across the
-  hierarchy (`make own-flat-timing`) needs the top's sign-off run and has
-  not run.
-- Top timing after the global route: setup -141.8 ps at SS, hold -11.1 ps on
-  the estimate. The top's registers sit 550 to 710 ps down their tree, so
-  the 5% derates cost up to about 60 ps between branches that part near the
-  root, and clock gates sit about 200 ps ahead of their registers; the
-  decoder slices' clock-gate enables come from the slots' `blk_tready`. The
-  placed slack is -91.0 ps against the -45 ps aim.
+- The top on the current slot: make has not built it (the slot of record r14
+  came out during this work, and the top's detailed route alone took 3 h 23
+  min on 7 threads in record r16). The routed top on record (r16) was built in
+  a scratch checkout on the slot of record r12, whose RTL predates the packing
+  change and whose layout missed setup by 14.5 ps; it is a record of the top's
+  own layout and checks, not a hand-off.
+- Top timing (r16): setup -190.1 ps at SS over 900 endpoints, most of them the
+  scoreboard's column counters; hold -13.6 ps at FF inside the scoreboard; flat
+  hold -35.5 ps at FF on the slots' inputs, which the slots' Liberty views do
+  not show. Probes on the top of record r13 (record r15) found 250 to 600 ps of
+  hold buffers on the worst paths and leaves of the tree builder's register
+  tree driven through 90 um wires; none of three flow changes tried there
+  helped.
+- Top slews and clocks (r16): 183 pins over the slew limit at SS, worst
+  438.6 ps at the inputs of leaf buffers of the register tree; port-register
+  skew 68.8 ps against 44.4 ps (12 of 1,193 port registers); clock-pin slew
+  201.23 ps at the reset synchroniser (3 pins); 8 ports meet logic with no
+  buffer between.
+- Top supply (r16): one repeater in the spine's top row reads a 403 mV ground
+  drop; not traced yet.
+- Top views (r16): the sign-off compares the slot's LEF view (bloated
+  abstract) with the full abstract that the top's detailed route needs, and
+  finds 12 differences (macros check). The levels check needs a passing slot
+  run on the same GDS and RTL.
+- Slot (r14): one register's clock-pin slew, 69.24 ps at TT. The ECO stage
+  `flow/common/eco.tcl`, which gives such a register its own clock buffer on
+  the routed database, is written; its first run stopped with DRT-1231 in the
+  router's third pass on an untouched net, and its later runs were stopped to
+  free memory, so it is not in the make chain and has not run to completion.
+- The flow's own final report does not agree with sign-off (top setup -35.8
+  ps against -190.1 ps, r16; slot hold -48.2 ps at SS against +4.2 ps, r14);
+  its slack figures are not used.
 - The func-mode `scan_out` ports are driven from the slots' scan outputs,
   about 430 ps after the clock in the slot view, across a slot row to the
   north edge, against the locked 400 ps budget.
-- Slot (record r12): setup misses by 14.5 ps on three input paths that the
-  15 ps hold margin padded with hold buffers, 36 pins are over the slew limit
-  at FF on one net of fanout 103, and the RTL check pairs 38 registers with
-  the wrong stage. The RTL change that packs those arrays is committed and
-  passes equiv and rtl on a synthesized slot, the bench, coverage and
-  mutants; the slot's layout on record predates it.
 - An output row of the canvas holds at most four tiles, and tiles side by side
   in one output row must come from different decoders (see *Beverley-GCE
   interface*, section Delivery order).
