@@ -127,3 +127,13 @@ global router's. DRC is not counted before routing.
      - 0
      - 0 (router and kit deck)
      - 146.88 x 129.6 um, 63.4% after the global route
+   * - r16
+     - gce_top
+     - 92c12b5 scratch checkout on the r12 slot (top flow 7a22a69, route 2fe28ed)
+     - routed, GDS, whole sign-off run, flat timing
+     - -190.1
+     - -50,390
+     - -13.6 (FF); -35.5 flat
+     - 0
+     - 0 (router); kit deck see record r16
+     - 639.36 x 336.96 um, 75.5% with slots
