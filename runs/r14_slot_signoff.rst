@@ -111,7 +111,17 @@ first two passes) and stopped in the third::
     [ERROR DRT-1231] Pin u_pipe.u_csc.partial_carry\[109\]$_DFFE_PP_/SI does not have access point
 
 That register stands 54 um from the new buffer, on a net the ECO did not
-touch. The stage now destroys such a pin's net's wire and runs the router
-again, up to three more times. Its second run was stopped to keep memory for
-the top's sign-off run (two detailed routes and a sign-off run did not fit in
-47 GB), and the third had not finished when this was written.
+touch. The stage was given a retry that destroys such a pin's net's wire and
+runs the router again; a second run was stopped to keep memory for the top's
+sign-off run (two detailed routes and a sign-off run did not fit in 47 GB),
+and the third (6 threads) stopped at the same pin in the same pass::
+
+    [INFO DRT-0199]   Number of violations = 1293.
+    [INFO DRT-0199]   Number of violations = 1279.
+    [ERROR DRT-1231] Pin u_pipe.u_csc.partial_carry\[109\]$_DFFE_PP_/SI does not have access point
+
+The error ended the process rather than the Tcl command, so the retry never
+ran. ``flow/common/eco.tcl`` is committed outside the make chain with that
+note; the slot's clock-pin slew stays open. Next tries, in order: the tree
+stage gives such registers their own buffer before routing (a slot rebuild
+from the tree), or the ECO destroys every signal wire and keeps the guides.

@@ -91,11 +91,10 @@ the SRAMs' typical-only views and are estimates.
   abstract) with the full abstract that the top's detailed route needs, and
   finds 12 differences (macros check). The levels check needs a passing slot
   run on the same GDS and RTL.
-- Slot (r14): one register's clock-pin slew, 69.24 ps at TT. The ECO stage
+- Slot (r14): one register's clock-pin slew, 69.24 ps at TT. The ECO script
   `flow/common/eco.tcl`, which gives such a register its own clock buffer on
-  the routed database, is written; its first run stopped with DRT-1231 in the
-  router's third pass on an untouched net, and its later runs were stopped to
-  free memory, so it is not in the make chain and has not run to completion.
+  the routed database, stopped twice with DRT-1231 in the router's third pass
+  on a net it had not touched; it is outside the make chain (record r14).
 - The flow's own final report does not agree with sign-off (top setup -35.8
   ps against -190.1 ps, r16; slot hold -48.2 ps at SS against +4.2 ps, r14);
   its slack figures are not used.
