@@ -25,7 +25,7 @@ model = ["rtl/macro/fakeram7_128x64.sv"]
 
 [[macro]]
 name = "gce_slot"
-lef = "build/flow/gce_slot/abstract/gce_slot.lef"
+lef = "build/flow/gce_slot/abstract/gce_slot_full.lef"
 gds = "build/flow/gce_slot/final.gds"
 lib = { slow = "build/flow/gce_slot/abstract/gce_slot_ss.lib", typical = "build/flow/gce_slot/abstract/gce_slot_tt.lib", fast = "build/flow/gce_slot/abstract/gce_slot_ff.lib" }
 

@@ -23,7 +23,14 @@ if {$stage eq "final"} {
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $out/abstract/${design}_$corner.lib.partial
 file rename -force $out/abstract/${design}_$corner.lib.partial $out/abstract/${design}_$corner.lib
+# two abstracts: the bloated one (an obstruction over the whole block on each layer it
+# uses) keeps the level above's placement and global route off the block, and the full
+# one (the block's real shapes) gives the level above's detailed router an access point
+# at every pin (the bloated one left one south-edge pin without, record r13); sign-off
+# reads the full one, which the routed level above was made with (record r16)
 if {$::env(FLOW_LEF) eq "1"} {
   write_abstract_lef -bloat_occupied_layers $out/abstract/$design.lef.partial
   file rename -force $out/abstract/$design.lef.partial $out/abstract/$design.lef
+  write_abstract_lef $out/abstract/${design}_full.lef.partial
+  file rename -force $out/abstract/${design}_full.lef.partial $out/abstract/${design}_full.lef
 }

@@ -105,6 +105,8 @@ foreach entry $detached {
     -buffer_name clkbuf_[string map {. _} [$inst getName]] -net_name clknet_[string map {. _} [$inst getName]]
 }
 
+source flow/common/balance.tcl
+buffer_stranded_registers $cts_delay_buffer
 set_placement_padding -global -left 0 -right 0
 detailed_placement
 

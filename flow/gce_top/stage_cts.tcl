@@ -112,6 +112,7 @@ foreach iterm $register_roots {
   $iterm connect $entry_net
 }
 
+buffer_stranded_registers $cts_delay_buffer
 set_placement_padding -global -left 0 -right 0
 detailed_placement
 

@@ -7,7 +7,8 @@
 # the error to the next pin along the edge). An abstract of the same routed slot written
 # with its real obstruction shapes gives every pin access (record r13). The global route
 # keeps the bloated view; this stage writes the globally routed top as DEF and route
-# guides, and routes it in a session of its own that reads the slot's full abstract.
+# guides, and routes it in a session of its own that reads the slot's full abstract,
+# which the slot's flow writes beside its views (flow/common/abstract.tcl).
 source flow/common/session.tcl
 source flow/$block/clock.tcl
 
@@ -17,19 +18,14 @@ file mkdir $out/route
 write_def $out/route/6_grt.def
 write_guides $out/route/6_grt.guide
 
-# the full abstract of each hardened block, from its routed database
+# the full abstract of each hardened block, written beside its views by its own flow
 set lefs {}
 foreach child $blackboxes {
-  set script $out/route/abstract_$child.tcl
-  set handle [open $script w]
-  puts $handle "source flow/common/platform.tcl"
-  puts $handle "read_lef \$platform_tech_lef"
-  puts $handle "foreach lef \[concat \[platform_cell_lefs\] \[platform_macro_lefs\]\] { read_lef \$lef }"
-  puts $handle "read_db [file dirname $out]/$child/final.odb"
-  puts $handle "write_abstract_lef $out/route/$child.lef"
-  close $handle
-  exec openroad -no_splash -exit -threads 1 $script > $out/route/abstract_$child.log 2>@1
-  lappend lefs $out/route/$child.lef
+  set lef [file dirname $out]/$child/abstract/${child}_full.lef
+  if {![file exists $lef]} {
+    error "route: no full abstract of $child at $lef"
+  }
+  lappend lefs $lef
 }
 
 # the route itself: cells' and blocks' views, the design and its guides
