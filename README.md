@@ -85,16 +85,29 @@ the SRAMs' typical-only views and are estimates.
   skew 68.8 ps against 44.4 ps (12 of 1,193 port registers); clock-pin slew
   201.23 ps at the reset synchroniser (3 pins); 8 ports meet logic with no
   buffer between.
+- Top RTL check (r16): 2,238 of 9,180 registers read as different from the
+  RTL and 1,394 RTL registers have no partner, starting with the
+  scoreboard's two-dimensional arrays (`u_scoreboard.column_count[1][511]`);
+  this looks like the naming mismatch that the slot had (record r12, fixed by
+  packing in commit ce15c54), and is not yet confirmed. The equivalence,
+  gate-level simulation, bench, coverage and mutant checks pass on that top.
 - Top supply (r16): one repeater in the spine's top row reads a 403 mV ground
   drop; not traced yet.
-- Top views (r16): the sign-off compares the slot's LEF view (bloated
-  abstract) with the full abstract that the top's detailed route needs, and
-  finds 12 differences (macros check). The levels check needs a passing slot
-  run on the same GDS and RTL.
+- Top views (r16): the sign-off compared the slot's bloated abstract with the
+  full abstract that the top's detailed route needs, and found 12
+  differences (macros check). The slot's flow now writes its full abstract
+  beside the bloated one and sign-off reads the full one (commit 1eb8bfe),
+  which no top run has used yet. The levels check needs a passing slot run on
+  the same GDS and RTL.
 - Slot (r14): one register's clock-pin slew, 69.24 ps at TT. The ECO script
   `flow/common/eco.tcl`, which gives such a register its own clock buffer on
   the routed database, stopped twice with DRT-1231 in the router's third pass
-  on a net it had not touched; it is outside the make chain (record r14).
+  on a net it had not touched; it is outside the make chain (record r14). The
+  tree stages of both levels now buffer such registers before routing
+  (commit 1eb8bfe); only the slot's tree stage has run with it (7 registers
+  on the r14 placement, +10.7 ps), and the slot's rebuild from its tree was
+  still running when this was committed, so no routed or signed-off result
+  stands behind that change yet.
 - The flow's own final report does not agree with sign-off (top setup -35.8
   ps against -190.1 ps, r16; slot hold -48.2 ps at SS against +4.2 ps, r14);
   its slack figures are not used.
