@@ -65,6 +65,15 @@ r12's). Checks and their first lines, as the run printed them::
     FAIL  ir           drop/VSS: 57.57 % (at most 2), 403 mV at wire29656 (454.626, 197.64)
     FAIL  rtl          registers: 2238 of 9180 registers' next states differ from the RTL: u_scoreboard.done_pointer[0], ...
                        note: 1394 registers of the RTL have no partner: u_scoreboard.column_count[1][511], ...
+    PASS  drc          3 of 3 items passed, 6893 s
+                       note: the deck ran on 436 of the die's 2176 windows; --seed draws others
+    FAIL  levels       gce_slot: no run of its own has judged this GDS
+    SIGNOFF FAIL gce_top (not signed off): 19 passed; failed: rtl, structure, crossings, macros, ir, slack, clocks, electrical, levels
+    figures: bench_pixels_per_cycle=12.474 ... wire_length_um=1.0265e+06 power_mw=29.449 setup_slack_ns=-0.19009 hold_slack_ns=-0.013604
+
+The run took 1 h 55 min with 4 jobs, most of it the DRC deck (436 windows).
+Power (29.4 mW at TT on the workload) counts the slots only as their Liberty
+views state, and is an estimate.
 
 Structure and crossings: the ports are the interface's (no wait states,
 OKAY only, reserved bits, word offsets, TID bit 2 of rgba0), and the

@@ -17,9 +17,10 @@ routed to GDS with a whole sign-off run on record (record r14): 23 checks pass,
 setup +14.5 ps and hold +0.2 ps, and one register's clock-pin slew (69.24 ps
 at TT against 60 ps) is open. The top `gce_top` has been routed once, on the
 slot of record r12, with a whole sign-off run, flat timing and a scan shift on
-record (record r16); it misses setup by 190.1 ps, hold by 13.6 ps (35.5 ps
-flat at the slots' inputs), clock and signal slews, port skew and one supply
-connection, and its levels check has no passing slot run. The make flow has
+record (record r16): 19 checks pass, routing, LVS and DRC among them; it
+misses setup by 190.1 ps, hold by 13.6 ps (35.5 ps flat at the slots'
+inputs), clock and signal slews, port skew, one supply connection and the RTL
+check's register pairing, and its levels check has no passing slot run. The make flow has
 not yet built the top on the current slot. See section What is open.
 
 RTL freeze: commit 303edc9 (2026-12-25). The die outline that the floorplan
