@@ -20,7 +20,7 @@ slot of record r12, with a whole sign-off run, flat timing and a scan shift on
 record (record r16): 19 checks pass, routing, LVS and DRC among them; it
 misses setup by 190.1 ps, hold by 13.6 ps (35.5 ps flat at the slots'
 inputs), clock and signal slews, port skew, one supply connection and the RTL
-check's register pairing, and its levels check has no passing slot run. The make flow has
+check, and its levels check has no passing slot run. The make flow has
 not yet built the top on the current slot. See section What is open.
 
 RTL freeze: commit 303edc9 (2026-12-25). The die outline that the floorplan
