@@ -43,8 +43,10 @@ $(FLOW_BUILD)/$(1)/1_synth.v: $(FLOW_BUILD)/$(1)/1_synth.key
 	  yosys -q -l $(FLOW_BUILD)/$(1)/logs/1_synth.log -c flow/common/synth.tcl
 	sh scripts/synth_summary.sh $(FLOW_BUILD)/$(1)
 
-$(FLOW_BUILD)/$(1)/2_floorplan.key: $(FLOW_BUILD)/$(1)/1_synth.key $(FLOW_VIEWS_$(1)) flow-force
-	@$(FLOW_STAMP) $$@ $(FLOW_BUILD)/$(1)/1_synth.key $(FLOW_VIEWS_$(1)) $(call FLOW_FLOORPLAN_INPUTS,$(1))
+# the floorplan keys on the synthesized netlist itself, so that an RTL change that leaves a
+# block's netlist as it was (a file that the block lists but does not use) stops here
+$(FLOW_BUILD)/$(1)/2_floorplan.key: $(FLOW_BUILD)/$(1)/1_synth.v $(FLOW_VIEWS_$(1)) flow-force
+	@$(FLOW_STAMP) $$@ $(FLOW_BUILD)/$(1)/1_synth.v $(FLOW_BUILD)/$(1)/sync_flops.txt $(FLOW_VIEWS_$(1)) $(call FLOW_FLOORPLAN_INPUTS,$(1))
 
 $(FLOW_BUILD)/$(1)/3_pdn.key: $(FLOW_BUILD)/$(1)/2_floorplan.key flow-force
 	@$(FLOW_STAMP) $$@ $(FLOW_BUILD)/$(1)/2_floorplan.key $(call FLOW_PDN_INPUTS,$(1))

@@ -46,7 +46,9 @@ module gce_cfg_bcast
     TAKE
   } state_t;
 
-  state_t                  state;
+  // binary-coded as written: synthesis keeps the encoding (no FSM recoding), so that
+  // the state register keeps its RTL name and bits for the equivalence check
+  (* fsm_encoding = "none" *) state_t state;
   logic [CFG_ADDR_W-1:0]   index;
   logic                    taken;
   logic                    apply;

@@ -51,7 +51,9 @@ module gce_request
     DROP
   } state_t;
 
-  state_t state;
+  // binary-coded as written: synthesis keeps the encoding (no FSM recoding), so that
+  // the state register keeps its RTL name and bits for the equivalence check
+  (* fsm_encoding = "none" *) state_t state;
   logic   mine;
   logic   load;
   logic   desc_clk;

@@ -38,17 +38,21 @@ module gce_scoreboard
   localparam int COLS = 1 << COL_W;
   localparam int CREDIT_W = $clog2(SEAM_DEPTH + 1);
 
+  // every array here is packed: synthesis flattens an unpacked register array into
+  // one vector (and numbers a one-bit array's bits the other way), so the RTL check
+  // could not pair its registers by name
+
   // request fields
-  logic [IMAGE_W-1:0] req_image [DECODERS];
-  logic               req_ctx [DECODERS];
-  logic [ROW_W-1:0]   req_row [DECODERS];
-  logic [COL_W-1:0]   req_col [DECODERS];
-  logic [2:0]         req_slot [DECODERS];
-  logic [2:0]         req_left_slot [DECODERS];
-  logic               req_first_col [DECODERS];
-  logic               req_first_row [DECODERS];
-  logic               req_last_col [DECODERS];
-  logic               req_last_row [DECODERS];
+  logic [DECODERS-1:0][IMAGE_W-1:0] req_image;
+  logic [DECODERS-1:0] req_ctx;
+  logic [DECODERS-1:0][ROW_W-1:0] req_row;
+  logic [DECODERS-1:0][COL_W-1:0] req_col;
+  logic [DECODERS-1:0][2:0] req_slot;
+  logic [DECODERS-1:0][2:0] req_left_slot;
+  logic [DECODERS-1:0] req_first_col;
+  logic [DECODERS-1:0] req_first_row;
+  logic [DECODERS-1:0] req_last_col;
+  logic [DECODERS-1:0] req_last_row;
 
   always_comb begin
     for (int d = 0; d < DECODERS; d++) begin
@@ -66,10 +70,10 @@ module gce_scoreboard
   end
 
   // image contexts, indexed by image[0]
-  logic               ctx_open [CTX];
-  logic [IMAGE_W-1:0] ctx_image [CTX];
+  logic [CTX-1:0] ctx_open;
+  logic [CTX-1:0][IMAGE_W-1:0] ctx_image;
   logic [IMAGE_W-1:0] next_image;
-  logic               image_ready [DECODERS];
+  logic [DECODERS-1:0] image_ready;
   logic               open_request;
   logic [CTX-1:0]     ctx_close;
 
@@ -110,26 +114,26 @@ module gce_scoreboard
   // released blocks of each slot, oldest first. an entry is freed once both
   // its done pulse and its last pixel have been seen, in either order, and a
   // release needs the entry it will fill, so the list never overflows
-  logic               entry_valid [SLOTS][2];
-  logic               entry_done [SLOTS][2];
-  logic               entry_finished [SLOTS][2];
-  logic               entry_ctx [SLOTS][2];
-  logic [ROW_W-1:0]   entry_row [SLOTS][2];
-  logic [2:0]         entry_col_high [SLOTS][2];
-  logic               entry_first_col [SLOTS][2];
-  logic               entry_last_row [SLOTS][2];
-  logic               write_pointer [SLOTS];
-  logic               done_pointer [SLOTS];
-  logic               finish_pointer [SLOTS];
+  logic [SLOTS-1:0][1:0] entry_valid;
+  logic [SLOTS-1:0][1:0] entry_done;
+  logic [SLOTS-1:0][1:0] entry_finished;
+  logic [SLOTS-1:0][1:0] entry_ctx;
+  logic [SLOTS-1:0][1:0][ROW_W-1:0] entry_row;
+  logic [SLOTS-1:0][1:0][2:0] entry_col_high;
+  logic [SLOTS-1:0][1:0] entry_first_col;
+  logic [SLOTS-1:0][1:0] entry_last_row;
+  logic [SLOTS-1:0] write_pointer;
+  logic [SLOTS-1:0] done_pointer;
+  logic [SLOTS-1:0] finish_pointer;
   logic [SLOTS-1:0]   done_q;
   logic [SLOTS-1:0]   finish_q;
 
   // completion events, one cycle after the done pulse at the slot port
-  logic               event_valid [SLOTS];
-  logic               event_ctx [SLOTS];
-  logic [ROW_W-1:0]   event_row [SLOTS];
-  logic [2:0]         event_col_high [SLOTS];
-  logic               event_last_row [SLOTS];
+  logic [SLOTS-1:0] event_valid;
+  logic [SLOTS-1:0] event_ctx;
+  logic [SLOTS-1:0][ROW_W-1:0] event_row;
+  logic [SLOTS-1:0][2:0] event_col_high;
+  logic [SLOTS-1:0] event_last_row;
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
@@ -154,8 +158,8 @@ module gce_scoreboard
   // completed rows of every column, per context; column k lives in slot
   // k mod 8, which completes at most one block a cycle, so each slot has one
   // incrementer for its sixteen counters
-  logic [ROW_W:0] column_count [CTX][COLS];
-  logic [ROW_W:0] count_next [SLOTS];
+  logic [CTX-1:0][COLS-1:0][ROW_W:0] column_count;
+  logic [SLOTS-1:0][ROW_W:0] count_next;
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
@@ -177,9 +181,9 @@ module gce_scoreboard
   end
 
   // an image closes when every column has completed its last row
-  logic [3:0]       last_row_sum [CTX];
-  logic [3:0]       last_row_events [CTX];
-  logic [COL_W:0]   last_row_count [CTX];
+  logic [CTX-1:0][3:0] last_row_sum;
+  logic [CTX-1:0][3:0] last_row_events;
+  logic [CTX-1:0][COL_W:0] last_row_count;
 
   always_comb begin
     for (int c = 0; c < CTX; c++) begin
@@ -209,10 +213,10 @@ module gce_scoreboard
   end
 
   // neighbour completions seen this cycle
-  logic               up_event [DECODERS];
-  logic               left_event [DECODERS];
-  logic [ROW_W-1:0]   req_row_above [DECODERS];
-  logic [COL_W-1:0]   req_col_left [DECODERS];
+  logic [DECODERS-1:0] up_event;
+  logic [DECODERS-1:0] left_event;
+  logic [DECODERS-1:0][ROW_W-1:0] req_row_above;
+  logic [DECODERS-1:0][COL_W-1:0] req_col_left;
 
   always_comb begin
     for (int d = 0; d < DECODERS; d++) begin
@@ -233,15 +237,16 @@ module gce_scoreboard
   // picked and its column registered, then the counter is read and compared
   // in the next cycle. a completion in the picking cycle is already in the
   // counter, and one in the reading cycle comes in through the event match
-  logic                  up_known [DECODERS];
-  logic                  left_known [DECODERS];
-  logic                  up_ok [DECODERS];
-  logic                  left_ok [DECODERS];
+  logic [DECODERS-1:0] up_known;
+  logic [DECODERS-1:0] left_known;
+  logic [DECODERS-1:0] up_ok;
+  logic [DECODERS-1:0] left_ok;
   logic                  pick_valid;
   logic [1:0]            pick_decoder;
   logic                  pick_left;
   logic                  lookup_valid;
-  logic [1:0]            lookup_decoder;
+  // kept binary, as written (no FSM recoding by synthesis)
+  (* fsm_encoding = "none" *) logic [1:0] lookup_decoder;
   logic                  lookup_left;
   logic                  lookup_ctx;
   logic [COL_W-1:0]      lookup_col;
@@ -360,9 +365,9 @@ module gce_scoreboard
   end
 
   // seam credits of each slot's store
-  logic [CREDIT_W-1:0] credit [SLOTS];
-  logic                credit_free [SLOTS];
-  logic                slot_free [SLOTS];
+  logic [SLOTS-1:0][CREDIT_W-1:0] credit;
+  logic [SLOTS-1:0] credit_free;
+  logic [SLOTS-1:0] slot_free;
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
@@ -381,7 +386,7 @@ module gce_scoreboard
   end
 
   // one grant per slot, round robin over the decoders
-  logic [1:0] round_robin [SLOTS];
+  logic [SLOTS-1:0][1:0] round_robin;
 
   always_comb begin
     logic [1:0] candidate;
@@ -403,11 +408,11 @@ module gce_scoreboard
   end
 
   // slot queues and credits
-  logic take_credit [SLOTS];
-  logic return_credit [SLOTS];
-  logic granted_last_col [SLOTS];
-  logic next_done [SLOTS][2];
-  logic next_finished [SLOTS][2];
+  logic [SLOTS-1:0] take_credit;
+  logic [SLOTS-1:0] return_credit;
+  logic [SLOTS-1:0] granted_last_col;
+  logic [SLOTS-1:0][1:0] next_done;
+  logic [SLOTS-1:0][1:0] next_finished;
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin

@@ -7,7 +7,9 @@ module gce_sync #(
   output logic [WIDTH-1:0] q
 );
 
-  logic [WIDTH-1:0] stage [STAGES];
+  // packed: synthesis numbers an unpacked register array's entries the other way from
+  // the RTL check's reader, which then paired each stage with its neighbour
+  logic [STAGES-1:0][WIDTH-1:0] stage;
 
   always_ff @(posedge clk) begin
     stage[0] <= d;

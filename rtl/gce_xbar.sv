@@ -25,7 +25,8 @@ module gce_xbar
   output logic [SLOTS*BLK_USER_W-1:0]    blk_tuser
 );
 
-  logic [1:0]       select [SLOTS];
+  // packed, so that the RTL check pairs these registers by name
+  logic [SLOTS-1:0][1:0] select;
   logic [SLOTS-1:0] feed;
   logic [SLOTS-1:0] load;
   logic [SLOTS-1:0] pull;
