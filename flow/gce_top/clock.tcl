@@ -14,10 +14,16 @@ set cts_trunk_buffer BUFx16f_ASAP7_75t_L
 set cts_trunk_leaf BUFx12_ASAP7_75t_L
 set cts_trunk_window 6.0
 
-# leaves more than 12 ps ahead of the median get a delay buffer
+# leaves more than 12 ps ahead of the target get delay (flow/gce_top/stage_cts.tcl); the
+# delay buffer also serves registers hung on upper tree nets and the register root
 set cts_balanced_clocks {core_clk fabric_clk}
 set cts_delay_buffer BUFx4_ASAP7_75t_L
 set cts_balance_window 12.0
+# the steps ahead of early leaves' drivers (flow/gce_top/stage_cts.tcl): about 20 ps each
+# at SS, up to the median of the sinks' arrivals
+set cts_step_buffer BUFx2_ASAP7_75t_L
+set cts_step_delay 20.0
+set cts_balance_percentile 0.5
 
 # repair at both corners, as in the slot, with the slot's fast view in the session
 set repair_corners {ss ff}

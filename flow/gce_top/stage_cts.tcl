@@ -21,6 +21,11 @@ set_dont_use $platform_dont_use
 # clock wires on M5 rather than the kit's 51 ohm/um estimate
 set_wire_rc -clock -layer M5
 
+# each output port gets a buffer of its own, as the inputs did at placement: eight
+# outputs met logic with no buffer at sign-off (record r16); the detailed placement
+# after the trunk legalises them
+buffer_ports -outputs
+
 set block_db [ord::get_db_block]
 set trunk_clock [$block_db findNet $cts_trunk_clock]
 
@@ -40,6 +45,195 @@ puts "cts: [llength $slot_pins] slot clock pins held out of the tree"
 
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_enable \
   -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter -repair_clock_nets
+
+# a tree buffer's height above the registers: a leaf buffer is 1
+proc tree_height {name tree heightVar} {
+  upvar $heightVar height
+  if {[dict exists $height $name]} {
+    return [dict get $height $name]
+  }
+  set h 1
+  foreach iterm [dict get $tree $name] {
+    set load [[$iterm getInst] getName]
+    if {[dict exists $tree $load]} {
+      set h [expr {max($h, 1 + [tree_height $load $tree height])}]
+    }
+  }
+  dict set height $name $h
+  return $h
+}
+
+# The tree builder places a branch buffer on its topology's branch point, which can lie
+# far from the buffers it drives: in record r16, clkbuf_3_5_0 stood about 90 um from the
+# 18 leaf buffers of the scoreboard's column counters, its net was routed over about
+# 210 um (M4 and M5), the leaves' inputs read 438 ps of slew at sign-off and their
+# 470 registers came 100 ps after the tree's median on the tree's own estimate (the
+# placed top of record r13, probed again in record r18). Each tree buffer that drives
+# other tree buffers moves to the centre of its loads where it stands more than 20 um
+# from it, lowest branches first, so that the long wire carries one buffer's input
+# rather than a whole branch; a centre over a slot leaves the buffer where it is.
+proc centre_tree_buffers {max_distance} {
+  set block_db [ord::get_db_block]
+  set blocks {}
+  foreach inst [$block_db getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend blocks [$inst getBBox]
+    }
+  }
+  # tree buffers and the tree buffers each drives
+  set tree {}
+  foreach inst [$block_db getInsts] {
+    set name [$inst getName]
+    if {![string match clkbuf_* $name] && ![string match delaybuf_* $name]} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    dict set tree $name $loads
+  }
+  # height above the registers: a leaf buffer is 1
+  set height {}
+  foreach name [dict keys $tree] {
+    tree_height $name $tree height
+  }
+  set order [lsort -integer -stride 2 -index 1 $height]
+  set moved 0
+  foreach {name h} $order {
+    if {$h < 2} {
+      continue
+    }
+    set inst [$block_db findInst $name]
+    set loads [dict get $tree $name]
+    set xs 0.0
+    set ys 0.0
+    foreach iterm $loads {
+      lassign [[$iterm getInst] getLocation] x y
+      set xs [expr {$xs + $x}]
+      set ys [expr {$ys + $y}]
+    }
+    set cx [expr {round($xs / [llength $loads])}]
+    set cy [expr {round($ys / [llength $loads])}]
+    lassign [$inst getLocation] x y
+    set distance [ord::dbu_to_microns [expr {abs($cx - $x) + abs($cy - $y)}]]
+    if {$distance <= $max_distance} {
+      continue
+    }
+    set over_block 0
+    foreach box $blocks {
+      if {$cx >= [$box xMin] && $cx <= [$box xMax] && $cy >= [$box yMin] && $cy <= [$box yMax]} {
+        set over_block 1
+      }
+    }
+    if {$over_block} {
+      puts [format "cts: %s stays, %.1f um from the centre of its %d loads, which lies over a block" $name $distance [llength $loads]]
+      continue
+    }
+    $inst setLocation $cx $cy
+    $inst setPlacementStatus PLACED
+    puts [format "cts: %s (height %d) moves %.1f um to the centre of its %d loads" $name $h $distance [llength $loads]]
+    incr moved
+  }
+  puts "cts: $moved tree buffers moved to their loads"
+}
+centre_tree_buffers 20.0
+
+# Early leaves come up to the tree's median in small steps. The common balance
+# (flow/common/balance.tcl) puts a buffer between a leaf and its registers, which adds
+# that buffer's delay into the whole leaf, about 50 ps here: on the placed top of record
+# r13 (probed in record r18) the leaves it moved landed 40 to 55 ps past the median,
+# 1,500 registers in all. Here small buffers go ahead of each early leaf's driver, where
+# each drives one input pin (about 20 ps a step), as many in a row as the leaf's gap asks
+# for, until every leaf comes within the window of the target, a percentile of the
+# sinks' arrivals. The median served better than the 90th percentile, which the clock
+# gates' late branches set (record r18: 5,800 against 6,814 hold endpoints under the
+# margin before repair, and 470 against 2,260 step buffers).
+proc balance_leaf_inputs {clock corner buffer step window percentile passes} {
+  set block_db [ord::get_db_block]
+  set inserted 0
+  set target ""
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    estimate_parasitics -placement
+    set by_net [clock_leaf_arrivals $clock $corner]
+    set all {}
+    dict for {net sinks} $by_net {
+      foreach sink $sinks {
+        lappend all [lindex $sink 1]
+      }
+    }
+    set all [lsort -real $all]
+    if {$target eq ""} {
+      set target [lindex $all [expr {int($percentile * ([llength $all] - 1))}]]
+    }
+    set early {}
+    dict for {net sinks} $by_net {
+      set times [lmap sink $sinks {lindex $sink 1}]
+      set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      if {$mean < $target - $window} {
+        dict set early $net [expr {$target - $mean}]
+      }
+    }
+    puts [format "balance: pass %d, %d sinks from %.1f to %.1f ps, target %.1f, %d leaves early" \
+      $pass [llength $all] [lindex $all 0] [lindex $all end] $target [dict size $early]]
+    if {[dict size $early] == 0} {
+      break
+    }
+    dict for {net_name gap} $early {
+      # the database's net, through the timer's (their names escape bus indices apart)
+      set net [sta::sta_to_db_net [get_nets -of_objects [get_pins [lindex [dict get $by_net $net_name] 0 0]]]]
+      if {$net eq "NULL" || $net eq ""} {
+        error "balance: no net $net_name in the database"
+      }
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq ""} {
+        puts "balance: $net_name has no driving cell, left as it stands"
+        continue
+      }
+      # the driver's clock input: a buffer's A, a clock gate's CLK
+      set input ""
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+          set input $iterm
+        }
+      }
+      if {$input eq ""} {
+        puts "balance: no clock input on [$driver getName], left as it stands"
+        continue
+      }
+      lassign [$input getAvgXY] found x y
+      set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      # a step at a time, each new buffer ahead of the last: at most four a pass
+      set count [expr {min(4, max(1, int(($gap + $step / 2.0) / $step)))}]
+      for {set k 0} {$k < $count} {incr k} {
+        insert_buffer -buffer_cell $buffer -load_pins [get_pins [[$input getInst] getName]/[[$input getMTerm] getName]] \
+          -location $location -buffer_name clkstep_$inserted -net_name clknet_step_$inserted
+        incr inserted
+        # the new buffer now drives that input: the next step goes ahead of its own
+        set step_buffer ""
+        foreach iterm [[$input getNet] getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set step_buffer [$iterm getInst]
+          }
+        }
+        set input [$step_buffer findITerm A]
+      }
+    }
+    detailed_placement
+  }
+  puts "balance: $inserted step buffers"
+}
 
 # the register tree's roots: what the tree builder hung on the port's net
 set register_roots {}
@@ -121,7 +315,7 @@ detailed_placement
 set ::clock_tree_built 1
 read_constraints sdc/${design}_func.sdc
 foreach clock $cts_balanced_clocks {
-  balance_clock_leaves $clock ss $cts_delay_buffer $cts_balance_window 4
+  balance_leaf_inputs $clock ss $cts_step_buffer $cts_step_delay $cts_balance_window $cts_balance_percentile 6
 }
 
 # the slots' own insertion at the slow corner, midway between their views' shortest and
@@ -164,6 +358,8 @@ set insertion [slot_insertion gce_slot]
 set slot_names [lmap iterm $slot_pins {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
 set added 0
 set last_side 0
+set last_step 1e9
+set last_gap 0.0
 for {set step 0} {$step < 60} {incr step} {
   estimate_parasitics -placement
   set slots [mean [lmap name $slot_names {pin_arrival $name ss}]]
@@ -172,12 +368,18 @@ for {set step 0} {$step < 60} {incr step} {
   puts [format "cts: step %d, slot pins %.1f ps + insertion %.1f = %.1f, registers %.1f ps" \
     $step $slots $insertion $target $registers]
   # a step is about a buffer's delay, so the loop stops once the two come within the
-  # window or pass each other
+  # window or within half the last step, or pass each other (the probes of record r18: a
+  # fifth step of 24 ps from 7.8 ps left the slots 16.2 ps past the registers)
   set side [expr {$registers < $target ? -1 : 1}]
-  if {abs($registers - $target) <= $cts_trunk_window || ($step > 0 && $side != $last_side)} {
+  set gap [expr {abs($registers - $target)}]
+  if {$step > 0} {
+    set last_step [expr {abs($last_gap - $gap)}]
+  }
+  if {$gap <= $cts_trunk_window || ($step > 0 && ($side != $last_side || $gap <= $last_step / 2.0))} {
     break
   }
   set last_side $side
+  set last_gap $gap
   if {$registers < $target} {
     # a small buffer right at the register tree's root: a fine step
     set loads [lmap iterm $register_roots {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
