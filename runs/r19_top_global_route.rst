@@ -84,3 +84,14 @@ did the RTL check on a floorplanned top, but synthesis grew from 48,407 to
 52,953 cells (12,074 flops against 10,546), and the top's own logic was
 already at 44,437 of its 45,000 cells (sign-off size check, record r16). The
 change was taken back before any commit.
+
+A tree-stage trial not adopted
+------------------------------
+
+From this run's placed database (scratch folder, 4 threads), the tree stage
+with every clock gate of more than 24 registers cloned, one copy for each
+group of up to 24 nearby registers (302 copies), so that each copy would head
+a single leaf: after the tree's repair WNS -134.9 ps and TNS -22,511 ps
+(this run: -112.4 and -1,540), with 65,547 cells. The copies came out at the
+registers' level of the tree, and their registers a leaf behind the others.
+The trial stopped there; the change was taken back before any commit.
