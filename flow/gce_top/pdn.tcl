@@ -23,11 +23,13 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# slots: their M6 pins meet the M7 straps. The halo keeps the core's straps 1 um from
-# each slot; at 1.08 um (four rows) the halo's edge fell on the centre of the spine's
-# top VSS rail (y = 197.64 um), pdngen stopped the M5 straps at the rail below, and that
-# rail, fed only from the channels, dropped 403 mV at sign-off (record r16)
-define_pdn_grid -name slot -macro -cells gce_slot -halo 1.0
+# slots: their M6 pins meet the M7 straps. The halo keeps the core's straps from each
+# slot. At 1.08 um (four rows), and at 1 um, the core grid ended on the centre line of
+# the spine's last VSS rail (y = 197.64 um), the M5 straps stopped at the rail below
+# (197.12 um), and that rail, fed only from the channels, dropped 403 mV at sign-off
+# (record r16); at 0.54 um (two rows, no cells in them) the straps reach 197.66 um
+# (a grid stage run from record r19's floorplan)
+define_pdn_grid -name slot -macro -cells gce_slot -halo 0.54
 add_pdn_connect -grid slot -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen
