@@ -19,6 +19,12 @@ FLOW_CTS_INPUTS = $(FLOW_SESSION) $(call flow_script,$(1),cts) flow/common/balan
 FLOW_GRT_INPUTS = $(FLOW_SESSION) flow/common/grt.tcl flow/$(1)/clock.tcl flow/$(1)/route.tcl flow/common/report.tcl sdc/$(1)_func.sdc
 FLOW_ROUTE_INPUTS = $(FLOW_SESSION) $(call flow_script,$(1),route) flow/$(1)/clock.tcl
 FLOW_FINAL_INPUTS = $(FLOW_SESSION) flow/common/final.tcl flow/common/report.tcl sdc/$(1)_func.sdc
+FLOW_ECO_INPUTS = $(FLOW_SESSION) flow/common/eco_hold.tcl flow/$(1)/clock.tcl sdc/$(1)_func.sdc signoff/$(1).toml
+
+# the stage that the final stage takes: the slot's hold ECO (flow/common/eco_hold.tcl),
+# the top's detailed route
+FLOW_PRE_FINAL_gce_slot := 8_eco
+FLOW_PRE_FINAL_gce_top := 7_route
 FLOW_GDS_INPUTS = scripts/gds.sh
 
 # the top reads the slot's views from its own flow
@@ -63,8 +69,11 @@ $(FLOW_BUILD)/$(1)/6_grt.key: $(FLOW_BUILD)/$(1)/5_cts.key flow-force
 $(FLOW_BUILD)/$(1)/7_route.key: $(FLOW_BUILD)/$(1)/6_grt.key flow-force
 	@$(FLOW_STAMP) $$@ $(FLOW_BUILD)/$(1)/6_grt.key $(call FLOW_ROUTE_INPUTS,$(1))
 
-$(FLOW_BUILD)/$(1)/final.key: $(FLOW_BUILD)/$(1)/7_route.key flow-force
-	@$(FLOW_STAMP) $$@ $(FLOW_BUILD)/$(1)/7_route.key $(call FLOW_FINAL_INPUTS,$(1))
+$(FLOW_BUILD)/$(1)/8_eco.key: $(FLOW_BUILD)/$(1)/7_route.key flow-force
+	@$(FLOW_STAMP) $$@ $(FLOW_BUILD)/$(1)/7_route.key $(call FLOW_ECO_INPUTS,$(1))
+
+$(FLOW_BUILD)/$(1)/final.key: $(FLOW_BUILD)/$(1)/$(FLOW_PRE_FINAL_$(1)).key flow-force
+	@$(FLOW_STAMP) $$@ $(FLOW_BUILD)/$(1)/$(FLOW_PRE_FINAL_$(1)).key $(call FLOW_FINAL_INPUTS,$(1))
 
 $(FLOW_BUILD)/$(1)/gds.key: $(FLOW_BUILD)/$(1)/final.key $(FLOW_GDS_KEYS_$(1)) flow-force
 	@$(FLOW_STAMP) $$@ $(FLOW_BUILD)/$(1)/final.key $(FLOW_GDS_KEYS_$(1)) $(FLOW_GDS_INPUTS)
@@ -73,9 +82,21 @@ $(FLOW_BUILD)/$(1)/5_cts.odb: $(FLOW_BUILD)/$(1)/5_cts.key | $(FLOW_BUILD)/$(1)/
 $(FLOW_BUILD)/$(1)/6_grt.odb: $(FLOW_BUILD)/$(1)/6_grt.key | $(FLOW_BUILD)/$(1)/5_cts.odb
 $(FLOW_BUILD)/$(1)/7_route.odb: $(FLOW_BUILD)/$(1)/7_route.key | $(FLOW_BUILD)/$(1)/6_grt.odb
 
-$(FLOW_BUILD)/$(1)/final.odb: $(FLOW_BUILD)/$(1)/final.key | $(FLOW_BUILD)/$(1)/7_route.odb
+# the hold ECO reads sign-off's own parasitics of the routed database: its parasitics
+# check, run on a copy of the block's configuration that names the routed database
+$(FLOW_BUILD)/$(1)/8_eco.odb: $(FLOW_BUILD)/$(1)/8_eco.key | $(FLOW_BUILD)/$(1)/7_route.odb
+	rm -rf $(FLOW_BUILD)/$(1)/eco
+	mkdir -p $(FLOW_BUILD)/$(1)/eco $(FLOW_BUILD)/$(1)/logs
+	sed -e 's|^odb = .*|odb = "$(FLOW_BUILD)/$(1)/7_route.odb"|' signoff/$(1).toml > $(FLOW_BUILD)/$(1)/eco/$(1)_routed.toml
+	signoff run $(FLOW_BUILD)/$(1)/eco/$(1)_routed.toml --only parasitics -j $(SIGNOFF_JOBS) --out $(FLOW_BUILD)/$(1)/eco/signoff
+	for step in select setup apply; do \
+	  FLOW_BLOCK=$(1) FLOW_OUT=$(FLOW_BUILD)/$(1) FLOW_ECO_STEP=$$$$step $(FLOW_ENV) \
+	    $(FLOW_OPENROAD) -log $(FLOW_BUILD)/$(1)/logs/8_eco_$$$$step.log flow/common/eco_hold.tcl > /dev/null || exit 1; \
+	done
+
+$(FLOW_BUILD)/$(1)/final.odb: $(FLOW_BUILD)/$(1)/final.key | $(FLOW_BUILD)/$(1)/$(FLOW_PRE_FINAL_$(1)).odb
 	@mkdir -p $(FLOW_BUILD)/$(1)/logs
-	FLOW_BLOCK=$(1) FLOW_OUT=$(FLOW_BUILD)/$(1) $(FLOW_ENV) \
+	FLOW_BLOCK=$(1) FLOW_OUT=$(FLOW_BUILD)/$(1) FLOW_FINAL_SOURCE=$(FLOW_PRE_FINAL_$(1)) $(FLOW_ENV) \
 	  $(FLOW_OPENROAD) -log $(FLOW_BUILD)/$(1)/logs/final.log flow/common/final.tcl > /dev/null
 
 $(FLOW_BUILD)/$(1)/final.gds: $(FLOW_BUILD)/$(1)/gds.key | $(FLOW_BUILD)/$(1)/final.odb $(FLOW_GDS_FILES_$(1))

@@ -2,7 +2,8 @@ source flow/common/session.tcl
 
 # one corner: the extraction rules have one, and sign-off judges the rest
 set timing_corners {ss}
-load_stage 7_route
+# the detailed route, or the ECO that follows it where a block has one
+load_stage $::env(FLOW_FINAL_SOURCE)
 set ::clock_tree_built 1
 read_constraints sdc/${design}_func.sdc
 set_routing_rc
