@@ -1,15 +1,15 @@
 name,figure,value
 gce_slot,bench_cycles,84216
 gce_slot,bench_pixels_per_cycle,12.474
-gce_slot,cell_area_um2,7969.69
+gce_slot,cell_area_um2,7972.2
 gce_slot,core_area_um2,18821.5
 gce_slot,die_area_um2,19035.6
 gce_slot,excepted_endpoints,0
 gce_slot,exceptions,4
-gce_slot,hold_slack_ns,-0.005334
+gce_slot,hold_slack_ns,0.001164
 gce_slot,period_ns,0.8889
-gce_slot,power_mw,44.6501
-gce_slot,setup_slack_ns,0.015838
+gce_slot,power_mw,44.6514
+gce_slot,setup_slack_ns,0.005217
 gce_slot,synth_cells,42017
 gce_slot,timed_endpoints,35176
-gce_slot,wire_length_um,292265
+gce_slot,wire_length_um,292452
