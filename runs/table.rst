@@ -137,3 +137,33 @@ global router's. DRC is not counted before routing.
      - 0
      - 0 (router); kit deck see record r16
      - 639.36 x 336.96 um, 75.5% with slots
+   * - r17
+     - gce_slot
+     - ce15c54 (flow 1eb8bfe)
+     - routed from the tree, GDS, whole sign-off run
+     - +15.8
+     - 0
+     - -5.3 (FF)
+     - 0
+     - 0 (router and kit deck)
+     - 146.88 x 129.6 um
+   * - r19
+     - gce_top
+     - a48ab4d (flow 3a70716), on the r17 slot
+     - placement, clock tree, global route and repair
+     - -101.8
+     - -929.6
+     - -3.7 (estimate)
+     - 0
+     - not routed
+     - 639.36 x 336.96 um, 75.41% with slots
+   * - r20
+     - gce_slot
+     - ce15c54 (flow 45c04e6)
+     - hold ECO on r17, routed again, GDS, whole sign-off run: SIGNOFF PASS
+     - +5.2
+     - 0
+     - +1.2 (SS), +5.2 (FF)
+     - 0
+     - 0 (router and kit deck)
+     - 146.88 x 129.6 um, 63.4%
