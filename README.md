@@ -71,12 +71,17 @@ the SRAMs' typical-only views and are estimates.
 
 ## What is open
 
-- The slot is signed off (r20) on the RTL of commit ce15c54 and the flow of
-  commit 45c04e6; its hold ECO stage re-routes the whole slot from its
-  guides (1 h 23 min), because the router stopped on untouched scan-enable
-  pins when it routed only the changed nets (record r20).
-- The top on the current RTL (r19, on the slot of record r17) stands at global route: WNS
-  -101.8 ps and TNS -930 ps over 51 endpoints, hold -3.7 ps, no overflow. The
+- The slot is signed off (r20) on the current RTL (its netlist is unchanged
+  since commit ce15c54) and the flow of commit 45c04e6. Its hold ECO stage
+  re-routes the whole slot from its guides (1 h 23 min), because the router
+  stopped on untouched scan-enable pins when it routed only the changed nets
+  (record r20). The flow's tree and global-route stages repair with the slow
+  and fast corners in one session, where the ports' budgets at the mean clock
+  arrival take the slow corner's arrival; this is the likely reason that they
+  left the slot's input paths short of hold at FF, and it is not changed.
+- The top on the current RTL (r19, on the slot of record r17) stands at
+  global route: WNS -101.8 ps and TNS -930 ps over 51 endpoints, hold -3.7
+  ps, no overflow. The
   worst paths are the slots' `blk_tready` through the crossbar's selection into
   the decoder slices' clock-gate enables (9 endpoints, to -101.8 ps): the gates
   stand 160 ps ahead of the registers' mean arrival, and the ready path crosses
@@ -87,7 +92,11 @@ the SRAMs' typical-only views and are estimates.
   registered slice on each slot's pixel stream, which passed the bench and the
   RTL check but would put the top's own logic over its 45,000-cell limit
   (44,437 in r16; synthesis grew by 4,546 cells), and clock gates cloned into
-  one copy a leaf (TNS after the tree -22,511 ps against -1,540).
+  one copy a leaf (TNS after the tree -22,511 ps against -1,540). With 563
+  cells of headroom under the top's cell limit, the long ready and pixel
+  paths need a fix in the floorplan or the clock tree rather than more
+  pipeline registers. A global route of the top on the slot of record r20 was
+  running when this was written; it is not on record.
 - Top figures on record are still those of the top routed on the r12 slot
   (r16): setup -190.1 ps and hold -13.6 ps at sign-off; flat hold -35.5 ps at
   FF at the slots' inputs; 183 slew misses (worst 438.6 ps at register-tree
