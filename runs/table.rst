@@ -167,3 +167,13 @@ global router's. DRC is not counted before routing.
      - 0
      - 0 (router and kit deck)
      - 146.88 x 129.6 um, 63.4%
+   * - r21
+     - gce_top
+     - a48ab4d (flow bac638f), on the r20 slot
+     - placement, clock tree, global route and repair
+     - -184.1
+     - -7,433
+     - -3.4 (estimate)
+     - 0
+     - not routed
+     - 639.36 x 336.96 um, 75.44% with slots

@@ -21,7 +21,8 @@ LVS and DRC among them, and it missed setup by 190.1 ps. The make flow has
 built the top on the current RTL through global route, on the slot of record
 r17 before its ECO (record r19):
 WNS -101.8 ps and TNS -930 ps over 51 endpoints (r13: -141.8 ps and -31,398
-ps), no overflow; it has not been routed. See section What is open.
+ps), no overflow; on the signed-off slot (record r21) -184.1 ps over 150
+endpoints. The top has not been routed on either. See section What is open.
 
 RTL freeze: commit 303edc9 (2026-12-25). The die outline that the floorplan
 needs is 639.36 x 336.96 um (215,439 um2): four slot columns of 146.88 um with
@@ -95,8 +96,11 @@ the SRAMs' typical-only views and are estimates.
   one copy a leaf (TNS after the tree -22,511 ps against -1,540). With 563
   cells of headroom under the top's cell limit, the long ready and pixel
   paths need a fix in the floorplan or the clock tree rather than more
-  pipeline registers. A global route of the top on the slot of record r20 was
-  running when this was written; it is not on record.
+  pipeline registers. The same flow on the signed-off slot of record r20
+  (record r21) ended its global route at -184.1 ps and -7,433 ps over 150
+  endpoints, on the same worst path 82 ps worse, with 55 gather output-slice
+  and 35 `u_slot5/blk_tuser` endpoints among them: the result moves that much
+  between runs that differ little.
 - Top figures on record are still those of the top routed on the r12 slot
   (r16): setup -190.1 ps and hold -13.6 ps at sign-off; flat hold -35.5 ps at
   FF at the slots' inputs; 183 slew misses (worst 438.6 ps at register-tree
