@@ -19,12 +19,19 @@ FLOW_CTS_INPUTS = $(FLOW_SESSION) $(call flow_script,$(1),cts) flow/common/balan
 FLOW_GRT_INPUTS = $(FLOW_SESSION) flow/common/grt.tcl flow/$(1)/clock.tcl flow/$(1)/route.tcl flow/common/report.tcl sdc/$(1)_func.sdc
 FLOW_ROUTE_INPUTS = $(FLOW_SESSION) $(call flow_script,$(1),route) flow/$(1)/clock.tcl
 FLOW_FINAL_INPUTS = $(FLOW_SESSION) flow/common/final.tcl flow/common/report.tcl sdc/$(1)_func.sdc
-FLOW_ECO_INPUTS = $(FLOW_SESSION) flow/common/eco_hold.tcl flow/$(1)/clock.tcl sdc/$(1)_func.sdc signoff/$(1).toml
+FLOW_ECO_INPUTS = $(FLOW_SESSION) $(FLOW_ECO_SCRIPT_$(1)) flow/$(1)/clock.tcl sdc/$(1)_func.sdc signoff/$(1).toml
 
-# the stage that the final stage takes: the slot's hold ECO (flow/common/eco_hold.tcl),
-# the top's detailed route
+# the ECO on each routed level, and its sessions, one corner each: the slot's hold ECO
+# (delay cells, then the detailed route again), the top's setup ECO by threshold voltage
+# (same outlines, so no new routing)
+FLOW_ECO_SCRIPT_gce_slot := flow/common/eco_hold.tcl
+FLOW_ECO_STEPS_gce_slot := select setup apply
+FLOW_ECO_SCRIPT_gce_top := flow/common/eco_vt.tcl
+FLOW_ECO_STEPS_gce_top := setup hold_ff hold_tt hold_ss
+
+# the stage that the final stage takes: each level's ECO on its routed database
 FLOW_PRE_FINAL_gce_slot := 8_eco
-FLOW_PRE_FINAL_gce_top := 7_route
+FLOW_PRE_FINAL_gce_top := 8_eco
 FLOW_GDS_INPUTS = scripts/gds.sh
 
 # the top reads the slot's views from its own flow
@@ -82,16 +89,16 @@ $(FLOW_BUILD)/$(1)/5_cts.odb: $(FLOW_BUILD)/$(1)/5_cts.key | $(FLOW_BUILD)/$(1)/
 $(FLOW_BUILD)/$(1)/6_grt.odb: $(FLOW_BUILD)/$(1)/6_grt.key | $(FLOW_BUILD)/$(1)/5_cts.odb
 $(FLOW_BUILD)/$(1)/7_route.odb: $(FLOW_BUILD)/$(1)/7_route.key | $(FLOW_BUILD)/$(1)/6_grt.odb
 
-# the hold ECO reads sign-off's own parasitics of the routed database: its parasitics
+# each ECO reads sign-off's own parasitics of the routed database: its parasitics
 # check, run on a copy of the block's configuration that names the routed database
 $(FLOW_BUILD)/$(1)/8_eco.odb: $(FLOW_BUILD)/$(1)/8_eco.key | $(FLOW_BUILD)/$(1)/7_route.odb
 	rm -rf $(FLOW_BUILD)/$(1)/eco
 	mkdir -p $(FLOW_BUILD)/$(1)/eco $(FLOW_BUILD)/$(1)/logs
 	sed -e 's|^odb = .*|odb = "$(FLOW_BUILD)/$(1)/7_route.odb"|' signoff/$(1).toml > $(FLOW_BUILD)/$(1)/eco/$(1)_routed.toml
 	signoff run $(FLOW_BUILD)/$(1)/eco/$(1)_routed.toml --only parasitics -j $(SIGNOFF_JOBS) --out $(FLOW_BUILD)/$(1)/eco/signoff
-	for step in select setup apply; do \
+	for step in $(FLOW_ECO_STEPS_$(1)); do \
 	  FLOW_BLOCK=$(1) FLOW_OUT=$(FLOW_BUILD)/$(1) FLOW_ECO_STEP=$$$$step $(FLOW_ENV) \
-	    $(FLOW_OPENROAD) -log $(FLOW_BUILD)/$(1)/logs/8_eco_$$$$step.log flow/common/eco_hold.tcl > /dev/null || exit 1; \
+	    $(FLOW_OPENROAD) -log $(FLOW_BUILD)/$(1)/logs/8_eco_$$$$step.log $(FLOW_ECO_SCRIPT_$(1)) > /dev/null || exit 1; \
 	done
 
 $(FLOW_BUILD)/$(1)/final.odb: $(FLOW_BUILD)/$(1)/final.key | $(FLOW_BUILD)/$(1)/$(FLOW_PRE_FINAL_$(1)).odb
