@@ -9,8 +9,10 @@
 # this routed database show them (its parasitics check, run by make ahead of this
 # stage), becomes SLVT, until no path short of the margin has a cell left to swap. A
 # faster cell shortens hold paths as well: each corner in turn then takes back the
-# swaps on every path that the swaps leave short of the hold margin, and the last
-# session writes the database.
+# swaps on every path that the swaps leave short of the hold margin. A path still short
+# of it then gets one cell slower, its RVT twin (LVT and SLVT cells only), a round at a
+# time; the SS session takes back any such cell that a setup path short of the setup
+# margin holds, and writes the database.
 #
 # Left as they are: clock-tree cells and clock gates (the tree's balance and its
 # clock-pin slew), the synchronizers' registers (their settling time), hardened blocks
@@ -55,11 +57,12 @@ proc slack_summary {} {
     [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 }
 
-# the SLVT twin of a cell that may be swapped, or "" for one that stays
-proc slvt_twin {inst} {
+# the twin of a cell that may be swapped, of the threshold voltage TO (SL or R), from one
+# of the tags FROM; or "" for a cell that stays
+proc vt_twin {inst from to} {
   global db sync
   set master [[$inst getMaster] getName]
-  if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> base tag]} {
+  if {![regexp {^(.*)_ASAP7_75t_([A-Z]+)$} $master -> base tag] || $tag ni $from} {
     return ""
   }
   if {[string match ICG* $base] || [[$inst getMaster] getType] ne "CORE" || [dict exists $sync [$inst getName]] \
@@ -72,7 +75,7 @@ proc slvt_twin {inst} {
       return ""
     }
   }
-  set twin [$db findMaster ${base}_ASAP7_75t_SL]
+  set twin [$db findMaster ${base}_ASAP7_75t_$to]
   if {$twin eq "NULL"} {
     return ""
   }
@@ -91,10 +94,13 @@ proc path_insts {path_end} {
   return [lsort -unique $insts]
 }
 
-proc read_swaps {} {
+proc read_swaps {file} {
   global out
   set swaps {}
-  set handle [open $out/eco/vt_swaps.txt]
+  if {![file exists $out/eco/$file]} {
+    return $swaps
+  }
+  set handle [open $out/eco/$file]
   foreach line [split [string trim [read $handle]] "\n"] {
     if {$line ne ""} {
       dict set swaps [lindex $line 0] [lrange $line 1 2]
@@ -104,9 +110,9 @@ proc read_swaps {} {
   return $swaps
 }
 
-proc write_swaps {swaps} {
+proc write_swaps {file swaps} {
   global out
-  set handle [open $out/eco/vt_swaps.txt w]
+  set handle [open $out/eco/$file w]
   dict for {name masters} $swaps {
     puts $handle [list $name {*}$masters]
   }
@@ -121,7 +127,7 @@ if {$step eq "setup"} {
     foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
                         -slack_max $eco_setup_margin] {
       foreach inst [path_insts $path_end] {
-        set twin [slvt_twin $inst]
+        set twin [vt_twin $inst {R L} SL]
         if {$twin eq ""} {
           continue
         }
@@ -135,7 +141,7 @@ if {$step eq "setup"} {
       break
     }
   }
-  write_swaps $swaps
+  write_swaps vt_swaps.txt $swaps
   puts "eco: [dict size $swaps] cells to SLVT at SS"
   exit
 }
@@ -143,37 +149,86 @@ if {$step eq "setup"} {
 # a hold corner: the swaps so far, then back on every path short of the hold margin,
 # in both modes (the shift mode's hold paths are the func mode's with the enable free)
 unset_case_analysis [get_ports {scan_en test_mode}]
-set swaps [read_swaps]
-dict for {name masters} $swaps {
-  set inst [$block_db findInst $name]
-  if {$inst eq "NULL"} {
-    error "eco: no instance $name"
+proc apply_swaps {swaps} {
+  global block_db db
+  dict for {name masters} $swaps {
+    set inst [$block_db findInst $name]
+    if {$inst eq "NULL"} {
+      error "eco: no instance $name"
+    }
+    $inst swapMaster [$db findMaster [lindex $masters 1]]
   }
-  $inst swapMaster [$db findMaster [lindex $masters 1]]
 }
-puts "eco: [dict size $swaps] cells to SLVT, at [string toupper $corner]: [slack_summary]"
-set undone 0
+# a swap taken back on every path of DELAY (min or max) short of MARGIN that holds one
+proc take_back {swaps delay margin what} {
+  global db eco_rounds corner
+  set undone 0
+  for {set round 1} {$round <= $eco_rounds} {incr round} {
+    set count 0
+    foreach path_end [find_timing_paths -path_delay $delay -group_path_count 100000 -endpoint_path_count 1 \
+                        -slack_max $margin] {
+      foreach inst [path_insts $path_end] {
+        set name [$inst getName]
+        if {[dict exists $swaps $name]} {
+          $inst swapMaster [$db findMaster [lindex [dict get $swaps $name] 0]]
+          set swaps [dict remove $swaps $name]
+          incr count
+        }
+      }
+    }
+    incr undone $count
+    puts "eco: round $round, $count $what taken back: [slack_summary]"
+    if {$count == 0} {
+      break
+    }
+  }
+  puts "eco: $undone $what taken back at [string toupper $corner], [dict size $swaps] stand"
+  return $swaps
+}
+
+set swaps [read_swaps vt_swaps.txt]
+set slows [read_swaps vt_slow.txt]
+apply_swaps $swaps
+apply_swaps $slows
+puts "eco: [dict size $swaps] cells to SLVT and [dict size $slows] to RVT, at [string toupper $corner]: [slack_summary]"
+set swaps [take_back $swaps min $eco_hold_margin "swaps to SLVT"]
+write_swaps vt_swaps.txt $swaps
+
+# paths still short of the hold margin: one cell a path and round, the one nearest the
+# endpoint other than the capturing register, becomes its RVT twin; the SS session takes
+# back any of them on a setup path short of the setup margin
+set added 0
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   set count 0
   foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
                       -slack_max $eco_hold_margin] {
-    foreach inst [path_insts $path_end] {
-      set name [$inst getName]
-      if {[dict exists $swaps $name]} {
-        $inst swapMaster [$db findMaster [lindex [dict get $swaps $name] 0]]
-        set swaps [dict remove $swaps $name]
+    set end [sta::sta_to_db_inst [[$path_end pin] instance]]
+    set pins [[$path_end path] pins]
+    for {set index [expr {[llength $pins] - 1}]} {$index >= 0} {incr index -1} {
+      set inst [sta::sta_to_db_inst [[lindex $pins $index] instance]]
+      if {$inst eq "NULL" || $inst eq $end || [dict exists $swaps [$inst getName]]} {
+        continue
+      }
+      set twin [vt_twin $inst {L SL} R]
+      if {$twin ne ""} {
+        dict set slows [$inst getName] [list [[$inst getMaster] getName] [$twin getName]]
+        $inst swapMaster $twin
         incr count
+        break
       }
     }
   }
-  incr undone $count
-  puts "eco: round $round, $count swaps taken back: [slack_summary]"
+  incr added $count
+  puts "eco: round $round, $count cells to RVT for hold: [slack_summary]"
   if {$count == 0} {
     break
   }
 }
-write_swaps $swaps
-puts "eco: $undone swaps taken back at [string toupper $corner], [dict size $swaps] stand"
+puts "eco: $added cells to RVT for hold at [string toupper $corner], [dict size $slows] in all"
+if {$step eq "hold_ss"} {
+  set slows [take_back $slows max $eco_setup_margin "swaps to RVT"]
+}
+write_swaps vt_slow.txt $slows
 
 if {$step eq "hold_ss"} {
   # the last corner: the database with the swaps that stand
