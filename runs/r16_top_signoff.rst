@@ -109,4 +109,4 @@ Own checks on the routed top: SLVT share 5.65% (``scripts/slvt_share.tcl``),
 utilization 75.5% with the slots (``scripts/utilization.tcl``), channels
 6.912 um all six (``scripts/channels.tcl``), all passing.
 
-.. image:: pictures/gce_top_final.png
+.. image:: pictures/gce_top_final_r16.png

@@ -177,3 +177,13 @@ global router's. DRC is not counted before routing.
      - 0
      - not routed
      - 639.36 x 336.96 um, 75.44% with slots
+   * - r22
+     - gce_top
+     - a48ab4d (flow 9ed8905), on the r20 slot
+     - detailed route, threshold-voltage ECO, GDS, sign-off (22 checks pass)
+     - -161.7
+     - -1,159
+     - -19.1 (FF)
+     - 0
+     - 0 (router and kit deck)
+     - 639.36 x 336.96 um, 75.4% with slots

@@ -10,19 +10,19 @@ AXI4-Stream outputs. It is one top level, `gce_top`, with eight copies of the
 partition `gce_slot` (six SRAMs each, 48 in all), and AHB-Lite registers on a
 400 MHz fabric clock.
 
-![placed top](runs/pictures/gce_top_place.png)
+![routed top, record r22](runs/pictures/gce_top_final.png)
 
 The design is not signed off. The slot `gce_slot` is signed off on the
 current RTL: SIGNOFF PASS, 27 checks (record r20), after a hold ECO stage that
 the make flow now runs on the routed slot; setup +5.2 ps and hold +1.2 ps
-(SS), +5.2 ps (FF). The top `gce_top` has been routed once, on the slot of record
-r12, with a whole sign-off run on record (record r16): 19 checks pass, routing,
-LVS and DRC among them, and it missed setup by 190.1 ps. The make flow has
-built the top on the current RTL through global route, on the slot of record
-r17 before its ECO (record r19):
-WNS -101.8 ps and TNS -930 ps over 51 endpoints (r13: -141.8 ps and -31,398
-ps), no overflow; on the signed-off slot (record r21) -184.1 ps over 150
-endpoints. The top has not been routed on either. See section What is open.
+(SS), +5.2 ps (FF). The top `gce_top` is routed by make on the current RTL and
+the signed-off slot, with a setup ECO by threshold voltage on the routed
+database (record r22). Its sign-off run passes 22 checks, DRC, LVS, routing,
+equivalence, the RTL check and the levels check among them, and misses setup
+by 161.7 ps at SS on 15 endpoints (the slots' ready and valid outputs into
+clock-gate enables), hold by 19.1 ps at FF on 11, and its slew, clock and IR
+limits; flat timing across the hierarchy reads -306.5 ps of setup and
+-48.9 ps of hold. See section What is open.
 
 RTL freeze: commit 303edc9 (2026-12-25). The die outline that the floorplan
 needs is 639.36 x 336.96 um (215,439 um2): four slot columns of 146.88 um with
@@ -48,23 +48,23 @@ machines binary, after the check paired 2,238 of the top's registers wrongly
 | Slot setup at SS, 5% OCV, extracted | slack at least 0 | +5.2 ps (TT +103.5, FF +153.1) | r20, sign-off | ce15c54, flow 45c04e6 |
 | Slot hold, SS, TT and FF, both modes | slack at least 0 | +1.2 ps at SS (TT +9.7, FF +5.2) | r20, sign-off | ce15c54, flow 45c04e6 |
 | Slot port registers near the mean arrival | within 5% of the period | port skew 36.7 ps, passes | r20, sign-off | ce15c54, flow 45c04e6 |
-| Top setup at SS | slack at least 0 | -190.1 ps (900 endpoints, 762 of them the scoreboard's column counters) at sign-off (r16); on the global-route estimate -101.8 ps over 51 endpoints (r19; r13: -141.8 ps over 825) | r16, sign-off of the top routed on slot r12; r19, the make flow's global route on slot r17 | 92c12b5; r19: a48ab4d, flow 3a70716 |
-| Top hold at FF | slack at least 0 | -13.6 ps (17 endpoints, inside the scoreboard) at sign-off (r16); -3.7 ps on the global-route estimate (r19) | r16, sign-off; r19, flow | 92c12b5; a48ab4d |
-| Top placed slack (issue aim) | no worse than -45 ps | -74.9 ps (r19; r13: -91.0 ps) | r19, placement | a48ab4d, flow 3a70716 |
+| Top setup at SS | slack at least 0 | -161.7 ps (15 endpoints: 8 decoder-slice clock-gate enables from `u_slot4/blk_tready`, 3 gather clock-gate enables, 4 registers) at sign-off after the threshold-voltage ECO (TNS -4,553 to -1,159 ps with 1,078 cells to SLVT); r16: -190.1 ps over 900 | r22, sign-off of the top routed by make on slot r20 | a48ab4d, flow 9ed8905 |
+| Top hold at FF | slack at least 0 | -19.1 ps (11 endpoints: AHB inputs into `u_regs.u_ahb`, `u_slot1/blk_tdata` at -2.5 ps) at sign-off | r22, sign-off | a48ab4d, flow 9ed8905 |
+| Top placed slack (issue aim) | no worse than -45 ps | -144.6 ps (r21, the placement routed in r22; r19: -74.9 ps) | r21, placement | a48ab4d, flow bac638f |
 | Slot starting utilization | 56% | 55.3% at floorplan, 63.4% routed | r06, r20 (own script) | ce15c54 |
-| Channels between slots | at most 8 um | 6.912 um, all six | r10, scripts/channels.tcl on the top after the tree (unchanged by the spine) | 303edc9 |
+| Channels between slots | at most 8 um | 6.912 um, all six | r22, `make own-channels` on the routed top | a48ab4d |
 | SLVT share, slot | at most 32% of cells | 6.01% routed | r20, `scripts/slvt_share.tcl` | ce15c54 |
-| SLVT share, top | at most 32% of cells | 5.65% routed | r16, `scripts/slvt_share.tcl` | 92c12b5 |
+| SLVT share, top | at most 32% of cells | 6.48% routed, after the ECO | r22, `scripts/slvt_share.tcl` | a48ab4d, flow 9ed8905 |
 | Spine congestion (review R10) | M4 and M6 under 70% | M4 64.4%, M6 56.9% at the worst cut of the placed top's trial route; no overflow in the global route after the tree | r11, r13 | 303edc9 |
 | Slot cells, synthesis | planned 26,000, at most 52,000 | 42,017 cells with buffers | r20, sign-off size | ce15c54 |
 | Top's own cells, synthesis | at most 45,000 logic cells | 44,437 logic cells (48,644 with buffers) | synthesis of 303edc9 | 303edc9 |
 | Static IR drop, slot | at most 1.0% (of the 3% per rail) | 0.680% on the worse rail (estimate: typical-only SRAM views) | r20, sign-off | ce15c54, flow 45c04e6 |
-| Static IR drop, top | at most 2.0% | VSS 57.57% (403 mV) on the spine's last VSS rail, which the slot halo cut off from the M5 straps; VDD 1.13% (r16). The halo is 0.54 um since commit bac638f, and a grid run shows the straps reaching that rail; no routed top has been analysed since | r16, sign-off | 92c12b5 |
-| Port budgets and flat timing, eight contexts | met | func: setup -190.1 ps (SS), hold -35.5 ps (FF) on `u_xbar` into `u_slot1`'s input skid register, -1.7 ps at TT; boundary setup down to -186.8 ps (a slot's `pix_tvalid` into a clock-gate enable in the gather) | r16, `make own-flat-timing` | 92c12b5 |
-| Clock-pin slew | at most 60 ps at TT (sign-off) | slot 52.02 ps, passes (r20); top 201.23 ps at `u_reset.u_sync.stage[1]`, 3 pins (r16) | r20, r16, sign-off | ce15c54 (flow 45c04e6), 92c12b5 |
+| Static IR drop, top | at most 2.0% | VDD 2.55%, VSS 2.41% at the slots' current points, the four west slots worst (estimate: typical-only SRAM views); r16's 403 mV ground drop is gone | r22, sign-off | a48ab4d, flow bac638f |
+| Port budgets and flat timing, eight contexts | met | func: setup -306.5 ps (SS) and -75.2 ps (TT), hold -48.9 ps (FF) and -19.2 ps (TT), on the slots' ready into clock-gate enables and on `u_xbar` into `u_slot1`'s input skid register; shift SS passes | r22, `make own-flat-timing` | a48ab4d, flow 9ed8905 |
+| Clock-pin slew | at most 60 ps at TT (sign-off) | slot 52.02 ps, passes (r20); top 128.73 ps at a gather pack register on a gated branch over 120 um, 48 pins (r22; r16: 201.23 ps) | r20, r22, sign-off | ce15c54 (flow 45c04e6), a48ab4d (flow 9ed8905) |
 | Bench mutants (all / control) | 85% / 70% | 90% / 80% | r12, sign-off | 303edc9 |
 | Coverage, lines and branches | 90% | 99.9% / 96.8% | r12, sign-off | 303edc9 |
-| Scan shift through every chain | every chain shifts | slot routed: 2 chains, 8,373 flops pass (r20, Icarus); top routed: 10 chains, 77,535 flops pass (r16, Verilator, slot r12) | `make scan-shift-slot`, `make scan-shift-top` | ce15c54, 92c12b5 |
+| Scan shift through every chain | every chain shifts | slot routed: 2 chains, 8,373 flops pass (r20, Icarus); top routed: 10 chains, 77,516 flops pass (r22, Verilator, slot r20) | `make scan-shift-slot`, `make scan-shift-top` | ce15c54, a48ab4d |
 | Four-state reset simulation | no unknown control output | passes | `make fourstate` | 303edc9 |
 
 Figures of paths that touch the SRAMs, and the SRAMs' share of power, rest on
@@ -80,40 +80,46 @@ the SRAMs' typical-only views and are estimates.
   and fast corners in one session, where the ports' budgets at the mean clock
   arrival take the slow corner's arrival; this is the likely reason that they
   left the slot's input paths short of hold at FF, and it is not changed.
-- The top on the current RTL (r19, on the slot of record r17) stands at
-  global route: WNS -101.8 ps and TNS -930 ps over 51 endpoints, hold -3.7
-  ps, no overflow. The
-  worst paths are the slots' `blk_tready` through the crossbar's selection into
-  the decoder slices' clock-gate enables (9 endpoints, to -101.8 ps): the gates
-  stand 160 ps ahead of the registers' mean arrival, and the ready path crosses
-  most of the die in one cycle. The rest are 20 column counters, 13 slot
-  `blk_tuser` inputs and 7 neighbour flags of the scoreboard. The detailed
-  route has not been started (record r16's route of the r13 top took 3 h 23
-  min). Two trials did not help and are not adopted (record r19): a
-  registered slice on each slot's pixel stream, which passed the bench and the
-  RTL check but would put the top's own logic over its 45,000-cell limit
+- The top (record r22) is routed on the current RTL and the signed-off slot,
+  and sign-off finds it short in four checks. Setup at SS, -161.7 ps on 15
+  endpoints: the slots' `blk_tready` through the crossbar's selection into
+  the decoder slices' clock-gate enables (8 endpoints), a slot's `pix_tvalid`
+  into gather clock-gate enables (3), and four registers. The gates stand
+  about 160 ps ahead of the registers' mean arrival, the ready path crosses
+  most of the die in one cycle, and its cells are SLVT already, so the
+  threshold-voltage ECO (stage 8_eco of the top, commits 7328d83 and 9ed8905)
+  cut TNS from -4,553 to -1,159 ps but left the worst path where it was.
+  Hold at FF, -19.1 ps on 11 endpoints: the AHB inputs, whose capture
+  registers hang on a fabric-clock leaf 121 ps after the port budget's mean,
+  and seven `u_slot1/blk_tdata` inputs; their cells are RVT or delay cells
+  already, so they need delay cells and another detailed route of the whole
+  top (2 h 52 min on 12 threads). Slew: 116 pins at SS, 104 of them on three
+  high-fanout data nets that the repair before routing read under the limit.
+  Clocks: port-register skew 62.4 ps against 44.4 ps, and clock-pin slew
+  128.73 ps on a gated branch of the gather's pack registers spread over
+  120 um. IR: 2.55% (VDD) and 2.41% (VSS) at the slots' current points
+  against the top's 2% share, the west slots worst; not yet analysed.
+- Flat timing (record r22) is worse than sign-off's view-based timing:
+  setup -306.5 ps at SS on the same ready path and hold -48.9 ps at FF on the
+  slots' input skid registers, where sign-off reads -161.7 and -2.5 ps. Flat,
+  the slot's `blk_tready` leaves through a BUFx2, sized for the 5 fF that the
+  slot's constraints load each output with, into 35 fF of the top's wire
+  (85 ps of wire delay to the first top buffer). At the inputs, the view's
+  hold time is 40 ps smaller than flat timing's; the 5% OCV on the slot's
+  internal clock and data paths, which a Liberty view's single latency does
+  not carry, accounts for about 16 ps of it, and the rest is not explained.
+  The slot's output load and a boundary margin are the next changes to the
+  slot's flow, each a rebuild of both levels.
+- Two trials at global route did not help and are not adopted (record r19):
+  a registered slice on each slot's pixel stream, which passed the bench and
+  the RTL check but would put the top's own logic over its 45,000-cell limit
   (44,437 in r16; synthesis grew by 4,546 cells), and clock gates cloned into
   one copy a leaf (TNS after the tree -22,511 ps against -1,540). With 563
   cells of headroom under the top's cell limit, the long ready and pixel
-  paths need a fix in the floorplan or the clock tree rather than more
-  pipeline registers. The same flow on the signed-off slot of record r20
-  (record r21) ended its global route at -184.1 ps and -7,433 ps over 150
-  endpoints, on the same worst path 82 ps worse, with 55 gather output-slice
-  and 35 `u_slot5/blk_tuser` endpoints among them: the result moves that much
-  between runs that differ little.
-- Top figures on record are still those of the top routed on the r12 slot
-  (r16): setup -190.1 ps and hold -13.6 ps at sign-off; flat hold -35.5 ps at
-  FF at the slots' inputs; 183 slew misses (worst 438.6 ps at register-tree
-  leaves behind a 90 um wire, which the tree stage now avoids by moving branch
-  buffers to their loads); port-register skew 68.8 ps against 44.4 ps;
-  clock-pin slew 201.23 ps at the reset synchroniser (the tree stage now
-  buffers such registers); 8 output ports without a buffer (the tree stage now
-  buffers every output); a 403 mV ground drop on the spine's last VSS rail
-  (the grid's slot halo is fixed, commit bac638f); the RTL check's register
-  pairing (fixed in RTL, commit a48ab4d); the macros check's LEF view (fixed in
-  configuration, commit 1eb8bfe). None of these fixes has been through a
-  routed top and its sign-off yet, and the top's levels check needs a passing
-  slot run on the same GDS.
+  paths need a fix in the floorplan, the clock tree or the slot's output
+  drivers rather than more pipeline registers. The top's global-route
+  result moves by about 80 ps between runs that differ little (records r19
+  and r21).
 - The flow's own final report does not agree with sign-off (top setup -35.8
   ps against -190.1 ps, r16; slot hold -48.2 ps at SS against +4.2 ps, r14);
   its slack figures are not used.
@@ -137,7 +143,7 @@ needs rumur (Debian package).
 | `make bench` | the top testbench's ten runs on Verilator |
 | `make model` | the Murphi models of the seam link and the scoreboard pipeline |
 | `make flow` | both levels through placement, floorplan checks, spine congestion and pictures |
-| `make flow-gds-gce_slot`, `make flow-gds-gce_top` | a level through clock tree, global and detailed route to its final database and GDS; the slot's chain ends with its hold ECO (stage 8_eco: sign-off's parasitics check on the routed slot, then delay cells ahead of register inputs short of hold at FF, and the detailed route again) |
+| `make flow-gds-gce_slot`, `make flow-gds-gce_top` | a level through clock tree, global and detailed route to its final database and GDS; each chain ends with an ECO stage (8_eco) on sign-off's parasitics of the routed level: the slot's puts delay cells ahead of register inputs short of hold at FF and routes again; the top's swaps cells on paths short of setup at SS to SLVT and cells on paths short of hold to RVT, with no new routing |
 | `make signoff` | both levels to GDS, `signoff run` on each, then the own checks below |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF per corner and SDC of both levels in build/handoff |
 | `make own-targets`, `make own-targets-bad` | flat timing, clock-pin slew, SLVT share, utilization and channel widths, and their runs on bad inputs that must fail |
