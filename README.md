@@ -31,7 +31,7 @@ needs is 639.36 x 336.96 um (215,439 um2): four slot columns of 146.88 um with
 the rule of *Beverley-GCE specification*, section Spine, after the global
 route of the top overflowed in it (records r10, r11). At that outline the slot
 starts at 55.3% utilization and ends at 63.4% after routing (r14), and the top
-is 74.6% full at placement with its eight slots (r13) and 75.5% routed (r16). After freeze an RTL
+is 74.6% full at placement with its eight slots (r13) and 75.4% routed (r22). After freeze an RTL
 change needs a reason from a report, a review or a failing test. Since the
 freeze two RTL changes have landed, neither with a change of function, both for
 the sign-off RTL check's report: commit ce15c54 packs two register arrays of
