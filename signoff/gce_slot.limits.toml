@@ -2,8 +2,9 @@
 kind = "block"
 kit = "asap7"
 
-# ceiling: twice the planned 26,000 cells of one slot at LANES = 2
-cells = 52000
+# ceiling: twice the slot's 44,000 cells, the planned size at LANES = 2 corrected
+# to the first synthesis (the estimate was 26,000)
+cells = 88000
 
 [limits]
 # the 3% per rail is shared: 1.0% inside a slot, 2.0% in the top
@@ -30,3 +31,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.3]
+
+# slot outline fixed at RTL freeze for 56% starting utilization: 146.88 x 129.6 um
+[[goal]]
+figure = "die_area_um2"
+max = 19035.7

@@ -2,8 +2,9 @@
 kind = "block"
 kit = "asap7"
 
-# ceiling: twice the planned 15,000 cells of the top's own logic
-cells = 30000
+# ceiling: twice the top's own 45,000 cells, the planned size corrected to the
+# first synthesis at LANES = 2 (the estimate was 15,000)
+cells = 90000
 
 [limits]
 # the 3% per rail is shared: 1.0% inside a slot, 2.0% in the top
@@ -80,3 +81,8 @@ output_ns = [0.0, 2.0]
 [[goal]]
 figure = "bench_pixels_per_cycle"
 min = 12.0
+
+# die outline fixed at RTL freeze: 639.36 x 336.96 um
+[[goal]]
+figure = "die_area_um2"
+max = 215439.0

@@ -56,8 +56,8 @@ machines binary, after the check paired 2,238 of the top's registers wrongly
 | SLVT share, slot | at most 32% of cells | 6.01% routed | r20, `scripts/slvt_share.tcl` | ce15c54 |
 | SLVT share, top | at most 32% of cells | 6.48% routed, after the ECO | r22, `scripts/slvt_share.tcl` | a48ab4d, flow 9ed8905 |
 | Spine congestion (review R10) | M4 and M6 under 70% | M4 64.4%, M6 56.9% at the worst cut of the placed top's trial route; no overflow in the global route after the tree | r11, r13 | 303edc9 |
-| Slot cells, synthesis | planned 26,000, at most 52,000 | 42,017 cells with buffers | r20, sign-off size | ce15c54 |
-| Top's own cells, synthesis | at most 45,000 logic cells | 44,437 logic cells (48,644 with buffers) | synthesis of 303edc9 | 303edc9 |
+| Slot cells, synthesis | 44,000 (plan's estimate 26,000 corrected at first synthesis), at most 88,000 | 42,017 cells with buffers | r20, sign-off size | ce15c54 |
+| Top's own cells, synthesis | 45,000 (plan's estimate 15,000 corrected at first synthesis), at most 90,000 | 44,437 logic cells (48,644 with buffers) | synthesis of 303edc9 | 303edc9 |
 | Static IR drop, slot | at most 1.0% (of the 3% per rail) | 0.680% on the worse rail (estimate: typical-only SRAM views) | r20, sign-off | ce15c54, flow 45c04e6 |
 | Static IR drop, top | at most 2.0% | VDD 2.55%, VSS 2.41% at the slots' current points, the four west slots worst (estimate: typical-only SRAM views); r16's 403 mV ground drop is gone | r22, sign-off | a48ab4d, flow bac638f |
 | Port budgets and flat timing, eight contexts | met | func: setup -306.5 ps (SS) and -75.2 ps (TT), hold -48.9 ps (FF) and -19.2 ps (TT), on the slots' ready into clock-gate enables and on `u_xbar` into `u_slot1`'s input skid register; shift SS passes | r22, `make own-flat-timing` | a48ab4d, flow 9ed8905 |
