@@ -25,20 +25,29 @@ module gce_xbar
   output logic [SLOTS*BLK_USER_W-1:0]    blk_tuser
 );
 
+  // a beat moves at t, is in the landing buffer at t+1 and can leave it then,
+  // its credit is registered beside the slot at t+2 and counted at t+3: three
+  // entries keep one beat a cycle moving
+  localparam int LAND_DEPTH = 3;
+  localparam int CREDIT_W = $clog2(LAND_DEPTH + 1);
+
   // packed, so that the RTL check pairs these registers by name
-  logic [SLOTS-1:0][1:0] select;
-  logic [SLOTS-1:0] feed;
-  logic [SLOTS-1:0] load;
-  logic [SLOTS-1:0] pull;
+  logic [SLOTS-1:0][1:0]          select;
+  logic [SLOTS-1:0][CREDIT_W-1:0] credit;
+  logic [SLOTS-1:0]               feed;
+  logic [SLOTS-1:0]               connect;
+  logic [SLOTS-1:0]               send;
+  logic [SLOTS-1:0]               pull;
+  logic [SLOTS-1:0]               credit_return;
 
   always_comb begin
     head_ready = '0;
     decoder_busy = '0;
     for (int s = 0; s < SLOTS; s++) begin
-      load[s] = !blk_tvalid[s] || blk_tready[s];
-      pull[s] = feed[s] && head_valid[select[s]] && load[s];
-      slot_busy[s] = feed[s] || blk_tvalid[s];
-      if (feed[s] && load[s]) begin
+      send[s] = feed[s] && (credit[s] != '0);
+      pull[s] = send[s] && head_valid[select[s]];
+      slot_busy[s] = feed[s] || (credit[s] != CREDIT_W'(LAND_DEPTH));
+      if (send[s]) begin
         head_ready[select[s]] = 1'b1;
       end
       if (slot_busy[s]) begin
@@ -47,43 +56,47 @@ module gce_xbar
     end
   end
 
-  // connection state
+  // connection state and credits, kept beside the decoder heads
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
       if (!rst_n) begin
         select[s] <= '0;
         feed[s] <= 1'b0;
-        blk_tvalid[s] <= 1'b0;
+        connect[s] <= 1'b0;
+        credit[s] <= CREDIT_W'(LAND_DEPTH);
       end else begin
+        connect[s] <= grant_valid[s];
         if (grant_valid[s]) begin
           select[s] <= grant_decoder[s*2 +: 2];
           feed[s] <= 1'b1;
         end else if (pull[s] && head_last[select[s]]) begin
           feed[s] <= 1'b0;
         end
-        if (load[s]) begin
-          blk_tvalid[s] <= pull[s];
-        end
+        credit[s] <= credit[s] - CREDIT_W'(pull[s]) + CREDIT_W'(credit_return[s]);
       end
     end
   end
 
-  // registered selects, payload read only behind blk_tvalid
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < SLOTS; s++) begin
-      if (pull[s]) begin
-        blk_tdata[s*BEAT_W +: BEAT_W] <= head_data[select[s]*BEAT_W +: BEAT_W];
-        blk_tlast[s] <= head_last[select[s]];
-      end
-    end
-  end
-
-  // the descriptor register of the connected decoder holds still until
-  // the block's last beat has entered the slot
-  always_comb begin
-    for (int s = 0; s < SLOTS; s++) begin
-      blk_tuser[s*BLK_USER_W +: BLK_USER_W] = head_user[select[s]*BLK_USER_W +: BLK_USER_W];
-    end
+  // landing buffers beside the slots
+  for (genvar s = 0; s < SLOTS; s++) begin : g_land
+    gce_land #(
+      .DEPTH (LAND_DEPTH)
+    ) u_land (
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .source        (select[s]),
+      .push          (pull[s]),
+      .head_data     (head_data),
+      .head_last     (head_last),
+      .load_user     (connect[s]),
+      .head_user     (head_user),
+      .credit_return (credit_return[s]),
+      .blk_tvalid    (blk_tvalid[s]),
+      .blk_tready    (blk_tready[s]),
+      .blk_tdata     (blk_tdata[s*BEAT_W +: BEAT_W]),
+      .blk_tlast     (blk_tlast[s]),
+      .blk_tuser     (blk_tuser[s*BLK_USER_W +: BLK_USER_W])
+    );
   end
 
 endmodule

@@ -5,7 +5,7 @@ TESTS := rotate crop images late fault snapshot late_right credits wide short re
 RTL_DIR ?= $(ROOT)/rtl
 BUILD ?= $(ROOT)/build/top/unit
 RTL := $(addprefix $(RTL_DIR)/, gce_pkg.sv gce_slice.sv gce_map.sv gce_request.sv \
-  gce_scoreboard.sv gce_xbar.sv gce_pack.sv gce_gather.sv gce_cfg_bcast.sv gce_top.sv)
+  gce_scoreboard.sv gce_land.sv gce_xbar.sv gce_pack.sv gce_gather.sv gce_cfg_bcast.sv gce_top.sv)
 # REGS=real takes the register block, reset and synchronizers from rtl/
 ifeq ($(REGS),real)
 STUBS := top_tb_pkg.sv stub_gce_clock_gate.sv stub_gce_slot.sv \
@@ -40,7 +40,7 @@ SYNTH := $(ROOT)/build/top/synth
 LIBS := AO_RVT_SS_nldm_211120 INVBUF_RVT_SS_nldm_220122 OA_RVT_SS_nldm_211120 SIMPLE_RVT_SS_nldm_211120
 TOP_RTL := $(addprefix $(RTL_DIR)/, gce_pkg.sv gce_sync.sv gce_reset.sv gce_clock_gate.sv \
   gce_ahb_regs.sv gce_snap_send.sv gce_snap_core.sv gce_regs.sv gce_slice.sv gce_map.sv \
-  gce_request.sv gce_scoreboard.sv gce_xbar.sv gce_pack.sv gce_gather.sv gce_cfg_bcast.sv gce_top.sv)
+  gce_request.sv gce_scoreboard.sv gce_land.sv gce_xbar.sv gce_pack.sv gce_gather.sv gce_cfg_bcast.sv gce_top.sv)
 
 cells:
 	mkdir -p $(SYNTH)/lib
