@@ -52,7 +52,7 @@ if iverilog -g2012 -o "$out/sim.vvp" -I "$out" -s fourstate_tb \
 else
   first=$(grep -m1 -E "error|syntax" "$out/iverilog_rtl.log")
   echo "fourstate: Icarus cannot read the RTL ($first)"
-  echo "fourstate: simulating a behavioural netlist from yosys (read_slang; proc; opt) instead"
+  echo "fourstate: simulating a behavioural netlist from yosys (read_slang; proc; opt; bwmuxmap) instead"
 
   # the hierarchy is flattened, so slot ports become escaped names
   probes "\\" " " > "$out/fourstate_probes.svh"
@@ -63,6 +63,7 @@ else
     hierarchy -check -top gce_top
     proc
     opt
+    bwmuxmap
     write_verilog -noattr $out/gce_top_behavioural.v" > /dev/null 2>&1 \
     || fail "yosys failed, see $out/yosys.log"
   iverilog -g2012 -o "$out/sim.vvp" -I "$out" -s fourstate_tb \
