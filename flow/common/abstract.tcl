@@ -17,6 +17,10 @@ read_constraints sdc/${design}_func.sdc
 set_routing_rc
 if {$stage eq "final"} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  # the extraction reaches the timer only through a SPEF; without this the model
+  # was written with no wire at all, its clock latency 49 ps short at FF
+  write_spef $out/abstract/${design}_$corner.spef
+  read_spef $out/abstract/${design}_$corner.spef
 } else {
   estimate_parasitics -placement
 }
