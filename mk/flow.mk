@@ -18,7 +18,7 @@ FLOW_PLACE_INPUTS = $(FLOW_SESSION) flow/common/place.tcl flow/common/scan.tcl f
 FLOW_CTS_INPUTS = $(FLOW_SESSION) $(call flow_script,$(1),cts) flow/common/balance.tcl flow/$(1)/clock.tcl flow/common/report.tcl sdc/$(1)_func.sdc
 FLOW_GRT_INPUTS = $(FLOW_SESSION) flow/common/grt.tcl flow/$(1)/clock.tcl flow/$(1)/route.tcl flow/common/report.tcl sdc/$(1)_func.sdc
 FLOW_ROUTE_INPUTS = $(FLOW_SESSION) $(call flow_script,$(1),route) flow/$(1)/clock.tcl
-FLOW_FINAL_INPUTS = $(FLOW_SESSION) flow/common/final.tcl flow/common/report.tcl sdc/$(1)_func.sdc
+FLOW_FINAL_INPUTS = $(FLOW_SESSION) $(call flow_script,$(1),final) $(wildcard flow/$(1)/final_corner.tcl) flow/common/report.tcl sdc/$(1)_func.sdc
 FLOW_ECO_INPUTS = $(FLOW_SESSION) $(FLOW_ECO_SCRIPT_$(1)) flow/$(1)/clock.tcl sdc/$(1)_func.sdc signoff/$(1).toml
 
 # the ECO on each routed level, and its sessions, one corner each: the slot's hold ECO
@@ -32,6 +32,8 @@ FLOW_ECO_STEPS_gce_top := setup hold_ff hold_tt hold_ss
 # the stage that the final stage takes: each level's ECO on its routed database
 FLOW_PRE_FINAL_gce_slot := 8_eco
 FLOW_PRE_FINAL_gce_top := 8_eco
+# corners that the final stage reports in sessions of their own, beside the slow one
+FLOW_FINAL_CORNERS_gce_top := ff
 FLOW_GDS_INPUTS = scripts/gds.sh
 
 # the top reads the slot's views from its own flow
@@ -104,7 +106,11 @@ $(FLOW_BUILD)/$(1)/8_eco.odb: $(FLOW_BUILD)/$(1)/8_eco.key | $(FLOW_BUILD)/$(1)/
 $(FLOW_BUILD)/$(1)/final.odb: $(FLOW_BUILD)/$(1)/final.key | $(FLOW_BUILD)/$(1)/$(FLOW_PRE_FINAL_$(1)).odb
 	@mkdir -p $(FLOW_BUILD)/$(1)/logs
 	FLOW_BLOCK=$(1) FLOW_OUT=$(FLOW_BUILD)/$(1) FLOW_FINAL_SOURCE=$(FLOW_PRE_FINAL_$(1)) $(FLOW_ENV) \
-	  $(FLOW_OPENROAD) -log $(FLOW_BUILD)/$(1)/logs/final.log flow/common/final.tcl > /dev/null
+	  $(FLOW_OPENROAD) -log $(FLOW_BUILD)/$(1)/logs/final.log $(call flow_script,$(1),final) > /dev/null
+	for corner in $(FLOW_FINAL_CORNERS_$(1)); do \
+	  FLOW_BLOCK=$(1) FLOW_OUT=$(FLOW_BUILD)/$(1) FLOW_CORNER=$$$$corner $(FLOW_ENV) \
+	    $(FLOW_OPENROAD) -log $(FLOW_BUILD)/$(1)/logs/final_$$$$corner.log flow/$(1)/final_corner.tcl > /dev/null || exit 1; \
+	done
 
 $(FLOW_BUILD)/$(1)/final.gds: $(FLOW_BUILD)/$(1)/gds.key | $(FLOW_BUILD)/$(1)/final.odb $(FLOW_GDS_FILES_$(1))
 	sh scripts/gds.sh $(1) $(FLOW_BUILD)/$(1) $(FLOW_GDS_FILES_$(1))

@@ -31,12 +31,16 @@ set corner [dict get {setup ss hold_ff ff hold_tt tt hold_ss ss} $step]
 set timing_corners [list $corner]
 load_stage 7_route
 set ::clock_tree_built 1
-read_constraints sdc/${design}_func.sdc
 set_routing_rc
 set spef $out/eco/signoff/parasitics/[string toupper $corner].spef
 if {![file exists $spef]} {
   error "eco: no parasitics of sign-off at $spef"
 }
+# the constraints go between two reads of the parasitics, as sign-off reads them: read
+# ahead of them, the ports' mean clock arrival took a register of the unwired tree, and
+# the AHB inputs read 4.0 ps short of sign-off's hold slack at FF
+read_spef $spef
+read_constraints sdc/${design}_func.sdc
 read_spef $spef
 set block_db [ord::get_db_block]
 set db [ord::get_db]
