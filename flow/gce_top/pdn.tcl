@@ -23,13 +23,21 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# slots: their M6 pins meet the M7 straps. The halo keeps the core's straps from each
+# slots: M7 straps of their own, a VSS and VDD pair every 18.144 um from each slot's
+# edge, so that every slot has landings within 1.3 um of both pin ends and the centre.
+# Sign-off draws a slot's current from those points of its M6 pins, which carry
+# 1.3 ohm/um. The core's 17.28 um pitch does not divide the 153.792 um slot step, and
+# left them up to 16.6 um from a landing in half the slots (17.9 mV on VDD, 16.9 mV
+# on VSS).
+# The halo keeps the core's straps from each
 # slot. At 1.08 um (four rows), and at 1 um, the core grid ended on the centre line of
 # the spine's last VSS rail (y = 197.64 um), the M5 straps stopped at the rail below
 # (197.12 um), and that rail, fed only from the channels, dropped 403 mV at sign-off
 # (record r16); at 0.54 um (two rows, no cells in them) the straps reach 197.66 um
 # (a grid stage run from record r19's floorplan)
 define_pdn_grid -name slot -macro -cells gce_slot -halo 0.54
+add_pdn_stripe -grid slot -layer M7 -width 0.544 -spacing 0.368 -pitch 18.144 -offset 0.38
 add_pdn_connect -grid slot -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid slot -layers {M7 M8}
 
 pdngen
