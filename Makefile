@@ -53,15 +53,4 @@ own-checks: signoff-runs
 	$(MAKE) fourstate
 	$(MAKE) own-targets
 
-# hand-off views of both levels: GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC
-HANDOFF := build/handoff
-handoff: signoff-runs flow-abstract-gce_top
-	rm -rf $(HANDOFF)
-	for level in gce_slot gce_top; do \
-	  mkdir -p $(HANDOFF)/$$level; \
-	  cp build/flow/$$level/final.gds build/flow/$$level/abstract/$$level.lef build/flow/$$level/abstract/$${level}_*.lib $(HANDOFF)/$$level/; \
-	  cp build/signoff/$$level/layout/final.v $(HANDOFF)/$$level/$$level.v; \
-	  cp build/signoff/$$level/parasitics/*.spef $(HANDOFF)/$$level/; \
-	  cp sdc/$${level}_*.sdc $(HANDOFF)/$$level/; \
-	done
-	ls -l $(HANDOFF)/*
+include mk/handoff.mk
