@@ -1,16 +1,448 @@
-===============================
+==============================
 Beverley-GCE integration notes
-===============================
+==============================
 
-Beverley-GCE is delivered as one hard macro, ``gce_top``, which the
-accelerator places twice. The two copies share nothing. Each takes four
-decoder streams on its west edge and sends two pixel streams to the abutting
-scaler on its east edge. Its ports and registers are specified in
-*Beverley-GCE interface*, and its floorplan and budgets in *Beverley-GCE
-specification*.
+Beverley-GCE is a hard macro, ``gce_top``, in ASAP7. It holds eight copies of
+the partition ``gce_slot`` with six SRAMs each, and the top's own logic: the
+decoder inputs, the crossbar, the release scoreboard, the output gather and
+the AHB-Lite registers. The streams run on ``core_clk`` at 1.125 GHz and the
+registers on ``fabric_clk`` at 400 MHz. The accelerator places the macro
+twice, and each copy has its own clocks, resets, register bus and scan ports.
+
+What is seen at the ports and registers is specified in *Beverley-GCE
+interface*, and the floorplan, clock structure and budgets are derived in
+*Beverley-GCE specification*. The run records named below are in runs/, and
+figures that rest on the SRAMs' typical-only views are estimates.
+
+Status
+------
+
+The design is not signed off. The slot is signed off on the current RTL
+(record r20, SIGNOFF PASS with 27 checks). The top was routed by make on that
+slot and run through sign-off in record r22. There, 22 checks pass, among them
+DRC, LVS, routing and equivalence, and the checks below fail. The DRC deck ran
+on 436 of the die's 2,176 windows. The rtl, macros and levels checks failed
+only on pending rows that no longer applied, and pass in a rerun on the same
+build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Record r22
+     - Limit
+   * - Setup, func, SS
+     - -161.7 ps on 15 endpoints, TNS -1,159 ps
+     - 0 ps
+   * - Hold, func and shift, FF
+     - -19.1 ps on 11 endpoints
+     - 0 ps
+   * - Data slew
+     - 116 pins over at SS, worst 432.4 ps (93 at TT, 125 at FF)
+     - 320 ps
+   * - Port-register skew, ``core_clk``, SS
+     - 62.4 ps, 18 of 1,193 registers over
+     - 44.4 ps
+   * - Clock-pin slew, TT
+     - 128.73 ps, 48 pins over
+     - 60 ps
+   * - Static IR drop, top's share (estimate)
+     - VDD 2.55%, VSS 2.41%
+     - 2.0%
+   * - Flat timing across the hierarchy (the project's own check)
+     - setup -306.5 ps at SS, hold -48.9 ps at FF
+     - 0 ps
+
+A closure rebuild of the top is under way to clear these misses. It keeps
+the top's ports and outline. The timing, latency and IR figures in these notes
+are those of record r22 and will be replaced by the rebuild's.
+
+Record r22 ran the top's detailed route, its threshold-voltage ECO, the GDS, a
+whole sign-off run, the scan shift simulation, flat timing, and the SLVT,
+utilization and channel checks. The top's abstract and Liberty views and the
+hand-off set (``make handoff``) have not been built from that database. No
+timing or IR analysis of the macro in the accelerator has been run.
+
+Outline and orientation
+-----------------------
+
+The outline is 639.36 x 336.96 um (215,439 um\ :sup:`2`), that is
+370 x 1.728 um across and 39 x 8.64 um up. These are the steps on which the
+specification puts every outline (*Beverley-GCE specification*, section
+Floorplan), so an origin placed on multiples of them keeps the macro on the
+kit's rows and its M4 and M5 pins on the kit's tracks.
+
+The macro has been built and checked in R0 only, which is the orientation of
+the pin plan. Its M9 and M8 power straps are symmetric about both centre lines
+of the outline, so a mirrored copy presents the same power pattern. Its signal
+pins sit at 0.012 um past a multiple of the 0.048 um M4 and M5 pitch, however,
+and a mirror puts them half a pitch (0.024 um) off the kit's tracks unless the
+origin is moved by 0.024 um along the mirrored axis. This follows from the pin
+positions of record r22 and the kit's track offsets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Orientation
+     - Decoder pins
+     - Pixel outputs
+     - Registers, clocks, reset, test
+     - Use
+   * - R0
+     - west
+     - east
+     - north
+     - built and checked (record r22)
+   * - MX
+     - west
+     - east
+     - south
+     - not checked, M4 pins off track unless moved 0.024 um up or down
+   * - MY
+     - east
+     - west
+     - north
+     - not checked, M5 pins off track unless moved 0.024 um across
+   * - R180
+     - east
+     - west
+     - south
+     - not checked, M4 and M5 pins off track as for MX and MY
+   * - R90, R270 and their mirrors
+     -
+     -
+     -
+     - not allowed, because the macro's wires and straps would run across the
+       kit's routing directions
+
+Pins
+----
+
+Every signal pin is on the outline, and the bands below are those of record
+r22. The floorplan script fixes each interface's edge and layer. The pin
+placer chooses the positions inside a band, so they can move when the top is
+rebuilt. Pins are 0.024 um wide and 0.084 um deep, at least 0.096 um apart,
+except ``core_clk``, which is 0.192 um deep.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Edge
+     - Layer
+     - Band (r22)
+     - Pins
+   * - Decoder streams
+     - ``dec0_`` to ``dec3_``: ``tvalid``, ``tready``, ``tdata[127:0]``,
+       ``tuser[18:0]``, ``tlast``
+     - west
+     - M4
+     - y = 142.96 to 200.46 um
+     - 600
+   * - Pixel outputs
+     - ``rgba0_``, ``rgba1_``: ``tvalid``, ``tready``, ``tdata[255:0]``,
+       ``tkeep[31:0]``, ``tid[2:0]``, ``tuser[27:0]``, ``tlast``
+     - east
+     - M4
+     - y = 136.43 to 198.16 um
+     - 644
+   * - Registers and interrupt
+     - ``ahb_*``, ``irq``
+     - north
+     - M5
+     - x = 313.74 to 378.83 um
+     - 95
+   * - Clocks and core reset
+     - ``core_clk``, ``fabric_clk``, ``core_rst_n``
+     - north
+     - M5
+     - x = 319.69, 321.71 and 317.68 um
+     - 3
+   * - Test
+     - ``scan_en``, ``test_mode``, ``scan_in[9:0]``, ``scan_out[9:0]``
+     - north
+     - M5
+     - x = 259.69 to 379.60 um
+     - 22
+   * - Power
+     - ``VDD``, ``VSS``
+     - whole outline
+     - M9
+     - section Power
+     - 2
+
+The decoder and pixel bands lie at the height of the spine (y = 138.24 to
+198.72 um), each about 60 um high. ``core_clk`` is at the centre of the north
+edge, above the middle channel where the clock trunk runs down.
+
+Power
+-----
+
+The power pins are the macro's M9 straps, 1.6 um wide, which run north to
+south over the whole height. VDD and VSS alternate every 8.64 um. The M8
+straps below them, 1.0 um wide, run east to west to the outline, and their
+ends and the ends of the M7 straps are listed in the pin as well. The
+sign-off IR analysis fed the macro from the M9 shapes alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - M9 straps (strap centres)
+     - M8 straps (strap centres)
+   * - ``VDD``
+     - 36, at x = 17.28 x k um for k = 1 to 36
+     - 38, at y = 8.64 x k um for k = 1 to 38
+   * - ``VSS``
+     - 37, at x = 8.64 + 17.28 x k um for k = 0 to 36
+     - 39, at y = 4.32 + 8.64 x k um for k = 0 to 38
+
+The limit on static IR drop is 3% per rail from the M9 pins inward, shared
+between the levels because their drops add. The chip's grid must bring both rails to
+every M9 strap, and the drop in the chip's grid up to those straps is outside
+this 3%, so the chip budgets it on its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - Measured (estimate, typical-only SRAM views)
+     - Record
+   * - Slot, from its M6 pins inward
+     - 1.0%
+     - 0.680% on the worse rail (VDD)
+     - r20
+   * - Top, from the M9 pins to the slots' pins
+     - 2.0%
+     - VDD 2.55% (17.9 mV at ``u_slot7``), VSS 2.41% (16.9 mV at
+       ``u_slot3``), over its share
+     - r22
+   * - Engine
+     - 3.0%
+     - VDD about 3.2%, the sum of the two rows above
+     - r20, r22
+
+The analysis is static at 0.7 V with ideal supplies on the M9 straps. The four
+west slots show the largest drop, and the difference between west and east
+has not been analysed. The workload draws 386.1 mW per macro at TT, about
+0.55 A at 0.7 V (record r22, an estimate, with each slot taken at the
+44.65 mW of record r20).
+
+Keep-outs
+---------
+
+The top routes signals on M2 to M7 and its grid uses M1, M2 and M5 to M9 over
+the whole outline. The chip can therefore neither route over the macro nor
+place cells inside it, and the abstract blocks every layer that the macro
+uses over its whole outline. The macro's rows stop 0.216 um inside its west
+and east edges and 0.54 um inside its north and south edges. No halo outside
+the outline has been derived, so the chip sets its own. It must leave room to
+fan out 600 decoder wires on the west and 644 pixel wires on the east from
+their bands.
+
+Clocks
+------
+
+``core_clk`` enters at the centre of the north edge. A trunk of placed
+buffers carries it from a BUFx24 inside the north edge down the middle channel
+to the centre of the spine and on to each slot's clock pin, and the tree of
+the top's own registers hangs from the entry buffer (*Beverley-GCE
+specification*, section Clock structure). ``fabric_clk`` clocks only the
+register block and its side of the two crossings, in the north margin. The
+two clocks are asynchronous to each other. In scan shift both run at 100 MHz.
+
+The port budgets count from the mean arrival of the clock at the macro's port
+registers. The chip's tree must therefore bring each clock pin that latency
+ahead of the decoders' and the scaler's registers, so that these are clocked
+together with the macro's port registers. The macro was timed with every input, the clocks
+included, driven by a ``BUFx4_ASAP7_75t_L`` at the pin. The ``core_clk`` port
+drives one BUFx24 on about 2.5 fF, and ``fabric_clk`` two buffers on about
+20 fF (record r22, sign-off timing reports).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period, func and shift
+     - Latency to the port registers, SS / TT / FF
+     - Port registers, largest offset from the mean at SS
+   * - ``core_clk``
+     - 888.9 ps and 10 ns
+     - 534.9 / 420.4 / 354.7 ps
+     - 62.4 ps (limit 44.4 ps, fails)
+   * - ``fabric_clk``
+     - 2,500 ps and 10 ns
+     - 257.7 / 200.4 / 168.5 ps
+     - 90.3 ps (limit 125 ps, passes)
+
+The latencies and offsets come from the clocks check of record r22's sign-off
+run, and shift mode reads the same. The macro's Liberty views, once built,
+carry the insertion delay on their clock pins.
+
+Resets
+------
+
+Every flop outside the synchronizers has a synchronous reset, so both clocks
+must run while a reset is low, and the minimum lengths count their cycles.
+Either reset can be applied alone, both can overlap in any way, and either
+can be applied at any cycle of a transfer between the clocks. The testbench
+checks each reset at its minimum length, alone and together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Kind
+     - Minimum low time
+     - Effect
+   * - ``core_rst_n``
+     - asynchronous, active low, synchronized inside on both edges
+     - 4 ``core_clk`` cycles
+     - All core logic and the slots. Every image in flight is lost, and
+       each ``decN_tready`` and ``rgbaM_tvalid`` is 0 from one cycle before
+       the core enters reset until one cycle after it leaves.
+   * - ``ahb_hresetn``
+     - synchronous to ``fabric_clk``, active low, timed as an AHB-Lite input
+     - 2 ``fabric_clk`` cycles
+     - The registers, STATUS and ``irq``. The core keeps its configuration
+       and its traffic goes on.
+
+After ``ahb_hresetn`` rises, the first address phase in the next cycle is
+taken, for a write and for a read. After ``core_rst_n`` rises, every
+``decN_tready`` stays 0 until the core has fetched the last committed
+configuration from the registers and sent it to every slot, and the fetch
+waits while the fabric side is in reset. A start-up therefore runs as follows.
+
+#. Both clocks run, and both resets are held low for at least their minimum
+   lengths.
+#. Both resets are released, in either order.
+#. Software writes the configuration registers and then ``COMMIT``, and waits
+   until ``STATUS.COMMIT_PENDING`` reads 0.
+#. The decoders start with image 0.
+
+A later core reset must be applied to the decoders as well, which restart
+with image 0 and a new block, and the scaler sees the output blocks in flight
+cut short (*Beverley-GCE interface*, section Resets).
+
+Scan
+----
+
+Every flop outside the synchronizers is on one of ten chains. Chain ``j`` for
+``j`` from 0 to 7 runs through slot ``j``, whose two chains the top joins in
+series. The scan flops are ``SDFHx`` with output ``QN``, so every stage
+inverts. In shift, ``scan_en`` and ``test_mode`` are 1 and both clocks run at
+100 MHz. In functional mode both are 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Ports
+     - Flops
+     - Shift clock
+   * - 0 to 7
+     - ``scan_in[j]``, ``scan_out[j]``
+     - 8,373 each, the two chains of slot ``j``
+     - ``core_clk``
+   * - 8
+     - ``scan_in[8]``, ``scan_out[8]``
+     - 9,750, the top's core flops
+     - ``core_clk``
+   * - 9
+     - ``scan_in[9]``, ``scan_out[9]``
+     - 782, the top's fabric flops
+     - ``fabric_clk``
+
+The scan shift simulation of record r22 passes through all ten chains, 77,516
+flops, on the routed top with the slot of record r20. The slot's count is that
+of record r20, and the top's two chains were traced in the netlist of record
+r22. The longest chain, chain 8, takes 97.5 us to load at 100 MHz.
+
+Interface constraints
+---------------------
+
+The constraints are given for each mode in ps and fF. Every input is driven by
+``BUFx4_ASAP7_75t_L``, every output drives 5 fF and each ``decN_tready``
+10 fF. The derates are 5% early and late on cells and nets. ``core_clk`` has
+26.7 ps of setup uncertainty and ``fabric_clk`` 75 ps, and both have 8 ps for
+hold. The time outside the macro is counted from the mean clock arrival at the
+port registers, and the time inside is the period less the time outside and
+the setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface (func)
+     - Ports
+     - Clock
+     - Outside, max and min
+     - Inside
+   * - Decoder streams
+     - ``dec*`` inputs, and ``dec*_tready`` out
+     - ``core_clk``
+     - 400 ps and 0 ps
+     - 462 ps
+   * - Pixel outputs
+     - ``rgba*`` outputs, and ``rgba*_tready`` in
+     - ``core_clk``
+     - 355 ps and 0 ps
+     - 507 ps
+   * - Registers and interrupt
+     - ``ahb_*`` with ``ahb_hresetn``, and ``irq``
+     - ``fabric_clk``
+     - 1,000 ps and 0 ps
+     - 1,425 ps
+   * - Scan chains 0 to 8
+     - ``scan_in[8:0]``, ``scan_out[8:0]``
+     - ``core_clk``
+     - 400 ps and 0 ps
+     - 462 ps
+   * - Scan chain 9
+     - ``scan_in[9]``, ``scan_out[9]``
+     - ``fabric_clk``
+     - 400 ps and 0 ps
+     - 2,025 ps
+   * - Core reset
+     - ``core_rst_n``
+     - asynchronous
+     - at most 888.9 ps from the pin to its synchronizer, no hold check
+     -
+   * - Every port (shift)
+     - stream, AHB-Lite and scan ports
+     - both, 10 ns
+     - 2,000 ps and 0 ps
+     - 7,700 ps
+
+In shift the bound on ``core_rst_n`` is 2,000 ps. In functional mode, setup
+from ``scan_in`` is a shift-mode path and is not timed, while its hold is. The other exceptions in the constraints bound the two
+crossings between the clocks inside the macro.
+
+Known limits
+------------
+
+* The decoders must keep the delivery order of *Beverley-GCE interface*,
+  section Delivery order. The output canvas is therefore at most four tiles
+  wide, because the tiles that lie side by side in one output row must be
+  delivered by different decoders, none waiting for another to finish its
+  tile.
+* The output block grid is at most 64 columns by 128 rows, and the canvas at
+  most 4,096 pixels each way (*Beverley-GCE interface*, section Image
+  geometry). The macro does not check the geometry or the block format.
+* The order fault detects a wait inside one tile. A circular wait between
+  tiles of different decoders, which only a decoder that breaks the delivery
+  order can cause, is not detected, and only a core reset ends it.
+* A commit is applied only when every slot is idle, so images with different
+  configurations do not overlap and throughput falls between them.
+* The SRAM views are typical only, so every figure of a path through an SRAM
+  and the SRAMs' power are estimates.
 
 Views
 -----
+
+``make handoff`` collects the views of both levels in build/handoff. It has
+not yet been run on the top of record r22.
 
 .. list-table::
    :header-rows: 1
@@ -20,103 +452,14 @@ Views
    * - GDS
      - the flat layout of ``gce_top`` with its eight slots and 48 SRAMs
    * - LEF
-     - the abstract of ``gce_top``, with pins, obstructions and power pins
+     - the abstract of ``gce_top``, its pins and power pins, with each layer it
+       uses blocked over the whole outline
    * - Liberty
-     - timing models of ``gce_top`` at SS and FF, in functional mode
+     - timing models of ``gce_top`` at SS, TT and FF, in functional mode,
+       written from the routed top with its clock tree
    * - Netlist
-     - Verilog netlist of ``gce_top`` with the slot netlist
+     - the routed netlists of ``gce_top`` and ``gce_slot``
    * - SPEF
-     - extracted parasitics at each corner
+     - sign-off's extracted parasitics at each corner
    * - SDC
-     - constraints for the ``func`` and ``shift`` modes, in ps and fF
-
-The partition database, the slot views, the slot budgets, the pin plan and
-the flat timing and IR reports are handed over with them. The SRAM timing in
-every view rests on typical-only SRAM models, so it is an estimate.
-
-Outline, pins and layers
-------------------------
-
-The outline is 639.36 x 336.96 um. Decoder ports are on the west edge, pixel
-outputs on the east edge, and AHB-Lite, ``irq``, both clocks, ``core_rst_n``
-and scan on the north edge. The macro routes on M1 to M7 over its whole
-outline, and M8 and M9 carry its power, so the chip can neither route signals
-over it nor place cells inside it. Its power pins are ``VDD`` and ``VSS`` on
-M9.
-
-Clocks and resets
------------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Port
-     - Function
-     - Shift
-     - Note
-   * - ``core_clk``
-     - 1.125 GHz
-     - 100 MHz
-     - decoder and pixel streams
-   * - ``fabric_clk``
-     - 400 MHz
-     - 100 MHz
-     - AHB-Lite and ``irq``, asynchronous to ``core_clk``
-   * - ``core_rst_n``
-     -
-     -
-     - asynchronous, active low, at least 4 ``core_clk`` cycles
-   * - ``ahb_hresetn``
-     -
-     -
-     - synchronous to ``fabric_clk``, active low, at least 2 cycles
-
-Each reset can be applied alone. A core reset loses every image in flight,
-so the decoders must be reset or restarted with it, at image 0, and the
-scaler must accept output blocks that are cut short. The fabric reset leaves
-the traffic running.
-
-Port budgets
-------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Ports
-     - Delay outside the macro, each way
-     - Driver and load assumed
-   * - ``dec*``, ``tready`` included
-     - 400 ps
-     - ``BUFx4_ASAP7_75t_L``, 10 fF
-   * - ``rgba*``, ``tready`` included
-     - 355 ps
-     - ``BUFx4_ASAP7_75t_L``, 5 fF
-   * - ``ahb_*``, ``irq``
-     - 1,000 ps
-     - ``BUFx4_ASAP7_75t_L``, 5 fF
-   * - Every port in ``shift``
-     - 2,000 ps
-     - ``BUFx4_ASAP7_75t_L``, 5 fF
-
-Power
------
-
-Static IR drop is held to 3% per rail from the M9 pins inward, 1.0% inside a
-slot and 2.0% in the top. The drop in the chip's grid up to those pins is not
-part of this share and must be budgeted by the chip. The power of the
-workload run is in the run table in runs/.
-
-What the chip must guarantee
-----------------------------
-
-* The decoders deliver in the order given in *Beverley-GCE interface*, section
-  Delivery order. A tile belongs to one decoder, its blocks come in output
-  raster order, and a decoder finishes its part of one image before it starts
-  the next. A circular wait caused by a decoder that breaks this order is not
-  detected.
-* Software writes COMMIT before it starts the decoders of an image that needs
-  a new configuration, and starts them once ``STATUS.COMMIT_PENDING`` reads 0.
-  Images with different configurations do not overlap.
-* The configuration obeys the geometry rules of *Beverley-GCE interface*,
-  section Image geometry, including at most 64 output block columns.
-* ``scan_en`` and ``test_mode`` are 0 in functional mode.
+     - the ``func`` and ``shift`` constraints
