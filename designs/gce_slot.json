@@ -37,6 +37,7 @@
       "rtl/gce_ahb_regs.sv",
       "rtl/gce_cfg_bcast.sv",
       "rtl/gce_gather.sv",
+      "rtl/gce_land.sv",
       "rtl/gce_map.sv",
       "rtl/gce_pack.sv",
       "rtl/gce_regs.sv",

@@ -564,8 +564,10 @@ Block (``R``, ``C``) of an open image is released to slot ``s = C mod 8``,
 which connects its decoder to that slot for the whole block, when all of
 these hold:
 
-* the slot has a free bank and its block input is not connected to another
-  decoder
+* the slot has a free bank, its block input is not connected to another
+  decoder, and every beat of the block before has entered the slot (its
+  landing buffer is empty and its credits are home, three cycles after the
+  last beat left the decoder at the earliest)
 * ``R = 0`` or block (``R - 1``, ``C``) of the same image is complete
 * ``C = 0`` or block (``R``, ``C - 1``) of the same image is complete
 * ``C = NCo - 1`` or slot ``(s + 1) mod 8`` has a seam credit, which the
