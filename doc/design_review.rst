@@ -141,3 +141,74 @@ that covers the case. The results are in the run table in runs/.
      - ``crop`` (a grid of 80x48 tiles cropped to 200 x 80, so the last
        block of each tile row lies wholly outside), ``orientations``,
        ``reset_min``
+
+Block flow control by credits
+-----------------------------
+
+The block flow control between the decoder heads and the slots was changed
+after the RTL freeze, because record r22 timed a slot's ``blk_tready`` into a
+decoder head's clock-gate enable across the die in one cycle (-161.7 ps at
+sign-off, -306.5 ps flat). The change (section Release of *Beverley-GCE
+specification*) was reviewed by a reviewer who had no part in it, with the
+requirements, the changed specification and interface and the RTL, for
+faults at limits, errors and mode changes. Rows C1 to C6 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - C1
+     - A grant to a slot whose landing buffer still drains would reload
+       ``blk_tuser`` while the last beats of the block before are still to
+       enter the slot. The RTL prevents it (a slot is busy until every
+       credit is home), but a mutant that ends the busy state with the
+       connection passes every bench run, because the slot reads the
+       descriptor only with the first beat.
+     - minor
+     - No change to the design. The bench checks at every slot port that
+       ``blk_tuser`` holds from the first beat of a block to its last.
+     - ``landing`` and every other run (descriptor monitor)
+   * - C2
+     - The specification still described eight registered selects, and
+       gave neither the buffer depth nor its derivation.
+     - minor
+     - Section Release gives the loop's cycles, the depth of three derived
+       from them, the invariant and the busy rules. Any register added to
+       the loop needs a fourth entry.
+     - Document change
+   * - C3
+     - The decoder stays connected until its slot's credits are home, which
+       the registered descriptor no longer needs (a scratch crossbar bench
+       moved 3.938 beats a cycle with the wait and 3.963 without).
+     - minor
+     - Kept. Releasing the decoder at its last beat lowered the workload
+       from 12.528 to 12.078 pixels per cycle in the top bench, for a cause
+       not analysed. The request's comments describe the wait.
+     - ``workload`` (12.528 pixels per cycle)
+   * - C4
+     - The slot's bench list did not name ``gce_land``, so the slot's own
+       bench build stopped.
+     - minor
+     - Added.
+     - Sign-off bench of the slot
+   * - C5
+     - Nothing placed the landing buffers beside their slots or the
+       connection state at the spine's centre, and each buffer entry's
+       clock-gate enable comes from registers at the centre, one hop away.
+     - minor
+     - The top places the units' registers in bands by query before global
+       placement (section Spine). The entry gates' enables are timed in the
+       placed and routed top.
+     - Placement and global route of the rebuilt top (record r23)
+   * - C6
+     - The landing buffers cost cells: about 35,300 to 41,800 cells and
+       10,546 to 13,178 flops in a count with the slots as black boxes.
+     - none
+     - Within the specification's ceiling of 90,000. The flow's synthesis
+       gives 56,234 cells with buffers (record r23).
+     - Synthesis of the top (record r23)
