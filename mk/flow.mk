@@ -209,6 +209,17 @@ $(FLOW_BUILD)/pictures/%_place.png: $(FLOW_BUILD)/%/4_place.odb
 	PICTURE_ODB=$< PICTURE_DEF=$(FLOW_BUILD)/$*/4_place.def openroad -no_splash -exit scripts/write_def.tcl > /dev/null
 	$(PYTHON_EXE) scripts/picture.py $(FLOW_BUILD)/$*/4_place.def $@ 800 $(FLOW_PICTURE_LEFS)
 
+# the top's placed units, each a colour: landing buffers, packers, decoder heads, the
+# gather's slices, the scoreboard and the register block
+FLOW_PICTURE_UNITS := landing:u_xbar[.]g_land:e07b00 packer:u_gather[.]g_pack:2e9e3e \
+  head:g_decoder.*u_spine:8e44ad gather:u_gather[.]g_output:d62728 scoreboard:u_scoreboard:17becf \
+  registers:u_regs:8c564b
+
+$(FLOW_BUILD)/pictures/gce_top_units.png: $(FLOW_BUILD)/gce_top/4_place.odb scripts/picture.py
+	@mkdir -p $(FLOW_BUILD)/pictures
+	PICTURE_ODB=$< PICTURE_DEF=$(FLOW_BUILD)/gce_top/4_place.def openroad -no_splash -exit scripts/write_def.tcl > /dev/null
+	PICTURE_UNITS="$(FLOW_PICTURE_UNITS)" $(PYTHON_EXE) scripts/picture.py $(FLOW_BUILD)/gce_top/4_place.def $@ 800 $(FLOW_PICTURE_LEFS)
+
 $(FLOW_BUILD)/pictures/gce_top_congestion.png: $(FLOW_BUILD)/gce_top/reports/spine_congestion.txt
 	@mkdir -p $(FLOW_BUILD)/pictures
 	$(PYTHON_EXE) scripts/congestion_picture.py $(FLOW_BUILD)/gce_top/reports/congestion_map.txt $@ 1
@@ -219,7 +230,7 @@ $(FLOW_BUILD)/pictures/%_final.png: $(FLOW_BUILD)/%/final.gds scripts/gds_pictur
 
 flow-pictures-final: $(FLOW_BUILD)/pictures/gce_slot_final.png $(FLOW_BUILD)/pictures/gce_top_final.png
 
-flow-pictures: $(FLOW_BUILD)/pictures/gce_slot_place.png $(FLOW_BUILD)/pictures/gce_top_place.png \
+flow-pictures: $(FLOW_BUILD)/pictures/gce_slot_place.png $(FLOW_BUILD)/pictures/gce_top_place.png $(FLOW_BUILD)/pictures/gce_top_units.png \
   $(FLOW_BUILD)/pictures/gce_top_congestion.png
 
 # short excerpts of the placed levels and the spine for the run records

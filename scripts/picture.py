@@ -1,4 +1,5 @@
 """Draw a placed DEF as a small PNG: cells as filled areas, macros outlined."""
+import os
 import re
 import struct
 import sys
@@ -60,9 +61,19 @@ def write_png(path, image):
                      + chunk(b"IEND", b""))
 
 
+def read_units(text):
+    # "name:regex:rrggbb" entries separated by spaces; a cell whose name matches takes the colour
+    units = []
+    for entry in text.split():
+        name, pattern, colour = entry.rsplit(":", 2)
+        units.append((name, re.compile(pattern), numpy.array([int(colour[k:k + 2], 16) for k in (0, 2, 4)])))
+    return units
+
+
 def main():
     def_file, png_file, width = sys.argv[1], sys.argv[2], int(sys.argv[3])
     sizes = read_lef_sizes(sys.argv[4:])
+    units = read_units(os.environ.get("PICTURE_UNITS", ""))
     die, places, keepouts = read_def(def_file)
     die_width, die_height = die[2] - die[0], die[3] - die[1]
     scale = width / die_width
@@ -77,6 +88,8 @@ def main():
     # cell coverage, oversampled and then averaged down to the picture
     logic = numpy.zeros((height * OVERSAMPLE, width * OVERSAMPLE), numpy.float32)
     flops = numpy.zeros_like(logic)
+    unit_cover = [numpy.zeros_like(logic) for _ in units]
+    unit_count = [0 for _ in units]
     macros = []
     for name, master, x, y, orient in places:
         if master not in sizes:
@@ -84,8 +97,13 @@ def main():
         cell_width, cell_height, kind = sizes[master]
         if orient in ("E", "W", "FE", "FW"):
             cell_width, cell_height = cell_height, cell_width
+        plain = name.replace("\\", "")
+        unit = next((k for k, (_, pattern, _) in enumerate(units) if pattern.match(plain)), None)
         if kind == "BLOCK":
             macros.append((x, y, x + cell_width, y + cell_height))
+        elif unit is not None:
+            unit_cover[unit][span(x, y, x + cell_width, y + cell_height, fine)] = 1.0
+            unit_count[unit] += 1
         elif master.startswith(("DFF", "SDF", "ICG", "DHL", "DLL")):
             flops[span(x, y, x + cell_width, y + cell_height, fine)] = 1.0
         elif not master.startswith("TAPCELL"):
@@ -93,6 +111,11 @@ def main():
     shape = (height, OVERSAMPLE, width, OVERSAMPLE)
     logic = logic.reshape(shape).mean(axis=(1, 3))
     flops = flops.reshape(shape).mean(axis=(1, 3))
+    unit_cover = [numpy.minimum(1.0, numpy.round(cover.reshape(shape).mean(axis=(1, 3)) * 8) / 4) for cover in unit_cover]
+    for (name, _, colour), count in zip(units, unit_count):
+        if count == 0:
+            sys.exit(f"picture: no cell of unit {name}")
+        print(f"picture: {name} {count} cells, colour {''.join(f'{int(c):02x}' for c in colour)}")
 
     # a few shades only, so the file stays small
     logic = numpy.round(logic * 4) / 4
@@ -103,7 +126,8 @@ def main():
         image[span(*box, scale)] = KEEPOUT
     for box in macros:
         image[span(*box, scale)] = MACRO_FILL
-    for share, colour in ((logic, LOGIC), (flops, FLOPS)):
+    layers = [(logic, LOGIC), (flops, FLOPS)] + [(cover, colour) for cover, (_, _, colour) in zip(unit_cover, units)]
+    for share, colour in layers:
         image = image * (1 - share[..., None]) + colour * share[..., None]
     for x1, y1, x2, y2 in macros:
         rows, columns = span(x1, y1, x2, y2, scale)
