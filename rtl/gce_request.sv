@@ -34,7 +34,7 @@ module gce_request
   input  logic                  image_ready,
   input  logic                  config_settled,
 
-  // crossbar still holds a beat of this decoder
+  // crossbar still holds a beat of this decoder, or its credit
   input  logic                  connected,
 
   // whole block dropped
@@ -102,7 +102,7 @@ module gce_request
             state <= FLUSH;
           end
         end
-        // the slot reads the descriptor until its last beat is in
+        // held until the block has left the landing buffer and its credits are home
         FLUSH: begin
           if (!connected) begin
             state <= IDLE;

@@ -25,6 +25,10 @@ set cts_step_buffer BUFx2_ASAP7_75t_L
 set cts_step_delay 20.0
 set cts_balance_percentile 0.5
 
+# port registers more than 20 ps after the mean get a leaf of their own (port limit 44.4 ps)
+set cts_port_leaf_buffer BUFx16f_ASAP7_75t_L
+set cts_port_window 20.0
+
 # repair at both corners, as in the slot, with the slot's fast view in the session
 set repair_corners {ss ff}
 foreach child $blackboxes {
@@ -32,6 +36,8 @@ foreach child $blackboxes {
 }
 set setup_margin 10.0
 set hold_margin 10.0
+set repair_max_fanout 32
+set repair_fanout_dont_use {HB* BUFx2_* BUFx3_*}
 
 # hold repair may use the kit's delay cells (HB1xp67 to HB4xp67), which the platform's
 # *xp* pattern bars with the weak cells: r10's repair stopped at 12,123 buffers

@@ -43,8 +43,103 @@ foreach inst [$block_db getInsts] {
 }
 puts "cts: [llength $slot_pins] slot clock pins held out of the tree"
 
+# A clock gate's registers split in halves across their longer side until each part
+# fits one leaf, or a small subtree where it holds more registers than a leaf.
+proc split_sinks {sinks size diameter} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set reach [expr {[llength $sinks] <= $size ? $diameter : 2 * $diameter}]
+  if {[llength $sinks] < 2 || ($width <= $reach && $height <= $reach)} {
+    return [list $sinks]
+  }
+  set index [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -real -index $index $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 $half-1] $size $diameter] \
+    [split_sinks [lrange $sorted $half end] $size $diameter]]
+}
+
+proc centre_of {sinks} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
+# Record r22's clock-pin slew miss was a gated gather branch, one buffer for eight
+# registers over 120 um, and record r19's copy of every large gate, one copy a leaf, lost
+# 22 ns of TNS with 302 copies a leaf behind the others. Each clock gate now stands at its
+# registers' centre, and only a gate whose registers spread past a leaf's reach (or a
+# small subtree's, for more than a leaf's registers) gets copies, one for each part, which
+# the tree builder then balances as sinks of the tree above.
+proc place_clock_gates {size diameter} {
+  set block_db [ord::get_db_block]
+  set copies 0
+  set split 0
+  foreach inst [$block_db getInsts] {
+    set master [$inst getMaster]
+    if {![string match ICG* [$master getName]]} {
+      continue
+    }
+    set output [$inst findITerm GCLK]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend sinks [list $iterm [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      }
+    }
+    if {[llength $sinks] == 0} {
+      continue
+    }
+    set parts [split_sinks $sinks $size $diameter]
+    set k 0
+    foreach part $parts {
+      lassign [centre_of $part] x y
+      if {$k == 0} {
+        set gate $inst
+      } else {
+        set gate [odb::dbInst_create $block_db $master [$inst getName]_copy_$k]
+        foreach pin {CLK ENA SE} {
+          set input [[$inst findITerm $pin] getNet]
+          if {$input ne "NULL"} {
+            [$gate findITerm $pin] connect $input
+          }
+        }
+        set part_net [odb::dbNet_create $block_db [$net getName]_copy_$k]
+        $part_net setSigType CLOCK
+        [$gate findITerm GCLK] connect $part_net
+        foreach sink $part {
+          set iterm [lindex $sink 0]
+          $iterm disconnect
+          $iterm connect $part_net
+        }
+        incr copies
+      }
+      $gate setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+      $gate setPlacementStatus PLACED
+      incr k
+    }
+    if {[llength $parts] > 1} {
+      puts "cts: [$inst getName] split into [llength $parts] gates for [llength $sinks] registers"
+      incr split
+    }
+  }
+  puts "cts: clock gates at their registers' centre, $split split into $copies copies"
+}
+place_clock_gates $cts_cluster_size $cts_cluster_diameter
+
+# Record r22's fabric-clock leaf of the AHB registers came 121 ps late behind a long-wire
+# buffer (wire22167, 68.6 fF) that -repair_clock_nets put inside the tree before the branch
+# buffers moved to their loads. The tree gets no repair buffers: short upper nets come
+# from that move instead. Levels are balanced across the clock gates.
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_enable \
-  -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter -repair_clock_nets
+  -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter -balance_levels
 
 # a tree buffer's height above the registers: a leaf buffer is 1
 proc tree_height {name tree heightVar} {
@@ -84,7 +179,9 @@ proc centre_tree_buffers {max_distance} {
   set tree {}
   foreach inst [$block_db getInsts] {
     set name [$inst getName]
-    if {![string match clkbuf_* $name] && ![string match delaybuf_* $name]} {
+    set input [$inst findITerm A]
+    if {![string match BUF* [[$inst getMaster] getName]] || $input eq "NULL" || [$input getNet] eq "NULL"
+        || [[$input getNet] getSigType] ne "CLOCK"} {
       continue
     }
     set output [$inst findITerm Y]
@@ -318,6 +415,146 @@ foreach clock $cts_balanced_clocks {
   balance_leaf_inputs $clock ss $cts_step_buffer $cts_step_delay $cts_balance_window $cts_balance_percentile 6
 }
 
+# Registers that take a top port's data or drive a top port, by interface (the port
+# name's first word), found forward from each input and back from each output through
+# combinational cells; the timer's fan-out search had not ended after four minutes on this top.
+proc port_registers {} {
+  set block_db [ord::get_db_block]
+  set registers {}
+  foreach bterm [$block_db getBTerms] {
+    set name [$bterm getName]
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [regexp {^(scan_|test_mode$)} $name]} {
+      continue
+    }
+    regexp {^([a-z]+[0-9]*)} $name -> interface
+    set forward [expr {[$bterm getIoType] eq "INPUT"}]
+    set nets [list $net]
+    set seen [dict create [$net getName] 1]
+    while {[llength $nets] > 0} {
+      set next {}
+      foreach current $nets {
+        foreach iterm [$current getITerms] {
+          if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+            continue
+          }
+          set inst [$iterm getInst]
+          set master [$inst getMaster]
+          if {[$master isBlock]} {
+            continue
+          }
+          if {[$inst findITerm CLK] ne "NULL"} {
+            if {![string match ICG* [$master getName]]} {
+              dict set registers [$inst getName] $interface
+            }
+            continue
+          }
+          foreach other [$inst getITerms] {
+            if {$forward ? [$other isOutputSignal] : [$other isInputSignal]} {
+              set other_net [$other getNet]
+              if {$other_net ne "NULL" && [$other_net getSigType] eq "SIGNAL" && ![dict exists $seen [$other_net getName]]} {
+                dict set seen [$other_net getName] 1
+                lappend next $other_net
+              }
+            }
+          }
+        }
+      }
+      set nets $next
+    }
+  }
+  return $registers
+}
+
+# Record r22's port registers spread 62.4 ps about the mean at SS against the 44.4 ps
+# limit, a decoder's first-beat register on a leaf 62 um across among them. Port
+# registers later than the window past the clock's mean leave their leaf: those of one
+# interface under one upper net are split to a leaf's reach, and each part gets a leaf
+# buffer at its centre on the upper net. The steps that follow bring early leaves up.
+proc port_register_leaves {clock corner buffer size diameter window} {
+  set block_db [ord::get_db_block]
+  estimate_parasitics -placement
+  global blackboxes
+  set arrivals {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies $blackboxes] $clock] {
+    set seconds [expr {[dict exists $corners $corner] ? [dict get $corners $corner] : [lindex [dict values $corners] 0]}]
+    set db_pin [sta::sta_to_db_pin $pin]
+    if {$db_pin eq "NULL" || $db_pin eq ""} {
+      continue
+    }
+    dict set arrivals [[$db_pin getInst] getName] [expr {1e12 * $seconds}]
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+  set late {}
+  dict for {name interface} [port_registers] {
+    if {![dict exists $arrivals $name] || [dict get $arrivals $name] <= $mean + $window} {
+      continue
+    }
+    set inst [$block_db findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    # the upper net: what drives the register's leaf buffer; a gate's own registers stay
+    set leaf_driver ""
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set leaf_driver [$other getInst]
+      }
+    }
+    if {$leaf_driver eq "" || ![string match BUF* [[$leaf_driver getMaster] getName]]} {
+      continue
+    }
+    set leaf_input [$leaf_driver findITerm A]
+    if {$leaf_input eq "NULL" || [$leaf_input getNet] eq "NULL"} {
+      continue
+    }
+    set upper [$leaf_input getNet]
+    lassign [$iterm getAvgXY] found x y
+    dict lappend late [list $interface [$upper getName]] [list $iterm [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  }
+  set index 0
+  dict for {key sinks} $late {
+    lassign $key interface upper_name
+    set upper [$block_db findNet $upper_name]
+    if {$upper eq "NULL"} {
+      error "cts: no net $upper_name in the database"
+    }
+    foreach part [split_sinks $sinks $size $diameter] {
+      lassign [centre_of $part] x y
+      set inst [odb::dbInst_create $block_db [[ord::get_db] findMaster $buffer] clkbuf_port_${clock}_$index]
+      $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+      $inst setPlacementStatus PLACED
+      [$inst findITerm A] connect $upper
+      set net [odb::dbNet_create $block_db clknet_port_${clock}_$index]
+      $net setSigType CLOCK
+      [$inst findITerm Y] connect $net
+      foreach sink $part {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      puts [format "cts: %d %s port registers on clkbuf_port_%s_%d from %s" [llength $part] $interface $clock $index $upper_name]
+      incr index
+    }
+  }
+  puts [format "cts: %s mean %.1f ps, %d port leaves for late port registers" $clock $mean $index]
+  if {$index > 0} {
+    detailed_placement
+  }
+  return $index
+}
+foreach clock $cts_balanced_clocks {
+  set leaves [port_register_leaves $clock ss $cts_port_leaf_buffer $cts_cluster_size $cts_cluster_diameter \
+    $cts_port_window]
+  if {$leaves > 0} {
+    balance_leaf_inputs $clock ss $cts_step_buffer $cts_step_delay $cts_balance_window $cts_balance_percentile 3
+  }
+}
+
 # the slots' own insertion at the slow corner, midway between their views' shortest and
 # longest clock paths
 proc slot_insertion {master} {
@@ -422,6 +659,17 @@ puts $handle [format "%-24s %.1f ps" "slot insertion (view)" $insertion]
 puts $handle [format "%-24s %.1f ps" "register mean" [register_mean ss]]
 puts $handle "delay buffers $added"
 close $handle
+
+# Record r22's sign-off found 104 slew misses at SS on three data nets of 128, 107 and 19
+# loads (the gather's output skid valid and two crossbar selects, each on a whole bus),
+# which the repairs before routing read as passing on their estimates. A fanout limit
+# (the SDC sets none) gives such nets a buffer tree ahead of setup repair. The hold
+# delay cells and the two smallest buffers stay out of it: with them a first trial
+# strung four weak stages on a crossbar select and left the stage at -473 ps.
+set_max_fanout $repair_max_fanout [current_design]
+set_dont_use $repair_fanout_dont_use
+repair_design -slew_margin 20 -cap_margin 20
+unset_dont_use $repair_fanout_dont_use
 
 # shift paths need hold repair too, so the scan enable and test mode stay free here
 unset_case_analysis [get_ports {scan_en test_mode}]
