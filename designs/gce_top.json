@@ -77,7 +77,8 @@
       "+test=order",
       "+test=reset_mid",
       "+test=reset_min",
-      "+test=registers"
+      "+test=registers",
+      "+test=landing"
     ]
   },
   "spec": "doc/specification.rst",

@@ -77,4 +77,27 @@ module gce_land
     end
   end
 
+`ifndef SYNTHESIS
+  // buffer bounds, and the descriptor held from a block's first beat to its last
+  logic                  check_inside;
+  logic [BLK_USER_W-1:0] check_user;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      check_inside <= 1'b0;
+    end else begin
+      assert (count <= COUNT_W'(DEPTH))
+        else $error("gce_land: %0d beats held, more than %0d", count, DEPTH);
+      assert (!(push && (count == COUNT_W'(DEPTH)) && !pop))
+        else $error("gce_land: beat pushed into a full buffer");
+      if (pop) begin
+        assert (!check_inside || (blk_tuser == check_user))
+          else $error("gce_land: blk_tuser changed inside a block");
+        check_user <= blk_tuser;
+        check_inside <= !blk_tlast;
+      end
+    end
+  end
+`endif
+
 endmodule

@@ -186,6 +186,10 @@ module gce_top_tb;
 
   int ready_pct [2];
   bit ready_low [2];
+  bit ready_bursts = 0;
+  int burst_left [2];
+  bit burst_low [2];
+  longint burst_lengths [2][6];
 
   bit slot_active [8];
   int slot_image [8];
@@ -418,8 +422,20 @@ module gce_top_tb;
     cycle <= cycle + 1;
     for (int d = 0; d < 4; d++)
       decoder_step(d);
-    for (int p = 0; p < 2; p++)
-      next_tready[p] = !ready_low[p] && int'(random_next() % 100) < ready_pct[p];
+
+    // stalls of 1 to 5 cycles between ready runs of 4 to 16
+    for (int p = 0; p < 2; p++) begin
+      if (ready_bursts && burst_left[p] == 0) begin
+        burst_low[p] = !burst_low[p];
+        burst_left[p] = burst_low[p] ? random_range(1, 5) : random_range(4, 16);
+        if (burst_low[p])
+          burst_lengths[p][burst_left[p]]++;
+      end
+      if (ready_bursts)
+        burst_left[p]--;
+      next_tready[p] = !ready_low[p] && !(ready_bursts && burst_low[p])
+                       && int'(random_next() % 100) < ready_pct[p];
+    end
     if (cycle > watchdog_cycles) begin
       fail("watchdog: run exceeded its cycle budget");
       report_state();
@@ -1084,6 +1100,46 @@ module gce_top_tb;
       fail("a late decoder raised ORDER_FAULT");
   endtask
 
+  task automatic test_landing();
+    config_t c;
+    int cfg;
+    longint start;
+    longint held_beats;
+
+    // one column of eight blocks for each slot, decoders at full rate
+    c = grid_config(1, 0, 1, 2, 2, 256, 128, 512, 256);
+    cfg = add_config(c);
+    commit_config(cfg);
+
+    // both outputs held until no decoder beat has moved for 300 cycles
+    ready_low = '{1, 1};
+    stall_limit = 20000;
+    void'(new_image(cfg, 0));
+    start = cycle;
+    `BENCH_WAIT(cycle - last_progress >= 300)
+    held_beats = dec_beats[0] + dec_beats[1] + dec_beats[2] + dec_beats[3];
+    $display("outputs held: decoders stopped %0d cycles in, after %0d beats (%0d blocks and %0d beats)",
+             last_progress - start, held_beats, held_beats / BLOCK_BEATS, held_beats % BLOCK_BEATS);
+
+    // two blocks for each slot, one for each bank, and no more
+    if (held_beats / BLOCK_BEATS != 16)
+      fail($sformatf("%0d whole blocks taken with both outputs held, expected 16", held_beats / BLOCK_BEATS));
+
+    // released into short stalls
+    ready_low = '{0, 0};
+    ready_bursts = 1;
+    wait_done("stalls of 1 to 5 cycles");
+    ready_bursts = 0;
+    $display("stalls of 1 to 5 cycles on rgba0: %0d %0d %0d %0d %0d, on rgba1: %0d %0d %0d %0d %0d",
+             burst_lengths[0][1], burst_lengths[0][2], burst_lengths[0][3], burst_lengths[0][4],
+             burst_lengths[0][5], burst_lengths[1][1], burst_lengths[1][2], burst_lengths[1][3],
+             burst_lengths[1][4], burst_lengths[1][5]);
+    for (int p = 0; p < 2; p++)
+      for (int length = 1; length <= 5; length++)
+        if (burst_lengths[p][length] == 0)
+          fail($sformatf("rgba%0d had no stall of %0d cycles", p, length));
+  endtask
+
   task automatic test_reset_mid();
     config_t c;
     int cfg_a;
@@ -1490,6 +1546,10 @@ module gce_top_tb;
       next_tready[p] = 1'b0;
       ready_pct[p] = 100;
       ready_low[p] = 0;
+      burst_left[p] = 0;
+      burst_low[p] = 0;
+      for (int length = 0; length <= 5; length++)
+        burst_lengths[p][length] = 0;
       hold_valid[p] = 0;
     end
     for (int s = 0; s < 8; s++)
@@ -1533,6 +1593,7 @@ module gce_top_tb;
       "reset_mid": test_reset_mid();
       "reset_min": test_reset_min();
       "registers": test_registers();
+      "landing": test_landing();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
