@@ -546,8 +546,10 @@ A is the alpha sample of the pixel.
 Release rule
 ------------
 
-The rule below decides when a decoder's ``tready`` can rise for a block. A
-decoder whose block is not released sees ``tready`` low.
+The rule below decides when a block's beats can pass into a slot. The first
+three beats of a block are taken into the engine's input registers before its
+release, so that the block can be mapped and offered. A decoder whose block
+is not released then sees ``tready`` low from the fourth beat on.
 
 Images
 ~~~~~~
