@@ -227,15 +227,19 @@ module gce_top
       end
     end
 
+    // the payload registers load whenever tready is high, valid or not, so that their
+    // clock gates' enables come from registers and not from the port: a gate is clocked
+    // about 230 ps ahead of the port registers' mean arrival (record r23)
     always_ff @(posedge core_clk) begin
-      if (accept) begin
+      if (dec_tready[d]) begin
         west_data <= {dec_tlast[d], dec_tdata[d*BEAT_W +: BEAT_W]};
       end
     end
 
-    // TUSER is constant over a block, so only the first beat's copy is kept
+    // TUSER is constant over a block, so only the first beat's copy is kept; until that
+    // beat arrives the register follows the idle port and is not read
     always_ff @(posedge core_clk) begin
-      if (accept && first_beat) begin
+      if (dec_tready[d] && first_beat) begin
         first_user[d*DEC_USER_W +: DEC_USER_W] <= dec_tuser[d*DEC_USER_W +: DEC_USER_W];
       end
     end
