@@ -33,15 +33,37 @@ module gce_gather
   logic [OUT_USER_W-1:0] beat_user [SLOTS];
   logic [SLOTS-1:0]      beat_last;
 
+  localparam int TRANSFER_W = LANES * 32 + PIX_USER_W + 1;
+
   for (genvar s = 0; s < SLOTS; s++) begin : g_pack
+    logic                  slice_valid;
+    logic                  slice_ready;
+    logic [TRANSFER_W-1:0] slice_data;
+
+    // a registered slice beside the slot takes its transfers, so that the slot's
+    // valid reaches no clock gate far from the slot; the packer, whose 256-bit row
+    // would triple the wires along the spine, stands by the merge (record r23)
+    gce_slice #(
+      .WIDTH (TRANSFER_W)
+    ) u_slot_slice (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .in_valid  (pix_tvalid[s]),
+      .in_ready  (pix_tready[s]),
+      .in_data   ({pix_tlast[s], pix_tuser[s*PIX_USER_W +: PIX_USER_W], pix_tdata[s*LANES*32 +: LANES*32]}),
+      .out_valid (slice_valid),
+      .out_ready (slice_ready),
+      .out_data  (slice_data)
+    );
+
     gce_pack u_pack (
       .clk            (clk),
       .rst_n          (rst_n),
-      .in_valid       (pix_tvalid[s]),
-      .in_ready       (pix_tready[s]),
-      .in_data        (pix_tdata[s*LANES*32 +: LANES*32]),
-      .in_user        (pix_tuser[s*PIX_USER_W +: PIX_USER_W]),
-      .in_last        (pix_tlast[s]),
+      .in_valid       (slice_valid),
+      .in_ready       (slice_ready),
+      .in_data        (slice_data[LANES*32-1:0]),
+      .in_user        (slice_data[LANES*32 +: PIX_USER_W]),
+      .in_last        (slice_data[TRANSFER_W-1]),
       .beat_valid     (beat_valid[s]),
       .beat_valid_next (beat_valid_next[s]),
       .beat_take      (beat_take[s]),

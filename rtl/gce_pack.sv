@@ -33,7 +33,7 @@ module gce_pack
   logic                  restart;
   logic [INDEX_W-1:0]    position;
 
-  // the slot registers pix_tready, so the row that leaves this cycle can
+  // the slice ahead registers its ready, so the row that leaves this cycle can
   // make room for the next transfer without a spare register
   assign in_ready = !full || beat_take;
   assign accept = in_valid && in_ready;

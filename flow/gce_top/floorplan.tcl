@@ -81,12 +81,31 @@ for {set column 1} {$column < 4} {incr column} {
 # pins: decoders west, pixel outputs east, registers, interrupt, clocks, reset and scan north
 # core_clk enters at the centre of the north edge, over the middle channel
 set middle [expr {$die_width / 2}]
-set_io_pin_constraint -region left:2-[expr {$die_height - 2}] -pin_names [get_ports dec*]
-set_io_pin_constraint -region right:2-[expr {$die_height - 2}] -pin_names [get_ports rgba*]
+# the streams' pins stand at the spine's height, so that their port registers and the
+# strips' slices gather where the spine's buses begin and end; 600 and 644 pins at
+# twice the M4 pitch take 58 and 62 um of the 81 um band
+set stream_south [expr {$margin_height + $slot_height - 10.0}]
+set stream_north [expr {$margin_height + $slot_height + $spine_height + 10.0}]
+set_io_pin_constraint -region left:$stream_south-$stream_north -pin_names [get_ports dec*]
+set_io_pin_constraint -region right:$stream_south-$stream_north -pin_names [get_ports rgba*]
 set_io_pin_constraint -region top:[expr {$middle - 60}]-[expr {$middle + 60}] \
-  -pin_names [get_ports {ahb_* irq fabric_clk core_rst_n scan_* test_mode}]
+  -pin_names [get_ports {ahb_* irq fabric_clk core_rst_n scan_en test_mode scan_in[8] scan_in[9] scan_out[8] scan_out[9]}]
 place_pin -pin_name $clock_port -layer $pin_layer_across -location [list $middle $die_height] -pin_size {0.024 0.192} \
   -force_to_die_boundary
+
+# each slot's chain enters and leaves over its own column, north row west of the
+# column's centre and south row east of it: from the centre of the north edge, the
+# func-mode scan_out of the outer south-row slots missed their budget by 70 to 89 ps
+# at placement (record r26)
+for {set index 0} {$index < 8} {incr index} {
+  set column [expr {$index < 4 ? $index : 7 - $index}]
+  set centre [expr {$strip_width + $column * ($slot_width + $channel_width) + $slot_width / 2}]
+  set x [expr {round(($centre + ($index < 4 ? -2.4 : 2.4)) / 0.048) * 0.048}]
+  place_pin -pin_name scan_in\[$index\] -layer $pin_layer_across -location [list [expr {$x - 0.96}] $die_height] \
+    -pin_size {0.024 0.192} -force_to_die_boundary
+  place_pin -pin_name scan_out\[$index\] -layer $pin_layer_across -location [list [expr {$x + 0.96}] $die_height] \
+    -pin_size {0.024 0.192} -force_to_die_boundary
+}
 place_pins -hor_layers $pin_layer_up -ver_layers $pin_layer_across -min_distance 0.096 -corner_avoidance 2
 
 # well taps

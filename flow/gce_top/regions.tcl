@@ -1,5 +1,5 @@
 # units held to their place in the data flow: each slot's landing buffer and pixel
-# packer in a band of the spine at the slot's pin edge, the decoder heads, the
+# slice in a band of the spine at the slot's pin edge, the decoder heads, the
 # crossbar's connection state and the gather's middle slices at the centre of the spine.
 # the placer's region fences miscount the slots as fixed area inside every region and
 # diverge, so the units' registers are set out evenly in their bands here and fixed
@@ -47,7 +47,7 @@ foreach inst $slots {
     set y2 [expr {$y1 + $band_height}]
   }
   lappend bands [list slot_band_$index [list $x1 $y1 $x2 $y2] \
-    [list [format {u_xbar.g_land\[%d\].*} $index] [format {u_gather.g_pack\[%d\].*} $index]]]
+    [list [format {u_xbar.g_land\[%d\].*} $index] [format {u_gather.g_pack\[%d\].u_slot_slice.*} $index]]]
 }
 
 # spine centre, between the two middle slot columns
