@@ -10,19 +10,21 @@ Rows R1 to R10 come from the first review and rows S1 to S5 from the second.
 The plan was changed as the table states, and *Beverley-GCE specification*
 and *Beverley-GCE interface* describe the changed design.
 
-The last column names the testbench run (*Beverley-GCE specification*,
+The fifth column names the testbench run (*Beverley-GCE specification*,
 section Verification), the protocol model (``make model``) or the flow run
-that covers the case. The results are in the run table in runs/.
+that covers the case, and the last its result at the commit named. The
+bench's eleven runs and the models passed on commit c78a7cc.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 33 9 33 20
+   :widths: 5 30 8 30 15 12
 
    * - Case
      - Failing case
      - Severity
      - Fix or reason for none
      - Test or run
+     - Result
    * - R1
      - A bank of one 64-bit SRAM needs about 640 cycles to load a block, which
        limits the workload to about 9.5 pixels per cycle.
@@ -30,6 +32,7 @@ that covers the case. The results are in the run table in runs/.
      - Each bank is two 256x64 macros with luma and alpha words interleaved
        by parity, 128 bits a cycle, so a load takes 384 cycles.
      - ``workload`` (load cycles, ``pixels_per_cycle`` at least 12)
+     - pass, 12.528 pixels per cycle (c78a7cc)
    * - R2
      - Column 7 is fed by decoders 0 and 2 and column 8 by 1 and 3, so a
        queue on the 7 to 0 hop gives image 1's seam to image 0's block.
@@ -37,6 +40,7 @@ that covers the case. The results are in the run table in runs/.
      - Every seam has a header (image, row, column), and the receiving slot
        stores and reads seams by that tag.
      - Protocol model (tile seam, wrap hop), ``skew``
+     - pass (model, c78a7cc bench)
    * - R3
      - Slot 7 sends the right seam of the last column, which nobody reads.
        The store fills and the engine stops after a few rows.
@@ -44,6 +48,7 @@ that covers the case. The results are in the run table in runs/.
      - A right-edge block sends no seam and a last-row block writes no upper
        seam. Completion waits only for seams that are sent.
      - Protocol model (canvas edge), ``crop``, ``workload``
+     - pass (model, c78a7cc bench)
    * - R4
      - Pixel (0, 0) of block (1, 1) needs the bottom right chroma sample of
        block (0, 0), which neither seam holds.
@@ -51,6 +56,7 @@ that covers the case. The results are in the run table in runs/.
      - The upper seam that a block writes carries the last sample of its own
        left seam, the corner for the block below.
      - ``orientations`` (distinct chroma at block corners)
+     - pass (c78a7cc bench)
    * - R5
      - With a 1-bit image tag and image ``k`` stalled, a block of image
        ``k + 2`` is released on image ``k``'s completions.
@@ -58,6 +64,7 @@ that covers the case. The results are in the run table in runs/.
      - A 2-bit image number. Two images are open at most, and a block of a
        third waits until the older one closes.
      - ``stall`` (across three images), protocol model (two images)
+     - pass (c78a7cc bench, model)
    * - R6
      - Both outputs held off for 5,000 cycles with every block in order bring
        the order-fault count to its limit.
@@ -65,6 +72,7 @@ that covers the case. The results are in the run table in runs/.
      - The counter runs only while every slot is idle and an offered block
        waits for a neighbour.
      - ``backpressure``, ``stall`` (no fault), ``order`` (fault and ``irq``)
+     - pass (c78a7cc bench)
    * - R7
      - With an asynchronous reset and synchronous flops, ``tready`` and the
        register behind it reset on different edges, so a beat is taken into
@@ -74,6 +82,7 @@ that covers the case. The results are in the run table in runs/.
        tree. Each ready is forced low from one cycle before reset until one
        cycle after.
      - ``reset_mid``, ``reset_min``, four-state reset simulation
+     - pass (c78a7cc bench, four-state)
    * - R8
      - The register block leaves reset two cycles after the bus master, so
        the first access after ``ahb_hresetn`` is lost.
@@ -81,6 +90,7 @@ that covers the case. The results are in the run table in runs/.
      - ``ahb_hresetn`` is synchronous to ``fabric_clk``, timed as an AHB input
        and registered once.
      - ``registers`` (write and read in the first cycle after reset)
+     - pass (c78a7cc bench)
    * - R9
      - The slot outline and 8 um channels are off the placement and track
        grid, so R0 and R180 copies do not share tracks.
@@ -89,6 +99,7 @@ that covers the case. The results are in the run table in runs/.
        8.64 um up. The slot is 146.88 x 129.6 um (resized from 126.144 x
        103.68 um for 56% starting utilization), the channels 6.912 um.
      - Floorplan check in CI
+     - pass (CI of the last landing)
    * - R10
      - The spine count leaves out TUSER, control and configuration, so a
        40 um spine fills M4 and M6 past 70%.
@@ -98,6 +109,7 @@ that covers the case. The results are in the run table in runs/.
        the placed top after its clock tree overflowed in the spine (record
        r10), so it grew one step to 60.48 um (record r11).
      - Global route of the first placed top (congestion map, overflow)
+     - M4 64.4%, M6 56.9% (r11); no overflow after the tree (r22)
    * - S1
      - A core reset alone clears the slots' configuration, and nothing
        restores it, so later images use the reset values.
@@ -107,6 +119,7 @@ that covers the case. The results are in the run table in runs/.
        rises.
      - ``reset_mid`` (core reset in mid-traffic with a configuration other
        than the reset values)
+     - pass (c78a7cc bench)
    * - S2
      - A decoder that is late with the upper tile leaves every slot idle
        while the lower tile waits, and the order fault is raised on correct
@@ -116,6 +129,7 @@ that covers the case. The results are in the run table in runs/.
        block's own tile.
      - ``stall`` (late decoder, no fault), ``order`` (fault and ``irq``),
        protocol model
+     - pass (c78a7cc bench, model)
    * - S3
      - Cropping is applied only at the canvas edge. Tiles 480 wide leave
        padding pixels inside the canvas at each tile seam.
@@ -124,6 +138,7 @@ that covers the case. The results are in the run table in runs/.
        clipped to it. Right and bottom seams come from the last valid chroma
        samples.
      - ``crop`` (480-wide tiles side by side)
+     - pass (c78a7cc bench)
    * - S4
      - No rule ties a configuration to an image, so a commit can land in the
        middle of one.
@@ -132,6 +147,7 @@ that covers the case. The results are in the run table in runs/.
        and no image opens while a snapshot is pending. Software commits before
        it starts the image's decoders.
      - ``orientations`` (back-to-back images with different configurations)
+     - pass (c78a7cc bench)
    * - S5
      - A block wholly outside the cropped canvas is released to a slot that
        cannot place it, and the slot hangs.
@@ -141,6 +157,7 @@ that covers the case. The results are in the run table in runs/.
      - ``crop`` (a grid of 80x48 tiles cropped to 200 x 80, so the last
        block of each tile row lies wholly outside), ``orientations``,
        ``reset_min``
+     - pass (c78a7cc bench)
 
 Block flow control by credits
 -----------------------------
@@ -155,13 +172,14 @@ faults at limits, errors and mode changes. Rows C1 to C6 are its findings.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 33 9 33 20
+   :widths: 5 30 8 30 15 12
 
    * - Case
      - Failing case
      - Severity
      - Fix or reason for none
      - Test or run
+     - Result
    * - C1
      - A grant to a slot whose landing buffer still drains would reload
        ``blk_tuser`` while the last beats of the block before are still to
@@ -170,9 +188,12 @@ faults at limits, errors and mode changes. Rows C1 to C6 are its findings.
        connection passes every bench run, because the slot reads the
        descriptor only with the first beat.
      - minor
-     - No change to the design. The bench checks at every slot port that
-       ``blk_tuser`` holds from the first beat of a block to its last.
+     - No change to the design's function. An assertion in the landing
+       buffer, left out of synthesis, checks that ``blk_tuser`` holds from
+       the first beat of a block to its last, beside the credit invariant
+       and the buffer's bounds.
      - ``landing`` and every other run (descriptor monitor)
+     - pass; the check fails on a copy whose slot is free while credits are out (85cec11)
    * - C2
      - The specification still described eight registered selects, and
        gave neither the buffer depth nor its derivation.
@@ -181,6 +202,7 @@ faults at limits, errors and mode changes. Rows C1 to C6 are its findings.
        from them, the invariant and the busy rules. Any register added to
        the loop needs a fourth entry.
      - Document change
+     - done (b72edad)
    * - C3
      - The decoder stays connected until its slot's credits are home, which
        the registered descriptor no longer needs (a scratch crossbar bench
@@ -190,12 +212,14 @@ faults at limits, errors and mode changes. Rows C1 to C6 are its findings.
        from 12.528 to 12.078 pixels per cycle in the top bench, for a cause
        not analysed. The request's comments describe the wait.
      - ``workload`` (12.528 pixels per cycle)
+     - pass, 12.528 pixels per cycle
    * - C4
      - The slot's bench list did not name ``gce_land``, so the slot's own
        bench build stopped.
      - minor
      - Added.
      - Sign-off bench of the slot
+     - pass (sign-off bench of the slot)
    * - C5
      - Nothing placed the landing buffers beside their slots or the
        connection state at the spine's centre, and each buffer entry's
@@ -205,6 +229,7 @@ faults at limits, errors and mode changes. Rows C1 to C6 are its findings.
        placement (section Spine). The entry gates' enables are timed in the
        placed and routed top.
      - Placement and global route of the rebuilt top (record r23)
+     - see record r23
    * - C6
      - The landing buffers cost cells: about 35,300 to 41,800 cells and
        10,546 to 13,178 flops in a count with the slots as black boxes.
@@ -212,3 +237,5 @@ faults at limits, errors and mode changes. Rows C1 to C6 are its findings.
      - Within the specification's ceiling of 90,000. The flow's synthesis
        gives 56,234 cells with buffers (record r23).
      - Synthesis of the top (record r23)
+
+     - 56,234 cells (r23)

@@ -44,7 +44,7 @@ machines binary, after the check paired 2,238 of the top's registers wrongly
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Sustained throughput, workload | at least 12 pixels per cycle | 12.474 | signoff bench, `test=workload` (r14 slot run, r16 top run) | ce15c54 |
+| Sustained throughput, workload | at least 12 pixels per cycle | 12.528 (12.474 before the credit flow control) | `make bench`, `test=workload`, and the sign-off bench of 85cec11 | c78a7cc |
 | Slot setup at SS, 5% OCV, extracted | slack at least 0 | +5.2 ps (TT +103.5, FF +153.1) | r20, sign-off | ce15c54, flow 45c04e6 |
 | Slot hold, SS, TT and FF, both modes | slack at least 0 | +1.2 ps at SS (TT +9.7, FF +5.2) | r20, sign-off | ce15c54, flow 45c04e6 |
 | Slot port registers near the mean arrival | within 5% of the period | port skew 36.7 ps, passes | r20, sign-off | ce15c54, flow 45c04e6 |
@@ -57,15 +57,15 @@ machines binary, after the check paired 2,238 of the top's registers wrongly
 | SLVT share, top | at most 32% of cells | 6.48% routed, after the ECO | r22, `scripts/slvt_share.tcl` | a48ab4d, flow 9ed8905 |
 | Spine congestion (review R10) | M4 and M6 under 70% | M4 64.4%, M6 56.9% at the worst cut of the placed top's trial route; no overflow in the global route after the tree | r11, r13 | 303edc9 |
 | Slot cells, synthesis | 44,000 (plan's estimate 26,000 corrected at first synthesis), at most 88,000 | 42,017 cells with buffers | r20, sign-off size | ce15c54 |
-| Top's own cells, synthesis | 45,000 (plan's estimate 15,000 corrected at first synthesis), at most 90,000 | 44,437 logic cells (48,644 with buffers) | synthesis of 303edc9 | 303edc9 |
+| Top's own cells, synthesis | 45,000 (plan's estimate 15,000 corrected at first synthesis), at most 90,000 | 56,234 cells with buffers, 13,162 flops, after the landing buffers (48,644 at 303edc9) | r23, synthesis | 42b33ee |
 | Static IR drop, slot | at most 1.0% (of the 3% per rail) | 0.680% on the worse rail (estimate: typical-only SRAM views) | r20, sign-off | ce15c54, flow 45c04e6 |
-| Static IR drop, top | at most 2.0% | VDD 2.55%, VSS 2.41% at the slots' current points, the four west slots worst (estimate: typical-only SRAM views); r16's 403 mV ground drop is gone | r22, sign-off | a48ab4d, flow bac638f |
+| Static IR drop, top | at most 2.0% | sign-off: VDD 2.55%, VSS 2.41% at the slots' current points (r22); on the new grid with slot M7 straps, by the same analysis on r22's placement: VDD 1.13%, VSS 0.97%, not yet signed off (all estimates: typical-only SRAM views) | r22 sign-off; r25 | a48ab4d; grid a4fe5cd |
 | Port budgets and flat timing, eight contexts | met | func: setup -306.5 ps (SS) and -75.2 ps (TT), hold -48.9 ps (FF) and -19.2 ps (TT), on the slots' ready into clock-gate enables and on `u_xbar` into `u_slot1`'s input skid register; shift SS passes | r22, `make own-flat-timing` | a48ab4d, flow 9ed8905 |
 | Clock-pin slew | at most 60 ps at TT (sign-off) | slot 52.02 ps, passes (r20); top 128.73 ps at a gather pack register on a gated branch over 120 um, 48 pins (r22; r16: 201.23 ps) | r20, r22, sign-off | ce15c54 (flow 45c04e6), a48ab4d (flow 9ed8905) |
-| Bench mutants (all / control) | 85% / 70% | 90% / 80% | r12, sign-off | 303edc9 |
-| Coverage, lines and branches | 90% | 99.9% / 96.8% | r12, sign-off | 303edc9 |
+| Bench mutants (all / control) | 85% / 70% | 90% / 95%, four survivors listed under What is open | sign-off `--only mutants` | 85cec11 |
+| Coverage, lines and branches | 90% | 99.6% / 97.5% | sign-off `--only coverage` | 85cec11 |
 | Scan shift through every chain | every chain shifts | slot routed: 2 chains, 8,373 flops pass (r20, Icarus); top routed: 10 chains, 77,516 flops pass (r22, Verilator, slot r20) | `make scan-shift-slot`, `make scan-shift-top` | ce15c54, a48ab4d |
-| Four-state reset simulation | no unknown control output | passes | `make fourstate` | 303edc9 |
+| Four-state reset simulation | no unknown control output | passes (every control output known from 6,216 ps); it could not run from 303edc9 until the bitwise multiplexers were mapped | `make fourstate` | c78a7cc |
 
 Figures of paths that touch the SRAMs, and the SRAMs' share of power, rest on
 the SRAMs' typical-only views and are estimates.
