@@ -13,16 +13,21 @@ partition `gce_slot` (six SRAMs each, 48 in all), and AHB-Lite registers on a
 ![routed top, record r22](runs/pictures/gce_top_final.png)
 
 The design is not signed off. The slot `gce_slot` is signed off on the
-current RTL: SIGNOFF PASS, 27 checks (record r20), after a hold ECO stage that
-the make flow now runs on the routed slot; setup +5.2 ps and hold +1.2 ps
-(SS), +5.2 ps (FF). The top `gce_top` is routed by make on the current RTL and
-the signed-off slot, with a setup ECO by threshold voltage on the routed
-database (record r22). Its sign-off run passes 22 checks, DRC, LVS, routing,
-equivalence, the RTL check and the levels check among them, and misses setup
-by 161.7 ps at SS on 15 endpoints (the slots' ready and valid outputs into
-clock-gate enables), hold by 19.1 ps at FF on 11, and its slew, clock and IR
-limits; flat timing across the hierarchy reads -306.5 ps of setup and
--48.9 ps of hold. See section What is open.
+current RTL: SIGNOFF PASS, 27 checks (record r20); setup +5.2 ps and hold
++1.2 ps (SS), +5.2 ps (FF). The last sign-off of the top `gce_top` (record
+r22, RTL a48ab4d) passed 22 checks, DRC, LVS, routing and equivalence among
+them, and missed setup by 161.7 ps at SS, hold by 19.1 ps at FF, and its
+slew, clock and IR limits. Each of those misses has since been traced to its
+cause and changed (records r23 to r27): block flow control by credits, so that
+no slot output reaches a clock gate at the spine's centre in the cycle it
+leaves the slot; a registered slice beside each slot's pixel output; the
+decoder input gates enabled from registers; slot views that carry the slot's
+wires; a tree stage with no repair buffers inside the tree, clock gates at
+their registers and port registers on leaves of their own; slot M7 straps in
+the top's grid; and the units' registers set out in the spine in the order of
+the data flow. The top built on these has reached global route at most
+(record r23); it has not been routed in detail or signed off, and release 1.0
+has not been cut. See section What is open.
 
 RTL freeze: commit 303edc9 (2026-12-25). The die outline that the floorplan
 needs is 639.36 x 336.96 um (215,439 um2): four slot columns of 146.88 um with
@@ -38,7 +43,14 @@ the sign-off RTL check's report: commit ce15c54 packs two register arrays of
 the slot (record r12), and commit a48ab4d packs the top's register arrays
 (scoreboard, crossbar selects, synchroniser stages) and keeps its three state
 machines binary, after the check paired 2,238 of the top's registers wrongly
-(record r16); on a floorplanned top of that RTL the check passes.
+(record r16); on a floorplanned top of that RTL the check passes. Three
+changes of the top's microarchitecture followed, each for a path that a run
+showed too long, and each reviewed (*Beverley-GCE design review*, rows C1 to
+C6): block flow control by credits with a landing buffer beside each slot
+(42b33ee, record r22's -161.7 ps), the decoder input registers loaded
+whenever `tready` is high (6a04d09, record r23's -93.9 ps), and a registered
+slice beside each slot's pixel output (c78a7cc, record r23's congestion). The
+slot's RTL is unchanged.
 
 ## Targets
 
@@ -72,60 +84,41 @@ the SRAMs' typical-only views and are estimates.
 
 ## What is open
 
-- The slot is signed off (r20) on the current RTL (its netlist is unchanged
-  since commit ce15c54) and the flow of commit 45c04e6. Its hold ECO stage
-  re-routes the whole slot from its guides (1 h 23 min), because the router
-  stopped on untouched scan-enable pins when it routed only the changed nets
-  (record r20). The flow's tree and global-route stages repair with the slow
-  and fast corners in one session, where the ports' budgets at the mean clock
-  arrival take the slow corner's arrival; this is the likely reason that they
-  left the slot's input paths short of hold at FF, and it is not changed.
-- The top (record r22) is routed on the current RTL and the signed-off slot,
-  and sign-off finds it short in four checks. Setup at SS, -161.7 ps on 15
-  endpoints: the slots' `blk_tready` through the crossbar's selection into
-  the decoder slices' clock-gate enables (8 endpoints), a slot's `pix_tvalid`
-  into gather clock-gate enables (3), and four registers. The gates stand
-  about 160 ps ahead of the registers' mean arrival, the ready path crosses
-  most of the die in one cycle, and its cells are SLVT already, so the
-  threshold-voltage ECO (stage 8_eco of the top, commits 7328d83 and 9ed8905)
-  cut TNS from -4,553 to -1,159 ps but left the worst path where it was.
-  Hold at FF, -19.1 ps on 11 endpoints: the AHB inputs, whose capture
-  registers hang on a fabric-clock leaf 121 ps after the port budget's mean,
-  and seven `u_slot1/blk_tdata` inputs; their cells are RVT or delay cells
-  already, so they need delay cells and another detailed route of the whole
-  top (2 h 52 min on 12 threads). Slew: 116 pins at SS, 104 of them on three
-  high-fanout data nets that the repair before routing read under the limit.
-  Clocks: port-register skew 62.4 ps against 44.4 ps, and clock-pin slew
-  128.73 ps on a gated branch of the gather's pack registers spread over
-  120 um. IR: 2.55% (VDD) and 2.41% (VSS) at the slots' current points
-  against the top's 2% share, the west slots worst; not yet analysed.
-- Flat timing (record r22) is worse than sign-off's view-based timing:
-  setup -306.5 ps at SS on the same ready path and hold -48.9 ps at FF on the
-  slots' input skid registers, where sign-off reads -161.7 and -2.5 ps. Flat,
-  the slot's `blk_tready` leaves through a BUFx2, sized for the 5 fF that the
-  slot's constraints load each output with, into 35 fF of the top's wire
-  (85 ps of wire delay to the first top buffer). At the inputs, the view's
-  hold time is 40 ps smaller than flat timing's; the 5% OCV on the slot's
-  internal clock and data paths, which a Liberty view's single latency does
-  not carry, accounts for about 16 ps of it, and the rest is not explained.
-  The slot's output load and a boundary margin are the next changes to the
-  slot's flow, each a rebuild of both levels.
-- Two trials at global route did not help and are not adopted (record r19):
-  a registered slice on each slot's pixel stream, which passed the bench and
-  the RTL check but would put the top's own logic over its 45,000-cell limit
-  (44,437 in r16; synthesis grew by 4,546 cells), and clock gates cloned into
-  one copy a leaf (TNS after the tree -22,511 ps against -1,540). With 563
-  cells of headroom under the top's cell limit, the long ready and pixel
-  paths need a fix in the floorplan, the clock tree or the slot's output
-  drivers rather than more pipeline registers. The top's global-route
-  result moves by about 80 ps between runs that differ little (records r19
-  and r21).
-- The flow's own final report does not agree with sign-off (top setup -35.8
-  ps against -190.1 ps, r16; slot hold -48.2 ps at SS against +4.2 ps, r14);
-  its slack figures are not used.
-- The func-mode `scan_out` ports are driven from the slots' scan outputs,
-  about 430 ps after the clock in the slot view, across a slot row to the
-  north edge, against the locked 400 ps budget.
+- The top is not routed on the current RTL and flow. Record r23's last run
+  (RTL c78a7cc) is its latest state; the routed top of record r22 is the
+  latest sign-off. The next steps are the top's detailed route, its ECO and
+  sign-off, then flat timing, scan shift and the own targets on it.
+- The slot's constraints still load every output with 5 fF and drive every
+  input with a BUFx4. Record r27 measured the top's loads and transitions by
+  interface on record r22, but with the slot views that lacked wires, so the
+  budgets by interface are to be taken again on the rebuilt top; the slot's
+  constraints then follow them at its next rebuild, which the top follows.
+- The func-mode `scan_out` ports leave the slots late: at placement in record
+  r23 (run B) the outer south-row slots missed their 400 ps budget by 70 to
+  89 ps, once the slot's views carried their wires (record r22's sign-off,
+  on the views without wires, had them at +43 ps). The scan pins now stand
+  over each slot's column (c78a7cc); the chain's last register inside the
+  slot is the other half and needs a slot rebuild.
+- The slot's hold ECO re-routes the whole slot (1 h 23 min on 8 threads,
+  record r20). Routing only the cut nets on the routed wires, with the
+  scan-enable vias that stopped r20's attempts screened first, took 42 min
+  for the router's first pass alone on 4 threads and was not adopted (record
+  r28). The turnaround of `make signoff` from a clean build (slot route and
+  ECO, top route, both sign-off runs) has not been measured in one run and is
+  over 6 hours.
+- The flow's tree and global-route stages load the slow and fast corners in
+  one session; seven RVT cells' fast-corner arcs are then wrong (STA-1111),
+  and the global-route estimate is 15 to 30 ps pessimistic on the spine's
+  long wires and 43 ps optimistic on a fabric-clock leaf (record r24). The
+  top's final stage now equals sign-off on the routed top (4cc077c); the
+  slot's final stage and its ECO still time without reading their
+  extraction back, which waits for the next slot rebuild.
+- Four bench mutants survive (a scoreboard column count bit, two seam-store
+  conditions and a synchroniser stage); the mutant check passes its
+  thresholds.
+- The tree stage copies clock gates whose registers spread past a leaf (360
+  copies of 85 gates in record r23); sign-off's equivalence and RTL checks
+  have not yet read a netlist with copies.
 - An output row of the canvas holds at most four tiles, and tiles side by side
   in one output row must come from different decoders (see *Beverley-GCE
   interface*, section Delivery order).
@@ -140,12 +133,12 @@ needs rumur (Debian package).
 | Command | What it does |
 |---|---|
 | `make test` | the landing checks: `signoff run ... --only lock,design,bench,mutants` on the top, `--only lock,design,bench` on the slot, the slot flow through global placement with its floorplan check and the check's bad-input run, and `signoff run --early` on both levels |
-| `make bench` | the top testbench's ten runs on Verilator |
+| `make bench` | the top testbench's eleven runs on Verilator |
 | `make model` | the Murphi models of the seam link and the scoreboard pipeline |
 | `make flow` | both levels through placement, floorplan checks, spine congestion and pictures |
 | `make flow-gds-gce_slot`, `make flow-gds-gce_top` | a level through clock tree, global and detailed route to its final database and GDS; each chain ends with an ECO stage (8_eco) on sign-off's parasitics of the routed level: the slot's puts delay cells ahead of register inputs short of hold at FF and routes again; the top's swaps cells on paths short of setup at SS to SLVT and cells on paths short of hold to RVT, with no new routing |
 | `make signoff` | both levels to GDS, `signoff run` on each, then the own checks below |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF per corner and SDC of both levels in build/handoff |
+| `make handoff` | from the routed builds and sign-off's run folders, building no flow stage: databases, the top's flat GDS checked for unresolved cells, LEF, Liberty at SS, TT and FF, netlists, SPEF per corner, SDC by mode, port budgets and pin plans by interface, flat timing and IR reports with drop maps, in build/handoff (`make handoff-bad` shows the GDS check failing) |
 | `make own-targets`, `make own-targets-bad` | flat timing, clock-pin slew, SLVT share, utilization and channel widths, and their runs on bad inputs that must fail |
 | `make fourstate`, `make fourstate-bad` | the four-state reset simulation, and its run on a broken copy that must fail |
 | `make scan-shift-slot`, `make scan-shift-top`, `make scan-shift-bad`, `make scan-shift-top-bad` | scan shift through every chain of a stitched database (the top on Verilator, with the slot netlist built once), and the runs on a cut chain that must fail |
