@@ -78,7 +78,8 @@
       "+test=reset_mid",
       "+test=reset_min",
       "+test=registers",
-      "+test=landing"
+      "+test=landing",
+      "+test=tags"
     ]
   },
   "spec": "doc/specification.rst",

@@ -159,6 +159,7 @@ module gce_top_tb;
   bit image_dead [MAX_IMAGES];
   bit image_seen [MAX_IMAGES];
   byte unsigned block_state [MAX_IMAGES][MAX_BLOCKS];
+  bit block_loaded [MAX_IMAGES][MAX_BLOCKS];
 
   tile_job_t dec_jobs [4][$];
   tile_job_t dec_job [4];
@@ -307,8 +308,10 @@ module gce_top_tb;
     image_in_left[n] = image_out_left[n];
     image_dead[n] = 0;
     image_seen[n] = 0;
-    for (int b = 0; b < MAX_BLOCKS; b++)
+    for (int b = 0; b < MAX_BLOCKS; b++) begin
       block_state[n][b] = 0;
+      block_loaded[n][b] = 0;
+    end
     for (int t = 0; t < c.grid_cols * c.grid_rows; t++) begin
       tile_job_t job;
       tile_order(c, t, tr, tc);
@@ -365,6 +368,31 @@ module gce_top_tb;
     tile_block_order(c, index, dec_br[d], dec_bc[d]);
   endfunction
 
+  function automatic int decoder_block_index(int d);
+    config_t c;
+    int row;
+    int col;
+    c = configs[image_cfg[dec_job[d].image]];
+    block_to_out(c, dec_job[d].tr * blocks_per_tile_h(c) + dec_br[d], dec_job[d].tc * blocks_per_tile_w(c) + dec_bc[d],
+                 row, col);
+    return row * 64 + col;
+  endfunction
+
+  // the fourth beat of a block passes only after its release, and the release waits until
+  // the left and upper neighbours are complete, so their last beats have been taken
+  function automatic void release_check(int d);
+    int n;
+    int index;
+    n = dec_job[d].image;
+    index = decoder_block_index(d);
+    if (index >= 64 && !block_loaded[n][index - 64])
+      fail($sformatf("dec%0d image %0d: block (%0d,%0d) released before block (%0d,%0d) above it was loaded", d, n,
+                     index / 64, index % 64, index / 64 - 1, index % 64));
+    if (index % 64 != 0 && !block_loaded[n][index - 1])
+      fail($sformatf("dec%0d image %0d: block (%0d,%0d) released before block (%0d,%0d) to its left was loaded", d,
+                     n, index / 64, index % 64, index / 64, index % 64 - 1));
+  endfunction
+
   function automatic void decoder_step(int d);
     config_t c;
     bit accepted;
@@ -379,14 +407,18 @@ module gce_top_tb;
         first_in_cycle = cycle;
       if (dec_beat[d] == 0)
         dec_block_start[d] = cycle;
+      if (dec_beat[d] == 3 && block_inside(c, dec_job[d].tr, dec_job[d].tc, dec_br[d], dec_bc[d]))
+        release_check(d);
       dec_beat[d]++;
       if (dec_beat[d] == BLOCK_BEATS) begin
         load_cycles = cycle - dec_block_start[d] + 1;
         load_min = (load_count == 0 || load_cycles < load_min) ? load_cycles : load_min;
         load_sum += load_cycles;
         load_count++;
-        if (block_inside(c, dec_job[d].tr, dec_job[d].tc, dec_br[d], dec_bc[d]))
+        if (block_inside(c, dec_job[d].tr, dec_job[d].tc, dec_br[d], dec_bc[d])) begin
           image_in_left[dec_job[d].image]--;
+          block_loaded[dec_job[d].image][decoder_block_index(d)] = 1;
+        end
         dec_beat[d] = 0;
         dec_block[d]++;
         if (dec_block[d] == blocks_per_tile_w(c) * blocks_per_tile_h(c))
@@ -1073,9 +1105,21 @@ module gce_top_tb;
     ahb_write(REG_IRQ_ENABLE, 0);
     irq_allowed = 0;
 
+    // image 2 keeps the slots busy, then image 1's block waits alone again and the
+    // fault is set a second time
+    void'(new_image(cfg, 0));
+    `BENCH_WAIT(image_out_left[2] == 0)
+    start = cycle;
+    do
+      ahb_read(REG_STATUS, status);
+    while (!status[1] && cycle - start < 4000);
+    if (!status[1])
+      fail("a second order fault after ORDER_FAULT was cleared did not set it");
+    ahb_write(REG_STATUS, 2);
+
     // only a core reset frees the engine
-    if (image_out_left[0] != 0)
-      fail("image 0 did not drain before the order fault");
+    if (image_out_left[0] != 0 || image_out_left[2] != 0)
+      fail("images 0 and 2 did not drain before the order fault");
     dec_swap_order[1] = 0;
     core_reset(12, 300);
     core_reset_bookkeeping();
@@ -1212,6 +1256,34 @@ module gce_top_tb;
     core_rst_n = 1'b1;
     wait_commit_clear("commit inside a core reset");
     wait_done("commit inside a core reset");
+  endtask
+
+  task automatic test_tags();
+    int rows_cfg;
+    int tiny_cfg;
+    int wide_cfg;
+
+    // three decoders on three block rows, so slot 3 still holds the blocks of rows 0 and 1
+    // when the seam for row 2 arrives and its seam store fills a third entry
+    rows_cfg = add_config(grid_config(0, 0, 0, 1, 3, 256, 32, 256, 96));
+    tiny_cfg = add_config(grid_config(0, 0, 0, 1, 1, 16, 16, 16, 16));
+    run_images(rows_cfg, 1, 0, "three rows from three decoders");
+    run_images(tiny_cfg, 3, 0, "images 1 to 3");
+
+    // image number 0 again, so each seam has the tag of a seam of the first image
+    run_images(rows_cfg, 1, 0, "image number 0 again");
+
+    // image 5, an odd number, has 46 block columns. column 45 is a tile of its own, so its
+    // block is offered at once and waits until block (0,44) is complete. a core reset
+    // ends the image once that wait has been seen
+    wide_cfg = add_config(grid_config(0, 0, 1, 4, 1, 960, 32, 2896, 32));
+    commit_config(wide_cfg);
+    tile_rr = 0;
+    void'(new_image(wide_cfg, 0));
+    `BENCH_WAIT(dec_busy[3] && dec_beat[3] >= 3)
+    wait_cycles(400);
+    core_reset(12, 300);
+    core_reset_bookkeeping();
   endtask
 
   // one small image with two acceptable configurations when a commit may have been lost
@@ -1594,6 +1666,7 @@ module gce_top_tb;
       "reset_min": test_reset_min();
       "registers": test_registers();
       "landing": test_landing();
+      "tags": test_tags();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
