@@ -74,7 +74,7 @@ slot's RTL is unchanged.
 | Static IR drop, top | at most 2.0% | sign-off: VDD 2.55%, VSS 2.41% at the slots' current points (r22); on the new grid with slot M7 straps, by the same analysis on r22's placement: VDD 1.13%, VSS 0.97%, not yet signed off (all estimates: typical-only SRAM views) | r22 sign-off; r25 | a48ab4d; grid a4fe5cd |
 | Port budgets and flat timing, eight contexts | met | func: setup -306.5 ps (SS) and -75.2 ps (TT), hold -48.9 ps (FF) and -19.2 ps (TT), on the slots' ready into clock-gate enables and on `u_xbar` into `u_slot1`'s input skid register; shift SS passes | r22, `make own-flat-timing` | a48ab4d, flow 9ed8905 |
 | Clock-pin slew | at most 60 ps at TT (sign-off) | slot 52.02 ps, passes (r20); top 128.73 ps at a gather pack register on a gated branch over 120 um, 48 pins (r22; r16: 201.23 ps) | r20, r22, sign-off | ce15c54 (flow 45c04e6), a48ab4d (flow 9ed8905) |
-| Bench mutants (all / control) | 85% / 70% | 90% / 95%, four survivors listed under What is open | sign-off `--only mutants` | 85cec11 |
+| Bench mutants (all / control) | 85% / 70% | 96.7% / 100% (29 of 30 caught; the survivor, a seam-store skid bit, is not reachable from the ports) | sign-off `--only mutants` with the bench of this landing | 85cec11 RTL |
 | Coverage, lines and branches | 90% | 99.6% / 97.5% | sign-off `--only coverage` | 85cec11 |
 | Scan shift through every chain | every chain shifts | slot routed: 2 chains, 8,373 flops pass (r20, Icarus); top routed: 10 chains, 77,516 flops pass (r22, Verilator, slot r20) | `make scan-shift-slot`, `make scan-shift-top` | ce15c54, a48ab4d |
 | Four-state reset simulation | no unknown control output | passes (every control output known from 6,216 ps); it could not run from 303edc9 until the bitwise multiplexers were mapped | `make fourstate` | c78a7cc |
@@ -113,9 +113,9 @@ the SRAMs' typical-only views and are estimates.
   top's final stage now equals sign-off on the routed top (4cc077c); the
   slot's final stage and its ECO still time without reading their
   extraction back, which waits for the next slot rebuild.
-- Four bench mutants survive (a scoreboard column count bit, two seam-store
-  conditions and a synchroniser stage); the mutant check passes its
-  thresholds.
+- One bench mutant survives, a bit of the seam store's skid register stuck
+  at 0; the skid only fills when a header arrives at a full store, which the
+  store's credits never allow, so no test at the ports can see it.
 - The tree stage copies clock gates whose registers spread past a leaf (360
   copies of 85 gates in record r23); sign-off's equivalence and RTL checks
   have not yet read a netlist with copies.
@@ -133,7 +133,7 @@ needs rumur (Debian package).
 | Command | What it does |
 |---|---|
 | `make test` | the landing checks: `signoff run ... --only lock,design,bench,mutants` on the top, `--only lock,design,bench` on the slot, the slot flow through global placement with its floorplan check and the check's bad-input run, and `signoff run --early` on both levels |
-| `make bench` | the top testbench's eleven runs on Verilator |
+| `make bench` | the top testbench's twelve runs on Verilator |
 | `make model` | the Murphi models of the seam link and the scoreboard pipeline |
 | `make flow` | both levels through placement, floorplan checks, spine congestion and pictures |
 | `make flow-gds-gce_slot`, `make flow-gds-gce_top` | a level through clock tree, global and detailed route to its final database and GDS; each chain ends with an ECO stage (8_eco) on sign-off's parasitics of the routed level: the slot's puts delay cells ahead of register inputs short of hold at FF and routes again; the top's swaps cells on paths short of setup at SS to SLVT and cells on paths short of hold to RVT, with no new routing |
