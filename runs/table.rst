@@ -187,3 +187,33 @@ global router's. DRC is not counted before routing.
      - 0
      - 0 (router and kit deck)
      - 639.36 x 336.96 um, 75.4% with slots
+   * - r23 (run A)
+     - gce_top
+     - 42b33ee (flow a4fe5cd, tree 6e82e71), on the r20 slot with its views written again
+     - global route, stopped unconverged after 85 min
+     - -93.9 (tree)
+     - -950 (tree)
+     - +10.0 (tree, SS)
+     - not converged
+     - not routed
+     - 639.36 x 336.96 um, 76.7% with slots after the tree
+   * - r23 (run B)
+     - gce_top
+     - 6a04d09, as run A
+     - tree; global route stopped
+     - -47.7 (tree)
+     - -284 (tree)
+     - -15.0 (tree, SS)
+     - not read
+     - not routed
+     - 639.36 x 336.96 um, 76.7% with slots after the tree
+   * - r23 (run D)
+     - gce_top
+     - c78a7cc, as run A
+     - placement; tree stage running at the landing
+     - -82.7
+     - -239
+     - +11.3
+     - not run
+     - not routed
+     - 639.36 x 336.96 um
