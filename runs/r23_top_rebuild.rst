@@ -37,8 +37,8 @@ Runs
      - c78a7cc, pixel slices, packers by the merge, stream and scan pins
      - 60,440, 14,690
      - -82.7 / -239.0
-     - tree stage running at the landing
-     - not run
+     - -53.1 / -1,605.1, -13.6
+     - running at the landing
 
 Run C (pins only, on run B's netlist) was stopped during placement when run A's
 congestion was understood.
@@ -107,17 +107,29 @@ slices (red) beside it.
 .. image:: pictures/gce_top_units_r23.png
 
 The tree stage placed 98 clock gates as 281 copies at their registers and
-gave 16 late port registers leaves of their own (core clock mean 655.2 ps at
-SS); it had not ended when this record was written, so its figures, the
-global route and the route are for the next run.
+gave 16 late port registers leaves of their own (core clock mean 657.3 ps at
+SS, the slots' pins with their 315.9 ps of view insertion within a step of
+it). After it, 80,925 cells at 76.95% utilization with the slots::
+
+    -53.1 rgba0_tready _099740__copy_2/ENA
+    -46.1 u_cfg.cfg_rotate[0]$_SDFFE_PN0P_/QN u_map.mirror_base[12]$_DFF_P_/D
+    -39.9 dec0_tdata[68] g_decoder[0].west_data[68]$_DFFE_PP_/D
+
+The ``port_ready`` paths of the placement are repaired. The output slices'
+gates take ``rgba0_tready`` into their enables, the same class as run A's
+decoder gates, and the decoder data inputs reach their registers late
+against the budget's reference register. The global route had started and
+the route had not when this record was written.
 
 Next changes
 ~~~~~~~~~~~~
 
 ``port_ready`` needs a copy for the west ports and one for the east, kept
-apart from synthesis's merging of equal registers. Run B's ``rgba0_tready``
-into the output slices' gate enables and ``dec*_tlast`` into the first-beat
-registers (tree stage) are to be read again on run D's tree.
+apart from synthesis's merging of equal registers, if the global route shows
+its paths again. The output slices' gates are to be enabled from registers,
+as the decoders' are since 6a04d09 (an output slice that registers its
+``tready`` needs a second entry). The decoder data inputs and the map's
+mirror base are to be read on the global route before any change.
 
 What was not run
 ----------------

@@ -210,10 +210,10 @@ global router's. DRC is not counted before routing.
    * - r23 (run D)
      - gce_top
      - c78a7cc, as run A
-     - placement; tree stage running at the landing
-     - -82.7
-     - -239
-     - +11.3
+     - tree; global route running at the landing
+     - -53.1 (tree; placement -82.7)
+     - -1,605 (tree)
+     - -13.6 (tree, SS)
      - not run
      - not routed
      - 639.36 x 336.96 um

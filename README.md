@@ -86,12 +86,13 @@ the SRAMs' typical-only views and are estimates.
 
 - The top is not routed on the current RTL and flow. Record r23's last run
   (RTL c78a7cc) is its latest state; the routed top of record r22 is the
-  latest sign-off. At its placement five output ports miss setup, all driven
-  by the one `port_ready` register (-82.7 ps into `dec1_tready` on the west
-  edge, -24.1 ps into `rgba1_tvalid` on the east), which needs a copy for
-  each side. The next steps are that copy, the top's tree, global and
-  detailed route, its ECO and sign-off, then flat timing, scan shift and the
-  own targets on it.
+  latest sign-off. At its placement five output ports missed setup, all
+  driven by the one `port_ready` register on both edges (-82.7 ps); after
+  its tree, setup is -53.1 ps (TNS -1,605 ps), the worst on `rgba0_tready`
+  into the output slices' clock-gate enables, and hold -13.6 ps at SS. The
+  next steps are its global and detailed route, its ECO and sign-off, then
+  flat timing, scan shift and the own targets on it; the output slices'
+  gates are to be enabled from registers as the decoders' are.
 - The slot's constraints still load every output with 5 fF and drive every
   input with a BUFx4. Record r27 measured the top's loads and transitions by
   interface on record r22, but with the slot views that lacked wires, so the
