@@ -62,14 +62,20 @@ module gce_pack
     end
   end
 
-  // row payload, read only behind full
+  // row payload, read only behind full. An entry loads whenever the packer is ready
+  // and points at it, valid or not: the entry at the write position holds no live
+  // transfer (before the row is full it is the next free one, and on a restart the row
+  // leaves in this cycle), and the last load before the transfer is accepted is the
+  // transfer itself. The clock gates' enables then come from local registers and
+  // beat_take, not from the slot's pixel slice in the slot's band, whose valid reached
+  // them at -30.7 ps after the tree (record r29, run H)
   always_ff @(posedge clk) begin
     for (int k = 0; k < TRANSFERS; k++) begin
-      if (accept && (position == INDEX_W'(k))) begin
+      if (in_ready && (position == INDEX_W'(k))) begin
         slot_data[k] <= in_data;
       end
     end
-    if (accept && (position == '0)) begin
+    if (in_ready && (position == '0)) begin
       beat_user <= in_user[OUT_USER_W-1:0];
     end
   end

@@ -70,6 +70,7 @@ module gce_top
   logic [SLOTS-1:0] slot_rst_n;
   logic             enable_trunk;
   logic             port_ready;
+  logic             port_block_east;
 
   gce_reset u_reset (
     .core_clk        (core_clk),
@@ -80,13 +81,18 @@ module gce_top
 
   // equal depth to the top logic and to every slot (whose second stage is its
   // own port register); the port enable is
-  // delayed by the same depth so that it still leads entry into reset
+  // delayed by the same depth so that it still leads entry into reset.
+  // port_ready opens the decoder ports on the west edge and port_block_east, its
+  // complement, the pixel ports on the east edge: one register served both edges,
+  // 640 um apart, so that one of its two port paths always ran across the die. The east
+  // copy is held inverted so that synthesis, which merges equal registers, keeps it apart
   always_ff @(posedge core_clk) begin
     rst_trunk <= sync_rst_n;
     rst_n <= rst_trunk;
     slot_rst_n <= {SLOTS{sync_rst_n}};
     enable_trunk <= port_enable && sync_rst_n;
     port_ready <= enable_trunk && rst_trunk;
+    port_block_east <= !(enable_trunk && rst_trunk);
   end
 
   // register block and snapshot crossing
@@ -429,7 +435,7 @@ module gce_top
   gce_gather u_gather (
     .clk         (core_clk),
     .rst_n       (rst_n),
-    .port_enable (port_ready),
+    .port_enable (!port_block_east),
     .pix_tvalid  (pix_tvalid),
     .pix_tready  (pix_tready),
     .pix_tdata   (pix_tdata),
