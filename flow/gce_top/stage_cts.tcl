@@ -138,8 +138,13 @@ place_clock_gates $cts_cluster_size $cts_cluster_diameter
 # buffer (wire22167, 68.6 fF) that -repair_clock_nets put inside the tree before the branch
 # buffers moved to their loads. The tree gets no repair buffers: short upper nets come
 # from that move instead. Levels are balanced across the clock gates.
+# The tree's nets get no non-default rule: the global router drops such a rule one
+# congested net at a time and starts its rip-up rounds again after each (GRT-0273), so
+# that on this top (over 4,000 clock nets) its first call did not end in 90 minutes
+# (record r29, run H; record r30)
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_enable \
-  -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter -balance_levels
+  -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter -balance_levels \
+  -apply_ndr none
 
 # a tree buffer's height above the registers: a leaf buffer is 1
 proc tree_height {name tree heightVar} {
