@@ -1,7 +1,8 @@
 # units held to their place in the data flow: each slot's landing buffer and pixel
-# slice in a band of the spine at the slot's pin edge, the decoder heads, the
-# crossbar's connection state and the gather's middle slices at the centre of the spine,
-# and the port registers at the west and east ends of the spine.
+# slice in a band of the spine at the slot's pin edge, the decoder heads and the
+# crossbar's connection state at the centre of the spine, the gather's middle slices
+# halfway to the east edge, and the port registers at the west and east ends of the
+# spine.
 # the placer's region fences miscount the slots as fixed area inside every region and
 # diverge, so the units' registers are set out evenly in their bands here and fixed
 # until the clock tree stage; their logic follows them in global placement
@@ -59,30 +60,34 @@ lappend bands [list spine_centre \
   [list {g_decoder\[*\].u_spine.*} \
     {u_xbar.select*} {u_xbar.feed*} {u_xbar.credit*} {u_xbar.connect*}]]
 
-# the gather's middle slices halfway from the merge to the output slices in the east
-# strip: at the centre their 1,164 registers sat in the clump that a trial global route
-# of run E found at 98% of M4 (record r29)
+# the gather's middle slices' payload and valid halfway from the merge to the output
+# slices in the east strip: at the centre their 1,166 registers sat in the clump that a
+# trial global route of run E found at 98% of M4 (record r29). Their ready stays with
+# the merge, whose packers' clock gates it enables (-15 ps after the tree in run H from
+# the band)
 set mid_centre [expr {($middle + $die_width) / 2}]
 lappend bands [list gather_middle \
   [list [expr {$mid_centre - 15.0}] [expr {$spine_south + $band_inset}] \
     [expr {$mid_centre + 15.0}] [expr {$spine_north - $band_inset}]] \
-  [list {u_gather.g_output\[*\].u_mid_slice.*}]]
+  [list {u_gather.g_output\[*\].u_mid_slice.out_*} {u_gather.g_output\[*\].u_mid_slice.skid_*}]]
 
 # port registers at their own edge: the decoders' input registers in the west strip and
 # the output slices in the east strip, across the spine's height. Placed by their logic
 # (run D of record r23) the west registers sat 250 um in from their ports behind hold
 # buffers (dec0_tdata to west_data -40 ps after the tree), and the output slices' gates
-# took rgba0_tready over 320 um into a clock gate's enable (-53 ps)
+# took rgba0_tready over 320 um into a clock gate's enable (-53 ps). The port enables
+# stand with them, one copy at each edge (port_block_east placed by its logic reached
+# rgba1_tvalid at -61.3 ps in run J)
 set port_band_width 20.0
 lappend bands [list west_ports \
   [list $core_margin_x [expr {$spine_south + $band_inset}] \
     [expr {$core_margin_x + $port_band_width}] [expr {$spine_north - $band_inset}]] \
-  [list {g_decoder\[*\].west_*} {g_decoder\[*\].first_beat*} {first_user\[*}]]
+  [list {g_decoder\[*\].west_*} {g_decoder\[*\].first_beat*} {first_user\[*} {port_ready*}]]
 set east_band_width 30.0
 lappend bands [list east_ports \
   [list [expr {$die_width - $core_margin_x - $east_band_width}] [expr {$spine_south + $band_inset}] \
     [expr {$die_width - $core_margin_x}] [expr {$spine_north - $band_inset}]] \
-  [list {u_gather.g_output\[*\].u_out_slice.*}]]
+  [list {u_gather.g_output\[*\].u_out_slice.*} {port_block_east*}]]
 
 # registers by name, with the netlist's escapes taken out
 set members {}
@@ -91,14 +96,24 @@ foreach inst [$block getInsts] {
   if {[$master isBlock] || ![$master isSequential]} {
     continue
   }
+  # clock gates of any size stay free: the tree stage moves each to its registers
+  if {[string match "[regsub {x.*$} $platform_clock_gate {}]x*" [$master getName]]} {
+    continue
+  }
   set plain [string map [list "\\" ""] [$inst getName]]
+  # a register joins the first band that names it
+  set found 0
   foreach band $bands {
     set name [lindex $band 0]
     foreach pattern [lindex $band 2] {
       if {[string match $pattern $plain]} {
         dict lappend members $name $inst
+        set found 1
         break
       }
+    }
+    if {$found} {
+      break
     }
   }
 }
