@@ -257,3 +257,63 @@ global router's. DRC is not counted before routing.
      - trial route 41,886 gcells
      - not routed
      - 639.36 x 336.96 um, 76.9% with slots after the tree
+   * - r30 (run H)
+     - gce_top
+     - run H's tree database, clock nets' non-default rules cleared, the global route stage's first call alone (a probe)
+     - global route, first call: 30 min 16 s
+     - not timed
+     - not timed
+     - not timed
+     - total 64,490 (M6 43,311)
+     - not routed
+     - 639.36 x 336.96 um
+   * - r30 (run J)
+     - gce_top
+     - a second, inverted payload copy of the decoder heads for the west columns (not adopted)
+     - placement
+     - -61.3 (placement)
+     - -200 (placement)
+     - +10.6 (placement)
+     - trial route total 69,173
+     - not routed
+     - 639.36 x 336.96 um
+   * - r30 (run L)
+     - gce_top
+     - 8d09f86; scoreboard, requests and mapping in a band east of the centre (not adopted)
+     - placement; tree stopped (ODB-0359)
+     - -52.9 (placement)
+     - -333 (placement)
+     - +10.6 (placement)
+     - trial route total 150,995
+     - not routed
+     - 639.36 x 336.96 um
+   * - r30 (run M)
+     - gce_top
+     - a payload copy per west slot column (not adopted)
+     - tree
+     - -68.8 (tree; placement -3.7)
+     - -2,864 (tree)
+     - +6.7 (tree)
+     - trial route total 87,298
+     - not routed
+     - 639.36 x 336.96 um, 87,831 cells after the tree
+   * - r30 (run N)
+     - gce_top
+     - as run M, the heads 60 um east of the centre (not adopted)
+     - tree
+     - -65.7 (tree; placement -20.8)
+     - -819 (tree)
+     - +10.0 (tree)
+     - trial route total 86,757
+     - not routed
+     - 639.36 x 336.96 um, 86,868 cells after the tree
+   * - r30 (run K2)
+     - gce_top
+     - 8d09f86, flow 7dcb29a (port enables in the port bands, tree without non-default rules)
+     - global route, first call (34 min 30 s); repair stopped
+     - -18.8 (tree; placement -46.6)
+     - -69 (tree)
+     - -2.5 (tree)
+     - trial route total 35,366; global route total 58,324, 10,087 markers
+     - not routed
+     - 639.36 x 336.96 um, 76.85% with slots after the tree

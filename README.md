@@ -27,8 +27,11 @@ their registers and port registers on leaves of their own; slot M7 straps in
 the top's grid; and the units' registers set out in the spine in the order of
 the data flow, with the port registers beside their pins and the gather's
 middle slices out of the centre's clump. The top built on these has reached
-global route at most (records r23 and r29); it has not been routed in detail
-or signed off, and release 1.0 has not been cut. See section What is open.
+global route at most (records r23, r29 and r30); it has not been routed in
+detail or signed off, and release 1.0 has not been cut. Its global route had
+not ended because the router restarted its rip-up rounds each time it
+dropped a clock net's non-default rule; the tree is now built without them
+(record r30). See section What is open.
 
 RTL freeze: commit 303edc9 (2026-12-25). The die outline that the floorplan
 needs is 639.36 x 336.96 um (215,439 um2): four slot columns of 146.88 um with
@@ -50,8 +53,12 @@ showed too long, and each reviewed (*Beverley-GCE design review*, rows C1 to
 C6): block flow control by credits with a landing buffer beside each slot
 (42b33ee, record r22's -161.7 ps), the decoder input registers loaded
 whenever `tready` is high (6a04d09, record r23's -93.9 ps), and a registered
-slice beside each slot's pixel output (c78a7cc, record r23's congestion). The
-slot's RTL is unchanged.
+slice beside each slot's pixel output (c78a7cc, record r23's congestion). Commit
+8d09f86 gives the port enable a copy for each edge and loads the packers'
+entries whenever the packer is ready, for two paths of record r29's run H
+after the tree (a register driving ports on both edges; a slot's pixel-slice
+valid into the packers' clock-gate enables, -30.7 ps). The slot's RTL is
+unchanged.
 
 ## Targets
 
@@ -63,14 +70,14 @@ slot's RTL is unchanged.
 | Slot port registers near the mean arrival | within 5% of the period | port skew 36.7 ps, passes | r20, sign-off | ce15c54, flow 45c04e6 |
 | Top setup at SS | slack at least 0 | -161.7 ps (15 endpoints: 8 decoder-slice clock-gate enables from `u_slot4/blk_tready`, 3 gather clock-gate enables, 4 registers) at sign-off after the threshold-voltage ECO (TNS -4,553 to -1,159 ps with 1,078 cells to SLVT); r16: -190.1 ps over 900 | r22, sign-off of the top routed by make on slot r20 | a48ab4d, flow 9ed8905 |
 | Top hold at FF | slack at least 0 | -19.1 ps (11 endpoints: AHB inputs into `u_regs.u_ahb`, `u_slot1/blk_tdata` at -2.5 ps) at sign-off | r22, sign-off | a48ab4d, flow 9ed8905 |
-| Top placed slack (issue aim) | no worse than -45 ps | +21.4 ps (r29 run H; r21: -144.6 ps, the placement routed in r22) | r29, placement | c78a7cc, flow fdd7c22 |
+| Top placed slack (issue aim) | no worse than -45 ps | -46.6 ps on RTL 8d09f86 (r30 run K2: the reset's fanout into the scoreboard; -18.8 ps after the tree); +21.4 ps on c78a7cc (r29 run H); r21: -144.6 ps, the placement routed in r22 | r30, r29, placement | 8d09f86, flow 7dcb29a; c78a7cc, flow fdd7c22 |
 | Slot starting utilization | 56% | 55.3% at floorplan, 63.4% routed | r06, r20 (own script) | ce15c54 |
 | Channels between slots | at most 8 um | 6.912 um, all six | r22, `make own-channels` on the routed top | a48ab4d |
 | SLVT share, slot | at most 32% of cells | 6.01% routed | r20, `scripts/slvt_share.tcl` | ce15c54 |
 | SLVT share, top | at most 32% of cells | 6.48% routed, after the ECO | r22, `scripts/slvt_share.tcl` | a48ab4d, flow 9ed8905 |
-| Spine congestion (review R10) | M4 and M6 under 70% | misses: M4 90.7%, M6 76.4% at the worst cuts of the placed top's trial route, 41,886 gcells of overflow (r29 run H; run E before the middle slices' band: M4 97.9%); on RTL 303edc9 M4 64.4% and M6 56.9% (r11, r13) | r29, `make flow-congestion-gce_top` | c78a7cc, flow fdd7c22 |
+| Spine congestion (review R10) | M4 and M6 under 70% | misses: M4 90.6%, M6 75.7% at the worst cuts of the placed top's trial route, total overflow 35,366 (r30 run K2; r29 run H: 90.7%, 76.4%, 41,886); on RTL 303edc9 M4 64.4% and M6 56.9% (r11, r13) | r30, `make flow-congestion-gce_top` | 8d09f86, flow 7dcb29a |
 | Slot cells, synthesis | 44,000 (plan's estimate 26,000 corrected at first synthesis), at most 88,000 | 42,017 cells with buffers | r20, sign-off size | ce15c54 |
-| Top's own cells, synthesis | 45,000 (plan's estimate 15,000 corrected at first synthesis), at most 90,000 | 60,440 cells with buffers, 14,690 flops, after the landing buffers and pixel slices (48,644 at 303edc9); 82,298 after the tree stage (r29 run H) | r23 run D, synthesis | c78a7cc |
+| Top's own cells, synthesis | 45,000 (plan's estimate 15,000 corrected at first synthesis), at most 90,000 | 60,389 cells with buffers, 14,691 flops (60,440 at c78a7cc, 48,644 at 303edc9); 81,705 after the tree stage (r30 run K2) | r30 run K2, synthesis | 8d09f86 |
 | Static IR drop, slot | at most 1.0% (of the 3% per rail) | 0.680% on the worse rail (estimate: typical-only SRAM views) | r20, sign-off | ce15c54, flow 45c04e6 |
 | Static IR drop, top | at most 2.0% | sign-off: VDD 2.55%, VSS 2.41% at the slots' current points (r22); on the new grid with slot M7 straps, by the same analysis on r22's placement: VDD 1.13%, VSS 0.97%, not yet signed off (all estimates: typical-only SRAM views) | r22 sign-off; r25 | a48ab4d; grid a4fe5cd |
 | Port budgets and flat timing, eight contexts | met | func: setup -306.5 ps (SS) and -75.2 ps (TT), hold -48.9 ps (FF) and -19.2 ps (TT), on the slots' ready into clock-gate enables and on `u_xbar` into `u_slot1`'s input skid register; shift SS passes; on run H's tree stage before routing (r29, placement estimate, func only): setup -51.5 ps at SS, hold -13.0 ps at SS and -50.0 ps at FF | r22, `make own-flat-timing`; r29 | a48ab4d, flow 9ed8905 |
@@ -86,27 +93,29 @@ the SRAMs' typical-only views and are estimates.
 ## What is open
 
 - The top is not routed on the current RTL and flow; the routed top of record
-  r22 is the latest sign-off. Record r29's run H (RTL c78a7cc, flow fdd7c22)
-  is its latest state: placement meets setup (+21.4 ps), after the tree
-  -30.7 ps (TNS -256 ps) on slot 7's pixel-slice valid into the packers'
-  clock-gate enables and the middle slice's ready into the merge's gate
-  enables, the class of a register into a gate's enable across distance. The
-  trial global route of its placement overflows in 41,886 gcells with M4 at
-  90.7% of its tracks across the spine, a quarter of run E's (record r29),
-  around a hot spot west of the centre, over slots 1 and 5's landing
-  buffers, the scoreboard's column counts and the requests' user fields
-  (moving the AHB register file away, run I, left it in place). Its global
-  route ran 90 minutes on one core without ending its first routing call and
-  was stopped, as runs D, E and G had been; the stage writes its log only at
-  the end, so how far it got is not known. Flat timing on run H's tree stage
-  (placement estimate): func SS setup -51.5 ps (a landing buffer's read
-  index into slot 4's loader) and hold -13.0 ps, FF hold -50.0 ps over many
-  endpoints, where the tree stage's own report read +7.7 ps (record r29).
-  The next steps are a global-route stage whose rounds can be read while it
-  runs, then run H's detailed route, ECO and sign-off, flat timing, scan
-  shift and the own targets on it; a copy of `port_ready` for each edge and
-  gate enables from registers beside their gates need an RTL change and a
-  rebuild.
+  r22 is the latest sign-off. Its global route now ends (34 min 30 s on run
+  K2, record r30): the router had restarted its rip-up rounds each time it
+  dropped a clock net's non-default rule, and the tree is built without them
+  (2a2f14f). But the route leaves a total overflow of 58,324 around the
+  spine's west half, and on its estimate the detoured nets give setup
+  -459.7 ps and transitions of 1.5 ns, so it was not taken to the detailed
+  router. Run K2 (RTL 8d09f86, flow 7dcb29a) is the latest state: placement
+  -46.6 ps (the reset's fanout), after the tree -18.8 ps (TNS -68.8 ps; the
+  crossbar's selects into the far landing buffers) and hold -2.5 ps in the
+  flow's figures; trial route total 35,366 with M4 at 90.6% of its tracks.
+  The cause, counted net by net (``scripts/analysis/spine_cut.tcl``, record
+  r30): between the second slot column and the centre each decoder bus runs
+  twice, east to the heads and west again to the first two columns' landing
+  buffers, beside the requests' user fields to every landing buffer and the
+  west slots' pixel transfers. Payload copies beside the west columns (runs
+  J, M, N), the release logic in a band east of the centre (run L) and lower
+  layer derating each failed to clear it (record r30). Open: landing buffers
+  and payload copies set out in the order of the slot's pins, or heads whose
+  payload does not return west; then the detailed route, ECO and sign-off,
+  flat timing, scan shift and the own targets. Flat timing on record r29's
+  run H tree stage (placement estimate): func SS setup -51.5 ps (a landing
+  buffer's read index into slot 4's loader) and hold -13.0 ps, FF hold
+  -50.0 ps, where the tree stage's own report read +7.7 ps.
 - The slot's constraints still load every output with 5 fF and drive every
   input with a BUFx4. Record r27 measured the top's loads and transitions by
   interface on record r22, but with the slot views that lacked wires, so the
