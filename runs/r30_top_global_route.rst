@@ -240,10 +240,35 @@ order, the bands 82 to 100 um), or heads whose payload does not return
 west, for example the first two columns fed from the west registers with
 the block's control a cycle later.
 
+Flat timing at run K2's tree stage
+----------------------------------
+
+``scripts/flat_timing.tcl`` on run K2's tree-stage database (netlist and
+placement-estimated parasitics written by ``scripts/flat_views.tcl``, one
+session a corner) with the slot's sign-off netlist and parasitics of record
+r20, func mode, propagated clocks; shift mode and TT were not run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup WNS / TNS (ps)
+     - Hold WNS / TNS (ps)
+     - Worst paths
+   * - SS
+     - -62.7 / -7,845.4
+     - -11.0 / -35.4
+     - setup: the top's own scan chain's ``scan_out[8]`` in func mode (-62.7), ``u_xbar.select`` into slot 3's landing entries (-53.2), slot 4's chain end to ``scan_out[4]`` (-41.9, the slot-side item of record r23); hold: slot 5's ``pix_tuser`` into its pixel slice's skid (-11.0)
+   * - FF
+     - +107.9 / 0
+     - -55.8
+     - hold: slot 7's seam output into the seam hop's skid (-41.6 at the boundary)
+
 What was not run
 ----------------
 
 No run was routed in detail or signed off: each global route left overflow,
-and the detailed route waits for a route without it. Flat timing, scan shift
-and the own targets were not run on these runs. The trial routes' pictures
+and the detailed route waits for a route without it. Flat timing ran on run
+K2's tree stage only (SS and FF, func); scan shift and the own targets were
+not run on these runs. The trial routes' pictures
 of runs J, L and M are in runs/pictures (``gce_top_congestion_r30_*.png``).

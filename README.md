@@ -80,7 +80,7 @@ unchanged.
 | Top's own cells, synthesis | 45,000 (plan's estimate 15,000 corrected at first synthesis), at most 90,000 | 60,389 cells with buffers, 14,691 flops (60,440 at c78a7cc, 48,644 at 303edc9); 81,705 after the tree stage (r30 run K2) | r30 run K2, synthesis | 8d09f86 |
 | Static IR drop, slot | at most 1.0% (of the 3% per rail) | 0.680% on the worse rail (estimate: typical-only SRAM views) | r20, sign-off | ce15c54, flow 45c04e6 |
 | Static IR drop, top | at most 2.0% | sign-off: VDD 2.55%, VSS 2.41% at the slots' current points (r22); on the new grid with slot M7 straps, by the same analysis on r22's placement: VDD 1.13%, VSS 0.97%, not yet signed off (all estimates: typical-only SRAM views) | r22 sign-off; r25 | a48ab4d; grid a4fe5cd |
-| Port budgets and flat timing, eight contexts | met | func: setup -306.5 ps (SS) and -75.2 ps (TT), hold -48.9 ps (FF) and -19.2 ps (TT), on the slots' ready into clock-gate enables and on `u_xbar` into `u_slot1`'s input skid register; shift SS passes; on run H's tree stage before routing (r29, placement estimate, func only): setup -51.5 ps at SS, hold -13.0 ps at SS and -50.0 ps at FF | r22, `make own-flat-timing`; r29 | a48ab4d, flow 9ed8905 |
+| Port budgets and flat timing, eight contexts | met | func: setup -306.5 ps (SS) and -75.2 ps (TT), hold -48.9 ps (FF) and -19.2 ps (TT), on the slots' ready into clock-gate enables and on `u_xbar` into `u_slot1`'s input skid register; shift SS passes; on run K2's tree stage before routing (r30, placement estimate, func only): setup -62.7 ps at SS (the top's own func-mode `scan_out[8]`; crossbar selects into landing entries -53.2 ps), hold -11.0 ps at SS and -55.8 ps at FF (r29 run H: -51.5, -13.0, -50.0) | r22, `make own-flat-timing`; r30, r29 | a48ab4d, flow 9ed8905; 8d09f86, flow 7dcb29a |
 | Clock-pin slew | at most 60 ps at TT (sign-off) | slot 52.02 ps, passes (r20); top 128.73 ps at a gather pack register on a gated branch over 120 um, 48 pins (r22; r16: 201.23 ps) | r20, r22, sign-off | ce15c54 (flow 45c04e6), a48ab4d (flow 9ed8905) |
 | Bench mutants (all / control) | 85% / 70% | 96.7% / 100% (29 of 30 caught; the survivor, a seam-store skid bit, is not reachable from the ports) | sign-off `--only mutants` with the bench of this landing | 85cec11 RTL |
 | Coverage, lines and branches | 90% | 99.6% / 97.5% | sign-off `--only coverage` | 85cec11 |
@@ -112,10 +112,11 @@ the SRAMs' typical-only views and are estimates.
   layer derating each failed to clear it (record r30). Open: landing buffers
   and payload copies set out in the order of the slot's pins, or heads whose
   payload does not return west; then the detailed route, ECO and sign-off,
-  flat timing, scan shift and the own targets. Flat timing on record r29's
-  run H tree stage (placement estimate): func SS setup -51.5 ps (a landing
-  buffer's read index into slot 4's loader) and hold -13.0 ps, FF hold
-  -50.0 ps, where the tree stage's own report read +7.7 ps.
+  flat timing, scan shift and the own targets. Flat timing on run K2's tree
+  stage (placement estimate, record r30): func SS setup -62.7 ps (the top's
+  own func-mode `scan_out[8]`; the crossbar's selects into far landing
+  entries -53.2 ps) and hold -11.0 ps, FF hold -55.8 ps, where the tree
+  stage's own report read -2.5 ps.
 - The slot's constraints still load every output with 5 fF and drive every
   input with a BUFx4. Record r27 measured the top's loads and transitions by
   interface on record r22, but with the slot views that lacked wires, so the
