@@ -1,8 +1,8 @@
 # units held to their place in the data flow: each slot's landing buffer and pixel
 # slice in a band of the spine at the slot's pin edge, the decoder heads and the
-# crossbar's connection state at the centre of the spine, the gather's middle slices
-# halfway to the east edge, and the port registers at the west and east ends of the
-# spine.
+# crossbar's connection state at the centre of the spine, the scoreboard between the
+# third and fourth slot columns, the gather's middle slices in the fourth column, and
+# the port registers at the west and east ends of the spine.
 # the placer's region fences miscount the slots as fixed area inside every region and
 # diverge, so the units' registers are set out evenly in their bands here and fixed
 # until the clock tree stage; their logic follows them in global placement
@@ -60,15 +60,36 @@ lappend bands [list spine_centre \
   [list {g_decoder\[*\].u_spine.*} \
     {u_xbar.select*} {u_xbar.feed*} {u_xbar.credit*} {u_xbar.connect*}]]
 
-# the gather's middle slices' payload and valid halfway from the merge to the output
-# slices in the east strip: at the centre their 1,166 registers sat in the clump that a
-# trial global route of run E found at 98% of M4 (record r29). Their ready stays with
-# the merge, whose packers' clock gates it enables (-15 ps after the tree in run H from
-# the band)
-set mid_centre [expr {($middle + $die_width) / 2}]
+# the scoreboard in the gap between the landing bands of the third and fourth slot
+# columns, across the spine's height, and the gather's middle slices' payload and valid
+# in the middle rows of the fourth column. Placed by its logic the scoreboard (1,454
+# registers) sat west of the centre, where the decoder buses run twice and the trial
+# global route overflowed by 35,366 in run K2; in this gap, whose height keeps its own
+# wiring compact, 14,177 (run Q, record r30). In a band 21.6 um high east of the
+# centre its own wiring had made a hot spot of 150,995 (run L). The middle slices' ready
+# stays with the merge, whose packers' clock gates it enables (-15 ps after the tree
+# in run H from a band)
+set band_gap 0.54
+set column_2_east 0.0
+set column_3_west $die_width
+set column_3_east 0.0
+foreach band $bands {
+  lassign [lindex $band 1] x1 y1 x2 y2
+  if {[lindex $band 0] in {slot_band_2 slot_band_5}} {
+    set column_2_east [expr {max($column_2_east, $x2)}]
+  }
+  if {[lindex $band 0] in {slot_band_3 slot_band_4}} {
+    set column_3_west [expr {min($column_3_west, $x1)}]
+    set column_3_east [expr {max($column_3_east, $x2)}]
+  }
+}
+lappend bands [list scoreboard \
+  [list [expr {$column_2_east + 1.0}] [expr {$spine_south + $band_inset}] \
+    [expr {$column_3_west - 1.0}] [expr {$spine_north - $band_inset}]] \
+  [list {u_scoreboard.*}]]
 lappend bands [list gather_middle \
-  [list [expr {$mid_centre - 15.0}] [expr {$spine_south + $band_inset}] \
-    [expr {$mid_centre + 15.0}] [expr {$spine_north - $band_inset}]] \
+  [list $column_3_west [expr {$spine_south + $band_inset + $band_height + $band_gap}] \
+    $column_3_east [expr {$spine_north - $band_inset - $band_height - $band_gap}]] \
   [list {u_gather.g_output\[*\].u_mid_slice.out_*} {u_gather.g_output\[*\].u_mid_slice.skid_*}]]
 
 # port registers at their own edge: the decoders' input registers in the west strip and
