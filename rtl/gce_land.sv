@@ -6,9 +6,8 @@ module gce_land
   input  logic                           clk,
   input  logic                           rst_n,
 
-  // decoder heads, selected by the connection that each grant opens
-  input  logic                           grant,
-  input  logic [1:0]                     grant_source,
+  // decoder heads, selected by the connection
+  input  logic [1:0]                     source,
   input  logic                           push,
   input  logic [DECODERS*BEAT_W-1:0]     head_data,
   input  logic [DECODERS-1:0]            head_last,
@@ -38,35 +37,6 @@ module gce_land
 
   assign pop = blk_tvalid && blk_tready;
 
-  // the connection's decoder, one-hot, beside the buffer: the crossbar's own select at
-  // the spine's centre reached the multiplexers of the far buffers' 188 entry and
-  // descriptor bits at -18.8 ps after the tree and -53.2 ps in flat timing (record
-  // r30). One-hot, the copy also stays apart from that select in synthesis
-  logic [DECODERS-1:0] source;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      source <= DECODERS'(1);
-    end else if (grant) begin
-      source <= DECODERS'(1) << grant_source;
-    end
-  end
-
-  logic [BEAT_W-1:0]     source_data;
-  logic                  source_last;
-  logic [BLK_USER_W-1:0] source_user;
-
-  always_comb begin
-    source_data = '0;
-    source_last = 1'b0;
-    source_user = '0;
-    for (int d = 0; d < DECODERS; d++) begin
-      source_data |= head_data[d*BEAT_W +: BEAT_W] & {BEAT_W{source[d]}};
-      source_last |= head_last[d] & source[d];
-      source_user |= head_user[d*BLK_USER_W +: BLK_USER_W] & {BLK_USER_W{source[d]}};
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_index <= '0;
@@ -91,8 +61,8 @@ module gce_land
   always_ff @(posedge clk) begin
     for (int k = 0; k < DEPTH; k++) begin
       if (push && (write_index == INDEX_W'(k))) begin
-        entry_data[k] <= source_data;
-        entry_last[k] <= source_last;
+        entry_data[k] <= head_data[source*BEAT_W +: BEAT_W];
+        entry_last[k] <= head_last[source];
       end
     end
   end
@@ -103,7 +73,7 @@ module gce_land
   // the descriptor is taken once a connection, in the cycle after its grant
   always_ff @(posedge clk) begin
     if (load_user) begin
-      blk_tuser <= source_user;
+      blk_tuser <= head_user[source*BLK_USER_W +: BLK_USER_W];
     end
   end
 

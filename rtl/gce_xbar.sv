@@ -84,8 +84,7 @@ module gce_xbar
     ) u_land (
       .clk           (clk),
       .rst_n         (rst_n),
-      .grant         (grant_valid[s]),
-      .grant_source  (grant_decoder[s*2 +: 2]),
+      .source        (select[s]),
       .push          (pull[s]),
       .head_data     (head_data),
       .head_last     (head_last),
@@ -108,10 +107,6 @@ module gce_xbar
         assert (int'(credit[s]) + int'(g_land[s].u_land.count) + int'(credit_return[s]) == LAND_DEPTH)
           else $error("gce_xbar: slot %0d has %0d credits, %0d beats held and %0d returning", s, credit[s],
                       g_land[s].u_land.count, credit_return[s]);
-        // the buffer's own copy of the connection names the crossbar's decoder
-        assert (g_land[s].u_land.source == DECODERS'(1) << select[s])
-          else $error("gce_xbar: slot %0d buffer source %b against select %0d", s,
-                      g_land[s].u_land.source, select[s]);
       end
     end
   end

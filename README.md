@@ -57,10 +57,7 @@ slice beside each slot's pixel output (c78a7cc, record r23's congestion). Commit
 8d09f86 gives the port enable a copy for each edge and loads the packers'
 entries whenever the packer is ready, for two paths of record r29's run H
 after the tree (a register driving ports on both edges; a slot's pixel-slice
-valid into the packers' clock-gate enables, -30.7 ps). Commit 1a8508d keeps
-each landing buffer's connection one-hot beside it, for record r30's run K2
-(the crossbar's select into the far buffers' multiplexers, -18.8 ps after the
-tree, -53.2 ps flat); no top has been built on it yet. The slot's RTL is
+valid into the packers' clock-gate enables, -30.7 ps). The slot's RTL is
 unchanged.
 
 ## Targets
