@@ -5,8 +5,9 @@ Record r29 left the top's global route without an end: the flow's stage did
 not finish its first ``global_route`` call in 94, 45 and 90 minutes on runs
 E, G and H. This record finds why (the router's handling of the clock tree's
 non-default rules), counts what crosses the spine's hot spot by source, and
-tries four changes against it (runs J, L, M and N), then carries the best
-placement with two RTL fixes (run K2) to the global route. No run was
+tries changes against it (runs J, L, M, N and Q), carries a placement with
+two RTL fixes (run K2) to the global route, and moves the scoreboard out of
+the hot spot (runs Q and R). No run was
 routed in detail or signed off. Figures are the flow's own at SS unless a
 line says otherwise. The trial global route is ``make
 flow-congestion-gce_top`` as in record r29 (a uniform 0.25 layer
@@ -175,6 +176,13 @@ throughout).
      - 35,366; 2,556 at 306.7 um (M4 90.6%)
      - -18.8 / -68.8 ps, hold -2.5, 81,705 cells
 
+   * - Q
+     - K2's netlist and placement setup; the scoreboard (1,454 registers) in the gap between the third and fourth columns' landing bands, 52 um wide across the spine's height; the middle slices in the fourth column's middle rows (commit 1f2b740)
+     - 60,389
+     - -80.2 / -4,791.1 (the reset's fanout)
+     - 14,177; 2,476 at 463.4 um (M4 88.1% at 458.3 um)
+     - -106.7 / -7,311.3 ps (a request's user field through the scoreboard's release into the requests' state and the crossbar's selects), hold -3.9, 83,656 cells
+
 A run K, J's netlist with the port enables in the port bands, was stopped
 in placement when run J's trial route came in.
 
@@ -203,6 +211,43 @@ and the reset's fanout into the scoreboard), where run H had -30.7 ps on the
 packer gates.
 
 .. image:: pictures/gce_top_congestion_r30_k2.png
+
+Run Q: the scoreboard between the east columns
+-----------------------------------------------
+
+The cut counts put the scoreboard (1,454 registers, placed by its logic
+between 243 and 373 um in run H) in the middle of the decoder buses' double
+run. Run Q sets its registers out in the one place east of the centre where
+a band can span the spine's full height, the 52 um gap between the landing
+bands of the third and fourth columns, so that its own wiring stays compact
+(run L's band of 21.6 um had spread it east-west); the gather's middle
+slices move from that gap into the fourth column's middle rows. The trial
+route's total overflow falls to 14,177 (run K2: 35,366), the worst cut moves
+to the scoreboard's gap (2,476 nets at 463.4 um, M4 88.1%), and the overflow
+pushed over the slots falls from 6,503 to 1,180 in the congestion report
+(``scripts/analysis/congestion_markers.py``), while the spine's own gcells
+keep 12,717, spread over two bands at the centre and at the scoreboard
+rather than one clump:
+
+.. image:: pictures/gce_top_congestion_r30_q.png
+
+After the tree, run Q has a class of its own: the release, decided in one
+cycle from the requests' user fields through the scoreboard into the
+requests' state and the crossbar's selects, now crosses from the requests
+(placed by their logic near the centre) to the scoreboard's gap and back,
+-106.7 ps (TNS -7,311.3 ps).
+
+Run R took Q's bands with commit 1a8508d, in which each landing buffer kept
+its connection's decoder one-hot beside it, loaded by the grant, for run
+K2's remaining paths (the crossbar's select into the far buffers'
+multiplexers). Synthesis gave 56,493 cells against 60,389 (the one-hot
+AND-OR selection is smaller than the binary one), but at placement the
+grant, now decided by the scoreboard between the east columns, reached the
+far buffers' copies in its own cycle at -152.3 ps (``u_xbar.feed[7]``
+through the scoreboard into slot 7's buffer, about 370 um). Run R was
+stopped and the change reverted (c752623); a copy loaded a cycle later, from
+the crossbar's select, needs the connection's first beat a cycle later too,
+which is open.
 
 Run K2's global route
 ---------------------
