@@ -183,6 +183,13 @@ throughout).
      - 14,177; 2,476 at 463.4 um (M4 88.1% at 458.3 um)
      - -106.7 / -7,311.3 ps (a request's user field through the scoreboard's release into the requests' state and the crossbar's selects), hold -3.9, 83,656 cells
 
+   * - S
+     - Q, and the requests (264 registers) in the scoreboard's band
+     - 60,389
+     - -83.3 / -1,513.2 (the mapping into the requests' state)
+     - stopped with GRT-0229 (a vertical gcell edge past the router's usage limit), not looked into
+     - -73.2 / -1,960.7 ps (the heads' ``in_ready`` to ``dec0_tready``), hold -99.7, 84,134 cells
+
 A run K, J's netlist with the port enables in the port bands, was stopped
 in placement when run J's trial route came in.
 
@@ -235,7 +242,23 @@ After the tree, run Q has a class of its own: the release, decided in one
 cycle from the requests' user fields through the scoreboard into the
 requests' state and the crossbar's selects, now crosses from the requests
 (placed by their logic near the centre) to the scoreboard's gap and back,
--106.7 ps (TNS -7,311.3 ps).
+-106.7 ps (TNS -7,311.3 ps). Run S sets the requests out in the
+scoreboard's band as well: the release loop then closes within the band,
+TNS falls to -1,960.7 ps, and the worst paths move to the mapping's result
+into the requests' state (-83.3 ps at placement) and the heads' registered
+ready into the decoder ports (-73.2 ps after the tree); its tree stage's
+hold figure, -99.7 ps, was not looked into. Neither run Q nor run S is
+closed; the requests' band is not committed.
+
+The flow's global-route stage on run Q's tree (4 threads) ended its first
+call in 48 min 55 s at a total overflow of 27,261 (M2 8,313, M4 7,063, M6
+11,749), less than half of run K2's 58,324; its report keeps 10,584 of
+overflow on the spine's gcells, now in two bands (280 to 320 um at the
+centre, 440 to 480 um and 520 um at the scoreboard and the middle slices),
+and 5,060 over the slots. On that estimate setup reads -410.0 ps (the
+release loop) and hold -414.1 ps; the stage's repair was stopped at the
+landing and its database not saved. It is not yet a route for the detailed
+router.
 
 Run R took Q's bands with commit 1a8508d, in which each landing buffer kept
 its connection's decoder one-hot beside it, loaded by the grant, for run
@@ -313,7 +336,9 @@ What was not run
 ----------------
 
 No run was routed in detail or signed off: each global route left overflow,
-and the detailed route waits for a route without it. Flat timing ran on run
+and the detailed route waits for a route without it. The global-route
+stages of runs K2 and Q were stopped in their repair, after their first
+call; run S's trial route stopped with an error that was not looked into. Flat timing ran on run
 K2's tree stage only (SS and FF, func); scan shift and the own targets were
 not run on these runs. The trial routes' pictures
-of runs J, L and M are in runs/pictures (``gce_top_congestion_r30_*.png``).
+of runs J, L, M, K2 and Q are in runs/pictures (``gce_top_congestion_r30_*.png``).

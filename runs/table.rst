@@ -317,3 +317,33 @@ global router's. DRC is not counted before routing.
      - trial route total 35,366; global route total 58,324, 10,087 markers
      - not routed
      - 639.36 x 336.96 um, 76.85% with slots after the tree
+   * - r30 (run Q)
+     - gce_top
+     - 8d09f86, flow 1f2b740 (the scoreboard between the east columns, the middle slices in the fourth column)
+     - global route, first call (48 min 55 s); repair stopped
+     - -106.7 (tree; placement -80.2)
+     - -7,311 (tree)
+     - -3.9 (tree)
+     - trial route total 14,177; global route total 27,261
+     - not routed
+     - 639.36 x 336.96 um, 76.92% with slots after the tree
+   * - r30 (run R)
+     - gce_top
+     - 1a8508d (reverted in c752623), flow 1f2b740
+     - placement
+     - -152.3 (placement)
+     - -8,176 (placement)
+     - +10.6 (placement)
+     - not run
+     - not routed
+     - 639.36 x 336.96 um
+   * - r30 (run S)
+     - gce_top
+     - as run Q, the requests in the scoreboard's band (not committed)
+     - tree; trial route stopped (GRT-0229)
+     - -73.2 (tree; placement -83.3)
+     - -1,961 (tree)
+     - -99.7 (tree)
+     - not measured
+     - not routed
+     - 639.36 x 336.96 um, 84,134 cells after the tree

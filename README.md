@@ -70,14 +70,14 @@ unchanged.
 | Slot port registers near the mean arrival | within 5% of the period | port skew 36.7 ps, passes | r20, sign-off | ce15c54, flow 45c04e6 |
 | Top setup at SS | slack at least 0 | -161.7 ps (15 endpoints: 8 decoder-slice clock-gate enables from `u_slot4/blk_tready`, 3 gather clock-gate enables, 4 registers) at sign-off after the threshold-voltage ECO (TNS -4,553 to -1,159 ps with 1,078 cells to SLVT); r16: -190.1 ps over 900 | r22, sign-off of the top routed by make on slot r20 | a48ab4d, flow 9ed8905 |
 | Top hold at FF | slack at least 0 | -19.1 ps (11 endpoints: AHB inputs into `u_regs.u_ahb`, `u_slot1/blk_tdata` at -2.5 ps) at sign-off | r22, sign-off | a48ab4d, flow 9ed8905 |
-| Top placed slack (issue aim) | no worse than -45 ps | -46.6 ps on RTL 8d09f86 (r30 run K2: the reset's fanout into the scoreboard; -18.8 ps after the tree); +21.4 ps on c78a7cc (r29 run H); r21: -144.6 ps, the placement routed in r22 | r30, r29, placement | 8d09f86, flow 7dcb29a; c78a7cc, flow fdd7c22 |
+| Top placed slack (issue aim) | no worse than -45 ps | -80.2 ps on RTL 8d09f86 with the scoreboard's band (r30 run Q: the reset's fanout; -106.7 ps after the tree on the release loop); -46.6 ps without it (r30 run K2; -18.8 ps after the tree); +21.4 ps on c78a7cc (r29 run H); r21: -144.6 ps, the placement routed in r22 | r30, r29, placement | 8d09f86, flow 1f2b740 and 7dcb29a; c78a7cc, flow fdd7c22 |
 | Slot starting utilization | 56% | 55.3% at floorplan, 63.4% routed | r06, r20 (own script) | ce15c54 |
 | Channels between slots | at most 8 um | 6.912 um, all six | r22, `make own-channels` on the routed top | a48ab4d |
 | SLVT share, slot | at most 32% of cells | 6.01% routed | r20, `scripts/slvt_share.tcl` | ce15c54 |
 | SLVT share, top | at most 32% of cells | 6.48% routed, after the ECO | r22, `scripts/slvt_share.tcl` | a48ab4d, flow 9ed8905 |
-| Spine congestion (review R10) | M4 and M6 under 70% | misses: M4 90.6%, M6 75.7% at the worst cuts of the placed top's trial route, total overflow 35,366 (r30 run K2; r29 run H: 90.7%, 76.4%, 41,886); on RTL 303edc9 M4 64.4% and M6 56.9% (r11, r13) | r30, `make flow-congestion-gce_top` | 8d09f86, flow 7dcb29a |
+| Spine congestion (review R10) | M4 and M6 under 70% | misses: M4 88.1%, M6 74.5% at the worst cuts of the placed top's trial route, total overflow 14,177 (r30 run Q, the scoreboard between the east columns; run K2: 90.6%, 75.7%, 35,366; r29 run H: 90.7%, 76.4%, 41,886); on RTL 303edc9 M4 64.4% and M6 56.9% (r11, r13) | r30, `make flow-congestion-gce_top` | 8d09f86, flow 1f2b740 |
 | Slot cells, synthesis | 44,000 (plan's estimate 26,000 corrected at first synthesis), at most 88,000 | 42,017 cells with buffers | r20, sign-off size | ce15c54 |
-| Top's own cells, synthesis | 45,000 (plan's estimate 15,000 corrected at first synthesis), at most 90,000 | 60,389 cells with buffers, 14,691 flops (60,440 at c78a7cc, 48,644 at 303edc9); 81,705 after the tree stage (r30 run K2) | r30 run K2, synthesis | 8d09f86 |
+| Top's own cells, synthesis | 45,000 (plan's estimate 15,000 corrected at first synthesis), at most 90,000 | 60,389 cells with buffers, 14,691 flops (60,440 at c78a7cc, 48,644 at 303edc9); 81,705 after the tree stage (r30 run K2), 83,656 with the scoreboard's band (run Q) | r30 run K2, synthesis | 8d09f86 |
 | Static IR drop, slot | at most 1.0% (of the 3% per rail) | 0.680% on the worse rail (estimate: typical-only SRAM views) | r20, sign-off | ce15c54, flow 45c04e6 |
 | Static IR drop, top | at most 2.0% | sign-off: VDD 2.55%, VSS 2.41% at the slots' current points (r22); on the new grid with slot M7 straps, by the same analysis on r22's placement: VDD 1.13%, VSS 0.97%, not yet signed off (all estimates: typical-only SRAM views) | r22 sign-off; r25 | a48ab4d; grid a4fe5cd |
 | Port budgets and flat timing, eight contexts | met | func: setup -306.5 ps (SS) and -75.2 ps (TT), hold -48.9 ps (FF) and -19.2 ps (TT), on the slots' ready into clock-gate enables and on `u_xbar` into `u_slot1`'s input skid register; shift SS passes; on run K2's tree stage before routing (r30, placement estimate, func only): setup -62.7 ps at SS (the top's own func-mode `scan_out[8]`; crossbar selects into landing entries -53.2 ps), hold -11.0 ps at SS and -55.8 ps at FF (r29 run H: -51.5, -13.0, -50.0) | r22, `make own-flat-timing`; r30, r29 | a48ab4d, flow 9ed8905; 8d09f86, flow 7dcb29a |
@@ -93,27 +93,29 @@ the SRAMs' typical-only views and are estimates.
 ## What is open
 
 - The top is not routed on the current RTL and flow; the routed top of record
-  r22 is the latest sign-off. Its global route now ends (34 min 30 s on run
-  K2, record r30): the router had restarted its rip-up rounds each time it
-  dropped a clock net's non-default rule, and the tree is built without them
-  (2a2f14f). But the route leaves a total overflow of 58,324 around the
-  spine's west half, and on its estimate the detoured nets give setup
-  -459.7 ps and transitions of 1.5 ns, so it was not taken to the detailed
-  router. Run K2 (RTL 8d09f86, flow 7dcb29a) is the latest state: placement
-  -46.6 ps (the reset's fanout), after the tree -18.8 ps (TNS -68.8 ps; the
-  crossbar's selects into the far landing buffers) and hold -2.5 ps in the
-  flow's figures; trial route total 35,366 with M4 at 90.6% of its tracks.
-  The cause, counted net by net (``scripts/analysis/spine_cut.tcl``, record
-  r30): between the second slot column and the centre each decoder bus runs
-  twice, east to the heads and west again to the first two columns' landing
-  buffers, beside the requests' user fields to every landing buffer and the
-  west slots' pixel transfers. Payload copies beside the west columns (runs
-  J, M, N), the release logic in a band east of the centre (run L) and lower
-  layer derating each failed to clear it (record r30). Open: landing buffers
-  and payload copies set out in the order of the slot's pins, or heads whose
-  payload does not return west; then the detailed route, ECO and sign-off,
-  flat timing, scan shift and the own targets. Flat timing on run K2's tree
-  stage (placement estimate, record r30): func SS setup -62.7 ps (the top's
+  r22 is the latest sign-off. Its global route now ends (record r30): the
+  router had restarted its rip-up rounds each time it dropped a clock net's
+  non-default rule, and the tree is built without them (2a2f14f). It still
+  overflows in the spine. Counted net by net (`scripts/analysis/spine_cut.tcl`),
+  between the second slot column and the centre each decoder bus runs twice,
+  east to the heads and west again to the first two columns' landing buffers,
+  beside the requests' user fields to every landing buffer and the west
+  slots' pixel transfers, and the scoreboard sat in the middle of it. With
+  the scoreboard in the full-height gap between the third and fourth
+  columns (1f2b740, run Q) the trial route's total overflow fell from 35,366
+  to 14,177 and the flow's global route from 58,324 (run K2) to 27,261, but
+  the release loop (a request's user field through the scoreboard into the
+  requests' state and the crossbar's selects) now crosses to the gap and
+  back: -106.7 ps after the tree (run Q), -73.2 ps with the requests in the
+  scoreboard's band (run S, not committed), where run K2 had -18.8 ps. Payload
+  copies beside the west columns (runs J, M, N), the release logic in a thin
+  band (run L), lower layer derating and a landing buffer's own copy of its
+  connection (run R, reverted) did not serve (record r30). Open: the release
+  logic placed as one compact unit with its loop inside it, and either
+  landing buffers and payload copies set out in the order of the slot's pins
+  or heads whose payload does not return west; then the detailed route, ECO
+  and sign-off, flat timing, scan shift and the own targets. Flat timing on
+  run K2's tree stage (placement estimate): func SS setup -62.7 ps (the top's
   own func-mode `scan_out[8]`; the crossbar's selects into far landing
   entries -53.2 ps) and hold -11.0 ps, FF hold -55.8 ps, where the tree
   stage's own report read -2.5 ps.
