@@ -347,3 +347,23 @@ global router's. DRC is not counted before routing.
      - not measured
      - not routed
      - 639.36 x 336.96 um, 84,134 cells after the tree
+   * - r31 (run T)
+     - gce_top
+     - 8d09f86, flow of this record (the decoder heads' payload beside the west registers, no scoreboard band)
+     - global route, first call (32 min); repair not finished at this record
+     - -48.7 (tree; placement -23.3; global-route estimate -256.4)
+     - -1,209 (tree)
+     - -7.1 (tree; global-route estimate -188.5)
+     - trial route total 1,720; global route total 2,578
+     - not routed
+     - 639.36 x 336.96 um, 76.81% with slots after the tree
+   * - r31 (run U)
+     - gce_top
+     - 8d09f86, run T with the scoreboard's band of run Q (not committed)
+     - placement and trial route
+     - -96.0 (placement)
+     - -28,988 (placement)
+     - +10.6 (placement)
+     - trial route total 8,383
+     - not routed
+     - 639.36 x 336.96 um

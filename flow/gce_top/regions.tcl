@@ -1,8 +1,9 @@
 # units held to their place in the data flow: each slot's landing buffer and pixel
-# slice in a band of the spine at the slot's pin edge, the decoder heads and the
-# crossbar's connection state at the centre of the spine, the scoreboard between the
-# third and fourth slot columns, the gather's middle slices in the fourth column, and
-# the port registers at the west and east ends of the spine.
+# slice in a band of the spine at the slot's pin edge, the decoder heads' payload
+# beside the decoders' west registers, the heads' flags and the crossbar's connection
+# state at the centre of the spine, the gather's middle slices in the fourth column,
+# and the port registers at the west and east ends of the spine. The scoreboard,
+# requests and mapping are placed by their logic.
 # the placer's region fences miscount the slots as fixed area inside every region and
 # diverge, so the units' registers are set out evenly in their bands here and fixed
 # until the clock tree stage; their logic follows them in global placement
@@ -57,36 +58,27 @@ set centre_half 22.0
 lappend bands [list spine_centre \
   [list [expr {$middle - $centre_half}] [expr {$spine_south + $band_inset}] \
     [expr {$middle + $centre_half}] [expr {$spine_north - $band_inset}]] \
-  [list {g_decoder\[*\].u_spine.*} \
+  [list {g_decoder\[*\].u_spine.out_valid*} {g_decoder\[*\].u_spine.skid_valid*} {g_decoder\[*\].u_spine.in_ready*} \
     {u_xbar.select*} {u_xbar.feed*} {u_xbar.credit*} {u_xbar.connect*}]]
 
-# the scoreboard in the gap between the landing bands of the third and fourth slot
-# columns, across the spine's height, and the gather's middle slices' payload and valid
-# in the middle rows of the fourth column. Placed by its logic the scoreboard (1,454
-# registers) sat west of the centre, where the decoder buses run twice and the trial
-# global route overflowed by 35,366 in run K2; in this gap, whose height keeps its own
-# wiring compact, 14,177 (run Q, record r30). In a band 21.6 um high east of the
-# centre its own wiring had made a hot spot of 150,995 (run L). The middle slices' ready
-# stays with the merge, whose packers' clock gates it enables (-15 ps after the tree
-# in run H from a band)
+# the gather's middle slices' payload and valid in the middle rows of the fourth
+# column. Their ready stays with the merge, whose packers' clock gates it enables
+# (-15 ps after the tree in run H from a band, record r30). A band for the scoreboard
+# in the full-height gap between the third and fourth columns (run Q, record r30) took
+# the release loop (requests to scoreboard and back) across 150 um, -106.7 ps after the
+# tree; with the heads' payload in the west its trial global route read a total
+# overflow of 8,383, where the scoreboard placed by its logic read 1,720 (runs U and T,
+# record r31)
 set band_gap 0.54
-set column_2_east 0.0
 set column_3_west $die_width
 set column_3_east 0.0
 foreach band $bands {
   lassign [lindex $band 1] x1 y1 x2 y2
-  if {[lindex $band 0] in {slot_band_2 slot_band_5}} {
-    set column_2_east [expr {max($column_2_east, $x2)}]
-  }
   if {[lindex $band 0] in {slot_band_3 slot_band_4}} {
     set column_3_west [expr {min($column_3_west, $x1)}]
     set column_3_east [expr {max($column_3_east, $x2)}]
   }
 }
-lappend bands [list scoreboard \
-  [list [expr {$column_2_east + 1.0}] [expr {$spine_south + $band_inset}] \
-    [expr {$column_3_west - 1.0}] [expr {$spine_north - $band_inset}]] \
-  [list {u_scoreboard.*}]]
 lappend bands [list gather_middle \
   [list $column_3_west [expr {$spine_south + $band_inset + $band_height + $band_gap}] \
     $column_3_east [expr {$spine_north - $band_inset - $band_height - $band_gap}]] \
@@ -104,6 +96,18 @@ lappend bands [list west_ports \
   [list $core_margin_x [expr {$spine_south + $band_inset}] \
     [expr {$core_margin_x + $port_band_width}] [expr {$spine_north - $band_inset}]] \
   [list {g_decoder\[*\].west_*} {g_decoder\[*\].first_beat*} {first_user\[*} {port_ready*}]]
+# the decoder heads' payload (the spine slices' output and skid registers) beside the
+# west registers, so that each decoder bus runs once, west to east, past every landing
+# buffer; the heads' flags stay at the centre with the crossbar's state, which loads
+# the payload. With the payload at the centre each bus ran east to the heads and west
+# again to the first two columns' landing buffers: trial global route total overflow
+# 35,366 and M4 at 90.6% of its tracks at the worst cut (run K2, record r30); with it
+# here 1,720 and 73.3% (run T, record r31)
+set heads_band_width 13.5
+lappend bands [list west_heads \
+  [list [expr {$core_margin_x + $port_band_width + 0.5}] [expr {$spine_south + $band_inset}] \
+    [expr {$core_margin_x + $port_band_width + 0.5 + $heads_band_width}] [expr {$spine_north - $band_inset}]] \
+  [list {g_decoder\[*\].u_spine.out_data*} {g_decoder\[*\].u_spine.skid_data*}]]
 set east_band_width 30.0
 lappend bands [list east_ports \
   [list [expr {$die_width - $core_margin_x - $east_band_width}] [expr {$spine_south + $band_inset}] \
