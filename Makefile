@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 SIGNOFF_JOBS ?= 4
 
-.PHONY: all test ci ci-checks bench model signoff-function signoff-early signoff signoff-runs own-checks handoff
+.PHONY: all test ci ci-checks unit-top bench model signoff-function signoff-early signoff signoff-runs own-checks handoff
 
 all: flow
 
@@ -21,7 +21,11 @@ test: ci
 ci:
 	$(MAKE) ci-checks FLOW_ABSTRACT_STAGE=4_place
 
-ci-checks: signoff-function flow-ci signoff-early
+ci-checks: signoff-function unit-top flow-ci signoff-early
+
+# the top's control on stub slots: release loop, credits, snapshots and faults
+unit-top:
+	$(MAKE) -C tests/unit/top BUILD=$(abspath build/top/unit)
 
 signoff-function:
 	signoff run signoff/gce_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/ci/top-function

@@ -75,3 +75,79 @@ estimate puts at 913.3 ps, while the capturing register's leaf reads 672.2
 ps. Measured on the tree stage's own estimate (clock wires on M5) the same
 two registers read 617.8 and 621.8 ps. Record r30's run K2 showed the same
 pattern (a descriptor register launched 1,063.9 ps late).
+
+The stretch is in the tree's long runs. On run T's global route the root's
+net (``clknet_0_core_clk``, a BUFx24 at the spine's centre driving the two
+halves' first buffers 150 and 165 um away) read 96.4 fF and 236.9 ps to the
+west half, against 50.8 fF and 127.9 ps on the tree's estimate, its guides a
+staircase along the spine's north edge round the congestion; the register
+tree's root net grew from 26.9 to 57.6 fF. A probe of the same kind on run
+W's tree (below, the same tree script) moved each register's clock by +166
+to +346 ps (10th to 90th percentile) from the tree's estimate to the
+global-route estimate, median +271 ps: 180 ps of skew that the tree never
+saw.
+
+Clock repeaters (run X)
+-----------------------
+
+The tree stage now puts a chain of BUFx16f repeaters, one every 80 um at
+most, on each run of a clock net along the spine whose load lies more than
+80 um from its driver (``repeat_long_clock_runs`` in
+flow/gce_top/stage_cts.tcl), ahead of the leaf balancing and the trunk's
+delay steps, which then see them. On run T's placement it added 39
+repeaters on 37 runs (the root's branches, the two halves of the slots'
+trunk, 14 register-tree leaves 80 to 174 um from their drivers, and
+registers hung on upper nets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run T (W for the probe)
+     - Run X
+   * - After the tree: WNS / TNS (ps), hold
+     - -48.7 / -1,208.8, -7.1
+     - -17.2 / -98.1, -14.0 (scan shift, ``beat_user`` SI)
+   * - Cells after the tree
+     - 80,470
+     - 80,596
+   * - Flow global route: total overflow
+     - 2,578
+     - 2,544
+   * - Global-route estimate: WNS / TNS (ps), hold
+     - -256.4 / -180,045.6, -188.5
+     - -251.0 / -98,917.2, -128.7
+   * - Clock shift, tree estimate to global-route estimate (median; 10th to 90th percentile), probe
+     - +271 ps; +166 to +346 (run W)
+     - +112 ps; +69 to +171
+
+The repeaters halve the stretch and its spread, but the release loop still
+reads -251.0 ps on the global-route estimate: the requests' descriptor
+registers arrive 832.8 ps after the clock edge and the scoreboard's
+``left_ok`` 612.3 ps. By unit the shift is largest in the clump west of the
+centre, where the overflow is: the mapping +188 ps and the requests +160
+ps, against +94 ps for the scoreboard and +22 ps for the AHB registers in
+the north channel. Leaf nets in the hot spot are routed round it like any
+other net.
+
+Alternatives not adopted
+------------------------
+
+For run T's worst tree path (``u_xbar.select`` at the centre into the
+multiplexers of slot 0's landing entries, -48.7 ps), two RTL changes were
+tried and neither is committed:
+
+- Run V: each landing buffer registers its own copy of the select every
+  cycle, and the connection's first beat moves a cycle later. The top bench
+  passed (12.511 pixels per cycle against 12.528), and the new assertion
+  that the copy equals the select whenever the buffer reads it fails on a
+  copy held at 0 (all twelve runs). A review of the change found that the
+  release loop to the next block's first valid beat at the slot becomes five
+  cycles, where *Beverley-GCE interface*, section Release rule, allows four;
+  the top's unit bench (tests/unit/top) fails every case on it. Dropped.
+- Run W: commit 1a8508d again (a one-hot copy in each landing buffer,
+  loaded by the grant), with run T's bands. After the tree -37.2 ps (the
+  packers' gate enables), the grant into slot 4's copy -29.4 ps; its trial
+  route read 5,496. Its global-route probe read -512.9 ps (the release loop,
+  with the tree of run T's script). The repeaters took the select path to
+  -10.5 ps (run X), so neither change is needed for it.

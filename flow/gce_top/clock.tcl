@@ -14,6 +14,10 @@ set cts_trunk_buffer BUFx16f_ASAP7_75t_L
 set cts_trunk_leaf BUFx12_ASAP7_75t_L
 set cts_trunk_window 6.0
 
+# repeaters on the tree's runs along the spine longer than 80 um
+set cts_repeater_buffer BUFx16f_ASAP7_75t_L
+set cts_repeater_distance 80.0
+
 # leaves more than 12 ps ahead of the target get delay (flow/gce_top/stage_cts.tcl); the
 # delay buffer also serves registers hung on upper tree nets and the register root
 set cts_balanced_clocks {core_clk fabric_clk}

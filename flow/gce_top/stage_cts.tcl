@@ -409,6 +409,62 @@ foreach iterm $register_roots {
 }
 
 buffer_stranded_registers $cts_delay_buffer
+
+# Repeaters on the tree's long runs along the spine. The global route of run T (record
+# r31) took the root's two branches (about 160 um each) round the spine's congestion at
+# nearly twice their placed length, 237 ps for a net that the tree's estimate read at
+# 128 ps, while the register tree beside it grew by a third of that: 241 ps of skew
+# between a gated branch and the register leaves, and the release loop at -256 ps. Each
+# load more than the repeater distance from its driver, both in the spine, gets a chain
+# of buffers along the line between them, so that a detour adds to short wires only.
+proc repeat_long_clock_runs {buffer distance south north} {
+  set block_db [ord::get_db_block]
+  set runs {}
+  foreach net [$block_db getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || [[[$driver getInst] getMaster] isBlock]} {
+      continue
+    }
+    lassign [pin_xy $driver] x1 y1
+    if {$y1 < $south || $y1 > $north} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} {
+        continue
+      }
+      lassign [pin_xy $iterm] x2 y2
+      set length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+      if {$y2 >= $south && $y2 <= $north && $length > $distance} {
+        lappend runs [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $x1 $y1 $x2 $y2 $length]
+      }
+    }
+  }
+  set added 0
+  foreach run $runs {
+    lassign $run pin x1 y1 x2 y2 length
+    set count [expr {int(ceil($length / $distance)) - 1}]
+    for {set k 1} {$k <= $count} {incr k} {
+      set fraction [expr {double($k) / ($count + 1)}]
+      set location [list [expr {$x1 + $fraction * ($x2 - $x1)}] [expr {$y1 + $fraction * ($y2 - $y1)}]]
+      insert_buffer -buffer_cell $buffer -load_pins [get_pins $pin] -location $location \
+        -buffer_name clkrepeat_$added -net_name clknet_repeat_$added
+      incr added
+    }
+    puts [format "cts: %s %.1f um from its driver, %d repeaters" $pin $length $count]
+  }
+  puts "cts: $added clock repeaters on [llength $runs] runs"
+}
+set spine_south [expr {$margin_height + $slot_height}]
+repeat_long_clock_runs $cts_repeater_buffer $cts_repeater_distance $spine_south [expr {$spine_south + $spine_height}]
 set_placement_padding -global -left 0 -right 0
 detailed_placement
 

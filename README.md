@@ -27,11 +27,15 @@ their registers and port registers on leaves of their own; slot M7 straps in
 the top's grid; and the units' registers set out in the spine in the order of
 the data flow, with the port registers beside their pins and the gather's
 middle slices out of the centre's clump. The top built on these has reached
-global route at most (records r23, r29 and r30); it has not been routed in
-detail or signed off, and release 1.0 has not been cut. Its global route had
-not ended because the router restarted its rip-up rounds each time it
-dropped a clock net's non-default rule; the tree is now built without them
-(record r30). See section What is open.
+global route at most (records r23 and r29 to r31); it has not been routed in
+detail or signed off, and release 1.0 has not been cut. With the decoder
+heads' payload beside the west registers, so that each decoder bus runs once
+along the spine, the global route's total overflow fell from 58,324 to 2,578
+(record r31, run T); with repeaters on the clock tree's long runs the tree
+stage reads -17.2 ps, but the global-route estimate still reads -251.0 ps on
+the release loop, where the clock to the requests, routed round the
+congestion west of the centre, arrives 220 ps after the scoreboard's (run
+X). See section What is open.
 
 RTL freeze: commit 303edc9 (2026-12-25). The die outline that the floorplan
 needs is 639.36 x 336.96 um (215,439 um2): four slot columns of 146.88 um with
@@ -70,12 +74,12 @@ unchanged.
 | Slot port registers near the mean arrival | within 5% of the period | port skew 36.7 ps, passes | r20, sign-off | ce15c54, flow 45c04e6 |
 | Top setup at SS | slack at least 0 | -161.7 ps (15 endpoints: 8 decoder-slice clock-gate enables from `u_slot4/blk_tready`, 3 gather clock-gate enables, 4 registers) at sign-off after the threshold-voltage ECO (TNS -4,553 to -1,159 ps with 1,078 cells to SLVT); r16: -190.1 ps over 900 | r22, sign-off of the top routed by make on slot r20 | a48ab4d, flow 9ed8905 |
 | Top hold at FF | slack at least 0 | -19.1 ps (11 endpoints: AHB inputs into `u_regs.u_ahb`, `u_slot1/blk_tdata` at -2.5 ps) at sign-off | r22, sign-off | a48ab4d, flow 9ed8905 |
-| Top placed slack (issue aim) | no worse than -45 ps | -80.2 ps on RTL 8d09f86 with the scoreboard's band (r30 run Q: the reset's fanout; -106.7 ps after the tree on the release loop); -46.6 ps without it (r30 run K2; -18.8 ps after the tree); +21.4 ps on c78a7cc (r29 run H); r21: -144.6 ps, the placement routed in r22 | r30, r29, placement | 8d09f86, flow 1f2b740 and 7dcb29a; c78a7cc, flow fdd7c22 |
+| Top placed slack (issue aim) | no worse than -45 ps | -23.3 ps at placement and -17.2 ps after the tree with the heads' payload in the west and the clock repeaters (r31 runs T and X; the global-route estimate of run X reads -251.0 ps); -80.2 ps with the scoreboard's band (r30 run Q); r21: -144.6 ps, the placement routed in r22 | r31, placement and tree | 8d09f86, flow of r31 |
 | Slot starting utilization | 56% | 55.3% at floorplan, 63.4% routed | r06, r20 (own script) | ce15c54 |
 | Channels between slots | at most 8 um | 6.912 um, all six | r22, `make own-channels` on the routed top | a48ab4d |
 | SLVT share, slot | at most 32% of cells | 6.01% routed | r20, `scripts/slvt_share.tcl` | ce15c54 |
 | SLVT share, top | at most 32% of cells | 6.48% routed, after the ECO | r22, `scripts/slvt_share.tcl` | a48ab4d, flow 9ed8905 |
-| Spine congestion (review R10) | M4 and M6 under 70% | misses: M4 88.1%, M6 74.5% at the worst cuts of the placed top's trial route, total overflow 14,177 (r30 run Q, the scoreboard between the east columns; run K2: 90.6%, 75.7%, 35,366; r29 run H: 90.7%, 76.4%, 41,886); on RTL 303edc9 M4 64.4% and M6 56.9% (r11, r13) | r30, `make flow-congestion-gce_top` | 8d09f86, flow 1f2b740 |
+| Spine congestion (review R10) | M4 and M6 under 70% | misses M4: 73.3% (M6 62.1%) at the worst cuts of the placed top's trial route, total overflow 1,720, with the heads' payload in the west (r31 run T; r30 run K2: 90.6%, 75.7%, 35,366); the flow's global route leaves a total overflow of 2,578 (run K2: 58,324); on RTL 303edc9 M4 64.4% and M6 56.9% (r11, r13) | r31, `make flow-congestion-gce_top` | 8d09f86, flow of r31 |
 | Slot cells, synthesis | 44,000 (plan's estimate 26,000 corrected at first synthesis), at most 88,000 | 42,017 cells with buffers | r20, sign-off size | ce15c54 |
 | Top's own cells, synthesis | 45,000 (plan's estimate 15,000 corrected at first synthesis), at most 90,000 | 60,389 cells with buffers, 14,691 flops (60,440 at c78a7cc, 48,644 at 303edc9); 81,705 after the tree stage (r30 run K2), 83,656 with the scoreboard's band (run Q) | r30 run K2, synthesis | 8d09f86 |
 | Static IR drop, slot | at most 1.0% (of the 3% per rail) | 0.680% on the worse rail (estimate: typical-only SRAM views) | r20, sign-off | ce15c54, flow 45c04e6 |
@@ -93,32 +97,28 @@ the SRAMs' typical-only views and are estimates.
 ## What is open
 
 - The top is not routed on the current RTL and flow; the routed top of record
-  r22 is the latest sign-off. Its global route now ends (record r30): the
-  router had restarted its rip-up rounds each time it dropped a clock net's
-  non-default rule, and the tree is built without them (2a2f14f). It still
-  overflows in the spine. Counted net by net (`scripts/analysis/spine_cut.tcl`),
-  between the second slot column and the centre each decoder bus runs twice,
-  east to the heads and west again to the first two columns' landing buffers,
-  beside the requests' user fields to every landing buffer and the west
-  slots' pixel transfers, and the scoreboard sat in the middle of it. With
-  the scoreboard in the full-height gap between the third and fourth
-  columns (1f2b740, run Q) the trial route's total overflow fell from 35,366
-  to 14,177 and the flow's global route from 58,324 (run K2) to 27,261, but
-  the release loop (a request's user field through the scoreboard into the
-  requests' state and the crossbar's selects) now crosses to the gap and
-  back: -106.7 ps after the tree (run Q), -73.2 ps with the requests in the
-  scoreboard's band (run S, not committed), where run K2 had -18.8 ps. Payload
-  copies beside the west columns (runs J, M, N), the release logic in a thin
-  band (run L), lower layer derating and a landing buffer's own copy of its
-  connection (run R, reverted) did not serve (record r30). Open: the release
-  logic placed as one compact unit with its loop inside it, and either
-  landing buffers and payload copies set out in the order of the slot's pins
-  or heads whose payload does not return west; then the detailed route, ECO
-  and sign-off, flat timing, scan shift and the own targets. Flat timing on
-  run K2's tree stage (placement estimate): func SS setup -62.7 ps (the top's
-  own func-mode `scan_out[8]`; the crossbar's selects into far landing
-  entries -53.2 ps) and hold -11.0 ps, FF hold -55.8 ps, where the tree
-  stage's own report read -2.5 ps.
+  r22 is the latest sign-off. Each decoder bus used to run twice between
+  the second slot column and the centre (east to the heads, west again to
+  the first two columns' landing buffers); with the heads' payload
+  registers beside the west registers it runs once, and the flow's global
+  route ends at a total overflow of 2,578 (record r31, run T; run K2 of
+  record r30: 58,324), 2,315 of it on the spine's gcells at 220 to 280 um
+  (the mapping, requests and configuration beside the second column's
+  landing buffers) and 500 to 540 um (the fourth column's landing buffers
+  and the gather). On the global-route estimate the clock tree's long runs,
+  routed round that congestion, came out far slower than the tree had
+  balanced them (a median shift of +271 ps, spread over 180 ps); repeaters
+  every 80 um on the tree's runs along the spine (run X) halve the shift
+  and its spread and bring the tree stage to -17.2 ps, but the release loop
+  still reads -251.0 ps there, its launch clock at the requests 220 ps
+  after the scoreboard's. Not routed in detail; not adopted: the
+  scoreboard's band of record r30 with the payload in the west (run U),
+  and two RTL changes for the crossbar select (runs V and W, record r31).
+  Open: the congestion west of the centre, which detours the clock leaves
+  there, then the detailed route, ECO and sign-off, flat timing, scan
+  shift and the own targets. Flat timing on run K2's tree stage (record
+  r30, placement estimate): func SS setup -62.7 ps, hold -11.0 ps, FF hold
+  -55.8 ps; not yet run on run X.
 - The slot's constraints still load every output with 5 fF and drive every
   input with a BUFx4. Record r27 measured the top's loads and transitions by
   interface on record r22, but with the slot views that lacked wires, so the
@@ -163,8 +163,9 @@ needs rumur (Debian package).
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing checks: `signoff run ... --only lock,design,bench,mutants` on the top, `--only lock,design,bench` on the slot, the slot flow through global placement with its floorplan check and the check's bad-input run, and `signoff run --early` on both levels |
+| `make test` | the landing checks: `signoff run ... --only lock,design,bench,coverage,mutants` on the top, `--only lock,design,bench` on the slot, the top's unit bench, the slot flow through global placement with its floorplan check and the check's bad-input run, and `signoff run --early` on both levels |
 | `make bench` | the top testbench's twelve runs on Verilator |
+| `make unit-top` | the unit bench of the top's control on stub slots (release loop within four cycles, credits, snapshots, faults), eleven cases; part of `make test` |
 | `make model` | the Murphi models of the seam link and the scoreboard pipeline |
 | `make flow` | both levels through placement, floorplan checks, spine congestion and pictures |
 | `make flow-gds-gce_slot`, `make flow-gds-gce_top` | a level through clock tree, global and detailed route to its final database and GDS; each chain ends with an ECO stage (8_eco) on sign-off's parasitics of the routed level: the slot's puts delay cells ahead of register inputs short of hold at FF and routes again; the top's swaps cells on paths short of setup at SS to SLVT and cells on paths short of hold to RVT, with no new routing |
