@@ -350,7 +350,7 @@ global router's. DRC is not counted before routing.
    * - r31 (run T)
      - gce_top
      - 8d09f86, flow of this record (the decoder heads' payload beside the west registers, no scoreboard band)
-     - global route, first call (32 min); repair not finished at this record
+     - global route, first call (32 min); repair stopped (its estimate's clock, see run X)
      - -48.7 (tree; placement -23.3; global-route estimate -256.4)
      - -1,209 (tree)
      - -7.1 (tree; global-route estimate -188.5)
@@ -367,3 +367,33 @@ global router's. DRC is not counted before routing.
      - trial route total 8,383
      - not routed
      - 639.36 x 336.96 um
+   * - r31 (run V)
+     - gce_top
+     - run T with each landing buffer's registered copy of the select and the first beat a cycle later (not committed: release loop of five cycles)
+     - placement; tree stopped
+     - -88.1 (placement)
+     - -824 (placement)
+     - +10.6 (placement)
+     - trial route total 3,294
+     - not routed
+     - 639.36 x 336.96 um
+   * - r31 (run W)
+     - gce_top
+     - 1a8508d (not committed), flow of run T
+     - tree; global-route probe
+     - -37.2 (tree; global-route probe -512.9)
+     - -640 (tree)
+     - +1.5 (tree; global-route probe -193.1)
+     - trial route total 5,496
+     - not routed
+     - 639.36 x 336.96 um, 76,186 cells after the tree
+   * - r31 (run X)
+     - gce_top
+     - 8d09f86, flow 94cf54d (run T's placement, clock repeaters)
+     - global route, first call; repair stopped
+     - -17.2 (tree; global-route estimate -251.0)
+     - -98 (tree; global-route estimate -98,917)
+     - -14.0 (tree; global-route estimate -128.7)
+     - global route total 2,544
+     - not routed
+     - 639.36 x 336.96 um, 80,596 cells after the tree
