@@ -46,13 +46,19 @@ Runs
      - stopped
 
 The payload band takes the decoder buses' return off the spine: run T's
-trial route has a fifth of run K2's total overflow at the same netlist, and
+trial route has a twentieth of run K2's total overflow at the same netlist, and
 M4 at its worst cut falls from 90.6% to 73.3% of its tracks. The
 scoreboard's band, which served run Q while the buses ran twice, now costs
 more than it saves (run U) and is dropped; the scoreboard is placed by its
 logic again.
 
 .. image:: pictures/gce_top_congestion_r31_t.png
+
+Run T's placed units (landing buffers orange, the heads' payload purple at
+the west end, packers green, the gather's slices red, the scoreboard cyan,
+the register block brown):
+
+.. image:: pictures/gce_top_units_r31_t.png
 
 The flow's global route of run T
 --------------------------------
@@ -151,3 +157,31 @@ tried and neither is committed:
   route read 5,496. Its global-route probe read -512.9 ps (the release loop,
   with the tree of run T's script). The repeaters took the select path to
   -10.5 ps (run X), so neither change is needed for it.
+
+Two more probes on run X's flow did not serve:
+
+- Run Y: the requests and the mapping (558 registers) in the centre's band
+  with the crossbar's state, out of the clump west of the centre. The trial
+  route read 2,661 (run T: 1,720), the tree stage -54.5 ps (the gather's
+  output pick, a placement of its own), and the global route moved the
+  overflow to the centre (280 to 340 um) instead of removing it: on its
+  estimate -296.9 ps (slot 4's landing entries) and the release loop
+  -252.2 ps, the clock shift's median +154 ps (requests +181, mapping +168,
+  scoreboard +111 ps). Not committed.
+- The global router's other engine (``global_route -use_cugr``) on run X's
+  tree ended in about two minutes with 57,584 of wire overflow on 52,862
+  nets and an estimate of -3,461.7 ps. Not looked into further.
+
+What was not run
+----------------
+
+No run was routed in detail or signed off, and none of the flow's
+global-route stages reached its end: each was stopped in its repair,
+because the estimate it repaired against carried the clock's stretch. The
+probes (``global_route`` alone, the stage's own layer adjustments and 15
+rip-up rounds, SS only) are the source of the clock-shift figures; the
+flow's stage gave the overflow and slack figures of runs T and X. Flat
+timing, scan shift and the own targets were not run on these runs. Open:
+the congestion west of the centre, which the requests' and mapping's clock
+leaves are routed round, so that the release loop's launch comes late;
+then the detailed route.

@@ -397,3 +397,13 @@ global router's. DRC is not counted before routing.
      - global route total 2,544
      - not routed
      - 639.36 x 336.96 um, 80,596 cells after the tree
+   * - r31 (run Y)
+     - gce_top
+     - run X with the requests and the mapping in the centre's band (not committed)
+     - tree; global-route probe
+     - -54.5 (tree; global-route probe -296.9)
+     - -1,015 (tree; global-route probe -95,322)
+     - +10.0 (tree; global-route probe -107.4)
+     - trial route total 2,661
+     - not routed
+     - 639.36 x 336.96 um, 80,646 cells after the tree

@@ -113,7 +113,9 @@ the SRAMs' typical-only views and are estimates.
   still reads -251.0 ps there, its launch clock at the requests 220 ps
   after the scoreboard's. Not routed in detail; not adopted: the
   scoreboard's band of record r30 with the payload in the west (run U),
-  and two RTL changes for the crossbar select (runs V and W, record r31).
+  two RTL changes for the crossbar select (runs V and W), and the requests
+  and mapping in the centre's band, which moved the overflow to the centre
+  (run Y, record r31).
   Open: the congestion west of the centre, which detours the clock leaves
   there, then the detailed route, ECO and sign-off, flat timing, scan
   shift and the own targets. Flat timing on run K2's tree stage (record
