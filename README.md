@@ -102,12 +102,12 @@ the SRAMs' typical-only views and are estimates.
   the first two columns' landing buffers); with the heads' payload
   registers beside the west registers it runs once, and the flow's global
   route ends at a total overflow of 2,578 (record r31, run T; run K2 of
-  record r30: 58,324), 2,315 of it on the spine's gcells at 220 to 280 um
+  record r30: 58,324), 2,252 of it on the spine's gcells at 220 to 280 um
   (the mapping, requests and configuration beside the second column's
   landing buffers) and 500 to 540 um (the fourth column's landing buffers
   and the gather). On the global-route estimate the clock tree's long runs,
   routed round that congestion, came out far slower than the tree had
-  balanced them (a median shift of +271 ps, spread over 180 ps); repeaters
+  balanced them (a median shift of +271 ps, spread over 180 ps, on run W's probe); repeaters
   every 80 um on the tree's runs along the spine (run X) halve the shift
   and its spread and bring the tree stage to -17.2 ps, but the release loop
   still reads -251.0 ps there, its launch clock at the requests 220 ps
