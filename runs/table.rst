@@ -407,3 +407,33 @@ global router's. DRC is not counted before routing.
      - trial route total 2,661
      - not routed
      - 639.36 x 336.96 um, 80,646 cells after the tree
+   * - r32 (run A)
+     - gce_top
+     - 8d09f86, run X's tree, the top's global-route stage with the clock from M4 (not committed)
+     - global route, first call; stopped in the balance
+     - -251.0 (global-route estimate)
+     - -98,917 (global-route estimate)
+     - -128.7 (global-route estimate)
+     - global route total 2,544
+     - not routed
+     - 639.36 x 336.96 um, 80,596 cells after the tree
+   * - r32 (run B)
+     - gce_top
+     - 8d09f86, run X's tree, the top's global-route stage with the clock from M5 (commit of record r32)
+     - global route, balance, setup repair, hold repair
+     - -240.2 (first call), -258.8 (balanced), -143.8 (after the setup repair)
+     - -105,750 (first call); end-point TNS -49,534 after the setup repair
+     - -96.3 (first call), -92.9 (balanced), -81.8 (hold repair's start)
+     - global route total 2,767
+     - not routed
+     - 639.36 x 336.96 um
+   * - r32 (run C)
+     - gce_top
+     - run B's flow with a placement density target of 0.45 (not committed)
+     - placement, tree
+     - -99.9 (placement), -126.0 (tree)
+     - -865 (placement), -1,205 (tree)
+     - +10.6 (placement), -100.4 (tree)
+     - global route not ended at the landing of record r32
+     - not routed
+     - 639.36 x 336.96 um, 81,251 cells after the tree

@@ -35,7 +35,10 @@ along the spine, the global route's total overflow fell from 58,324 to 2,578
 stage reads -17.2 ps, but the global-route estimate still reads -251.0 ps on
 the release loop, where the clock to the requests, routed round the
 congestion west of the centre, arrives 220 ps after the scoreboard's (run
-X). See section What is open.
+X). The top's own global-route stage now routes the clock from M5 up and
+balances the clock's leaves again on the global route's estimate; on run
+X's tree its setup repair ends at -143.8 ps on 2,150 endpoints (record r32,
+run B; run T of record r31: -168.4 ps on 2,812). See section What is open.
 
 RTL freeze: commit 303edc9 (2026-12-25). The die outline that the floorplan
 needs is 639.36 x 336.96 um (215,439 um2): four slot columns of 146.88 um with
@@ -116,6 +119,19 @@ the SRAMs' typical-only views and are estimates.
   two RTL changes for the crossbar select (runs V and W), and the requests
   and mapping in the centre's band, which moved the overflow to the centre
   (run Y, record r31).
+  The top's global-route stage (record r32) now routes the clock on M5 to
+  M7, the layers whose resistance the tree stage estimates it with (first
+  call: -240.2 ps and hold -96.3 ps against -251.0 and -128.7 ps from M4;
+  the overflow moves from M4 to M6, total 2,767), and brings the leaves
+  that its estimate reads early up to the median (831 steps; the 10th
+  percentile of the registers' clock from 629.6 to 674.2 ps, the 90th
+  unchanged at 763.6 ps; setup before the repair -258.8 ps, hold -92.9 ps).
+  Its setup repair ends at -143.8 ps on 2,150 endpoints, the worst a
+  crossbar clock gate's enable, and its hold repair starts at -81.8 ps (run
+  B). The late tail of the clock (leaves routed round the congestion) is
+  not shortened by this stage. A placement density target of 0.45 in place
+  of 0.60 (run C) made placement -99.9 ps and the tree -126.0 ps and was
+  not adopted.
   Open: the congestion west of the centre, which detours the clock leaves
   there, then the detailed route, ECO and sign-off, flat timing, scan
   shift and the own targets. Flat timing on run K2's tree stage (record
