@@ -121,8 +121,8 @@ the clump west of the centre over the spine's free rows. Placement read
 -99.9 ps (TNS -864.8 ps, hold +10.6 ps) against run T's -23.3 ps, and the
 tree stage -126.0 ps (TNS -1,204.8 ps, hold -100.4 ps, 81,251 cells) against
 run X's -17.2 ps: spread wider, the spine's paths grow longer than the tree
-and repair recover. Not adopted; its global route had not ended when this
-record was written.
+and repair recover. Judged at the tree and not adopted; its global route was
+not run.
 
 What was not run
 ----------------

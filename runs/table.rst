@@ -434,6 +434,6 @@ global router's. DRC is not counted before routing.
      - -99.9 (placement), -126.0 (tree)
      - -865 (placement), -1,205 (tree)
      - +10.6 (placement), -100.4 (tree)
-     - global route not ended at the landing of record r32
+     - not run
      - not routed
      - 639.36 x 336.96 um, 81,251 cells after the tree
