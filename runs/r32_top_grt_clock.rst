@@ -92,6 +92,16 @@ in 224.2 ps, and the gate's setup time is 108.4 ps. On that estimate the
 384 clock gates (all ICGx1) read their clock a median 110.9 ps (25.0 to 196.1
 ps) before the mean of their registers.
 
+Larger clock gates do not help those enables. On run X's global-route
+database (SS only), 149 of the 384 gates' enables read negative slack, the
+worst -200.5 ps; with every gate swapped to ICGx2, ICGx3 or ICGx4 (same
+placement, estimate again) the worst read -202.2, -200.9 and -206.5 ps with
+146 to 152 negative, and the design's worst slack fell from -273.7 to
+-285.3 ps. On that path the enable leaves a decoder head's ``out_valid`` at
+the spine's centre, and its last gate (an AND3x1) drives the wire to the
+clock gate, which the tree stage moved to its registers' centre in a landing
+buffer, in 224.2 ps.
+
 The late tail is what the release loop and the clock-gate enables see, and
 the balance only delays; speeding the late leaves (their detoured wires) is
 not done by this stage.
