@@ -22,7 +22,15 @@ source flow/common/report.tcl
 source flow/common/balance.tcl
 
 set timing_corners $repair_corners
-load_stage 5_cts
+set phase setup
+if {[info exists ::env(FLOW_GRT_PHASE)]} {
+  set phase $::env(FLOW_GRT_PHASE)
+}
+if {$phase eq "hold"} {
+  load_stage 6_grt_setup
+} else {
+  load_stage 5_cts
+}
 set ::clock_tree_built 1
 read_constraints sdc/${design}_func.sdc
 set_routing_rc
@@ -30,21 +38,9 @@ set_routing_rc
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $grt_clock_layers
 set_dont_use $platform_dont_use
 
-# global route
 foreach {layers adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layers $adjustment
 }
-# overflow left after the rip-up rounds goes on to the detailed router, counted here
-global_route -congestion_iterations $route_iterations -allow_congestion -congestion_report_file [report_file route_congestion.rpt] -verbose
-set overflow 0
-if {[file exists [report_file route_congestion.rpt]]} {
-  set handle [open [report_file route_congestion.rpt]]
-  set overflow [regexp -all -line {^violation} [read $handle]]
-  close $handle
-}
-puts "route: $overflow congestion markers after the global route"
-estimate_parasitics -global_routing
-report_stage global_route
 
 # the tree stage's step balance (flow/gce_top/stage_cts.tcl, balance_leaf_inputs) on the
 # global route's estimate: small buffers ahead of each early leaf's driver, the new nets
@@ -136,16 +132,48 @@ proc balance_routed_leaves {clock corner buffer step window percentile passes} {
   }
   puts "balance routed: $clock $inserted step buffers"
 }
-foreach clock $cts_balanced_clocks {
-  balance_routed_leaves $clock ss $cts_step_buffer $cts_step_delay $cts_balance_window $cts_balance_percentile $grt_balance_passes
-}
-estimate_parasitics -global_routing
-report_stage global_route_balanced
+if {$phase eq "setup"} {
+  # global route
+  # overflow left after the rip-up rounds goes on to the detailed router, counted here
+  global_route -congestion_iterations $route_iterations -allow_congestion -congestion_report_file [report_file route_congestion.rpt] -verbose
+  set overflow 0
+  if {[file exists [report_file route_congestion.rpt]]} {
+    set handle [open [report_file route_congestion.rpt]]
+    set overflow [regexp -all -line {^violation} [read $handle]]
+    close $handle
+  }
+  puts "route: $overflow congestion markers after the global route"
+  estimate_parasitics -global_routing
+  report_stage global_route
 
-# repair on the routed estimate, with the scan enable and test mode free as at the tree
+  foreach clock $cts_balanced_clocks {
+    balance_routed_leaves $clock ss $cts_step_buffer $cts_step_delay $cts_balance_window $cts_balance_percentile $grt_balance_passes
+  }
+  estimate_parasitics -global_routing
+  report_stage global_route_balanced
+
+  # repair on the routed estimate, with the scan enable and test mode free as at the tree
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_design -slew_margin 20 -cap_margin 20
+  repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+
+  # the hold repair runs in a session of its own on the saved database. In the session
+  # of the setup repair, each hold buffer re-ran the global router's rip-up rounds on its
+  # dirty nets, and run D's hold repair had not finished its first ten buffers after
+  # 80 minutes (record r33); in a session of its own on run X's global route it took 8
+  save_stage 6_grt_setup
+  set ::env(FLOW_GRT_PHASE) hold
+  exec openroad -no_splash -exit -threads $::env(FLOW_THREADS) -log $out/logs/6_grt_hold.log \
+    flow/$block/stage_grt.tcl >@ stdout 2>@ stderr
+  if {![file exists $out/6_grt.odb]} {
+    error "global route: the hold phase wrote no database"
+  }
+  exit
+}
+
+# hold phase
+estimate_parasitics -global_routing
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 # where a block sets hold_setup_margin, hold buffers go in only where the path keeps
 # that much setup slack
 set hold_setup_args {}
