@@ -239,3 +239,34 @@ faults at limits, errors and mode changes. Rows C1 to C6 are its findings.
      - Synthesis of the top (record r23)
 
      - 56,234 cells (r23)
+
+Findings from the runs
+----------------------
+
+Faults in the built design that a run found after the reviews above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 15 12
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+     - Result
+   * - F1
+     - The plan puts a register stage at each slot column on the spine
+       (*Beverley-GCE specification*, section Floorplan). The crossbar has
+       none, and with the decoder heads' payload in the west strip it
+       moves a beat about 370 and 525 um in one cycle into the third and
+       fourth columns' landing buffers, where one cycle carries about 250
+       um. Those paths are the top's worst after the global route and
+       before its setup repair (-258.8 ps, run B of record r32).
+     - major
+     - Open. A stage on each decoder bus and descriptor at the third
+       column's west edge, with those columns' push and connection one
+       cycle later and their landing buffers one entry deeper (about 1,270
+       flops), is an RTL change after freeze that needs its review.
+     - Global route of the top (record r33)
+     - open

@@ -437,3 +437,23 @@ global router's. DRC is not counted before routing.
      - not run
      - not routed
      - 639.36 x 336.96 um, 81,251 cells after the tree
+   * - r33 (run D)
+     - gce_top
+     - 8d09f86, run X's tree, the flow of record r32
+     - global route, balance, setup repair; hold repair stopped after 90 minutes without progress
+     - -143.8 (after the setup repair, as run B)
+     - end-point TNS -49,534 after the setup repair
+     - -81.8 (hold repair's start)
+     - global route total 2,767
+     - not routed
+     - 639.36 x 336.96 um
+   * - r33 (run E)
+     - gce_top
+     - 8d09f86, run X's tree, the global-route stage with its hold repair in a session of its own (commit of record r33)
+     - global route, balance, setup repair; hold repair, incremental route and fill in a second session (1 h 24 min for the stage)
+     - -240.2 (first call), -258.8 (balanced), -143.8 (after the setup repair), -157.5 (end of the stage)
+     - -36,692 (end of the stage)
+     - -96.3 (first call), -17.6 (after the hold repair), -19.7 (end of the stage)
+     - global route total 2,767 (first call, 1,738 markers); no marker after the incremental route
+     - not routed
+     - 639.36 x 336.96 um

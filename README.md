@@ -38,7 +38,16 @@ congestion west of the centre, arrives 220 ps after the scoreboard's (run
 X). The top's own global-route stage now routes the clock from M5 up and
 balances the clock's leaves again on the global route's estimate; on run
 X's tree its setup repair ends at -143.8 ps on 2,150 endpoints (record r32,
-run B; run T of record r31: -168.4 ps on 2,812). See section What is open.
+run B; run T of record r31: -168.4 ps on 2,812). Its hold repair now runs
+in a session of its own, since in the setup repair's session it made no
+progress in 80 minutes (record r33, run E: the stage ends at -157.5 ps
+and hold -19.7 ps, its database saved for the detailed route). The
+crossbar takes a beat from the decoder heads in the west strip into the
+third and fourth columns' landing buffers in one cycle, about 370 and 525
+um where the specification plans a register stage at each slot column and
+one cycle carries about 250 um (record r33); those paths are the worst
+before the setup repair, and the stage is an RTL change not yet made. See
+section What is open.
 
 RTL freeze: commit 303edc9 (2026-12-25). The die outline that the floorplan
 needs is 639.36 x 336.96 um (215,439 um2): four slot columns of 146.88 um with
@@ -127,14 +136,27 @@ the SRAMs' typical-only views and are estimates.
   percentile of the registers' clock from 629.6 to 674.2 ps, the 90th
   unchanged at 763.6 ps; setup before the repair -258.8 ps, hold -92.9 ps).
   Its setup repair ends at -143.8 ps on 2,150 endpoints, the worst a
-  crossbar clock gate's enable, and its hold repair starts at -81.8 ps (run
+  gather clock gate's enable (record r33; record r32 named it a crossbar
+  gate), and its hold repair starts at -81.8 ps (run
   B). The late tail of the clock (leaves routed round the congestion) is
   not shortened by this stage. A placement density target of 0.45 in place
   of 0.60 (run C) made placement -99.9 ps and the tree -126.0 ps and was
   not adopted.
-  Open: the congestion west of the centre, which detours the clock leaves
-  there, then the detailed route, ECO and sign-off, flat timing, scan
-  shift and the own targets. Flat timing on run K2's tree stage (record
+  Record r33 runs the hold repair in a session of its own on the database
+  saved after the setup repair (run E: its hold repair took about 6 minutes, hold -19.7 ps and setup
+  -157.5 ps at the end of the stage). The crossbar has no
+  register stage at the slot columns, which the specification's section
+  Floorplan plans, so the third and fourth columns' landing buffers take a
+  beat about 370 and 525 um from the decoder heads' payload in one cycle
+  (*Beverley-GCE design review*, row F1); those paths are the worst before
+  the setup repair (-258.8 ps). After run E's repair the worst are the
+  gather's paths into its first output slice (-157.5 ps), a gather clock
+  gate's enable (-146.6 ps), the mapping (-139.5 ps) and a slot's
+  func-mode ``scan_out`` (-129.1 ps).
+  Open: that register stage (an RTL change after freeze, with its review,
+  about 1,270 flops), the congestion west of the centre, which detours the
+  clock leaves there, then the detailed route, ECO and sign-off, flat
+  timing, scan shift and the own targets. Flat timing on run K2's tree stage (record
   r30, placement estimate): func SS setup -62.7 ps, hold -11.0 ps, FF hold
   -55.8 ps; not yet run on run X.
 - The slot's constraints still load every output with 5 fF and drive every
