@@ -94,6 +94,38 @@ crossbar's::
   -139.5 u_cfg.cfg_rotate[0] u_map.mirror_base[12]
   -129.1 u_slot6/scan_out[1] scan_out[6]
 
+By class, on run E's database read again in a probe session (SS only,
+the global route's estimate, scan enable and test mode free), 1,223
+endpoints read negative slack in 49 classes; the largest:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints
+     - Negative
+     - Worst (ps)
+   * - ``u_gather.g_output[*].u_mid_slice.out_data``
+     - 175
+     - -157.5
+   * - Clock-gate enables
+     - 121
+     - -146.6
+   * - ``scan_out`` ports (func mode)
+     - 3
+     - -140.0
+   * - ``u_map.mirror_base``
+     - 5
+     - -139.5
+   * - ``u_gather.g_output[*].u_mid_slice.skid_data``
+     - 77
+     - -123.1
+   * - ``u_xbar.g_land[*].u_land.entry_data``
+     - 435
+     - -91.3
+   * - ``u_scoreboard.column_count``
+     - 224
+     - -53.8
+
 Record r32 named ``_099678_`` a crossbar clock gate; it is the gather's
 first output slice's gate, enabled from ``u_gather.g_output[0].pick``.
 Seven pins miss the slew limit at the end of the stage, the worst
