@@ -457,3 +457,13 @@ global router's. DRC is not counted before routing.
      - global route total 2,767 (first call, 1,738 markers); no marker after the incremental route
      - not routed
      - 639.36 x 336.96 um
+   * - r34 (run G)
+     - gce_top
+     - 8d09f86, run X's tree, the global-route stage of record r33 with the tree's 5,255 hold cells removed first (not committed; the commit of record r34 drops the tree stage's hold repair instead)
+     - global route, balance, setup repair; hold repair, incremental route and fill (2 h 3 min on 1 thread)
+     - -272.5 (first call), -71.1 (after the setup repair), -84.0 (end of the stage)
+     - -19,132 (end of the stage)
+     - -172.7 (first call), -40.1 (after the hold repair), -40.0 (end of the stage)
+     - global route total 2,554 (first call)
+     - not routed
+     - 639.36 x 336.96 um, 83,432 cells, 76.97%

@@ -732,13 +732,14 @@ set_dont_use $repair_fanout_dont_use
 repair_design -slew_margin 20 -cap_margin 20
 unset_dont_use $repair_fanout_dont_use
 
-# shift paths need hold repair too, so the scan enable and test mode stay free here
+# the scan enable and test mode stay free, as at the global route
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
-# a hold repair that runs out of buffers leaves its misses to the next stage
-if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20} message]} {
-  puts "hold repair stopped: $message"
-}
+# No hold repair here. Hold is repaired once, at the global route, on the clock that
+# its balance leaves: the 5,255 hold buffers that this stage placed on its own estimate
+# padded paths that the global route's balance then made the worst (record r34: 314 ps
+# of hold cells on the gather's worst path of run E, and -173.5 ps in place of -269.0
+# ps at the start of the setup repair with them taken out)
 # long two-pin nets along the spine and across the slot rows, and the delay cells' nets,
 # left 113 slews over the limit after the global route of record r11: repeaters every
 # 100 um at most, with a margin for the routed estimate, while no cell can stand over a slot
