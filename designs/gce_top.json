@@ -78,7 +78,7 @@
       "+test=reset_mid",
       "+test=reset_min",
       "+test=registers",
-      "+test=landing",
+      "+test=landing,hop_rate,hop_stall",
       "+test=tags"
     ]
   },

@@ -21,6 +21,12 @@ module gce_top_tb;
   localparam int BLOCK_BEATS = 320;
   localparam int MAX_ERRORS = 20;
   localparam int RESET_LATENCY = 6;
+  localparam int LANES = 2;
+  localparam int BANKS = 2;
+  localparam int PRE_RELEASE_BEATS = 3;
+
+  // a slot takes luma and alpha beats one a cycle and chroma beats one every two cycles
+  localparam int HOP_LOAD_CYCLES = (256 - PRE_RELEASE_BEATS) + 2 * 64;
 
   typedef struct {
     int image;
@@ -213,6 +219,28 @@ module gce_top_tb;
   int core_high_edges = 0;
   bit core_reset_seen = 0;
 
+  // spine hop runs
+  string inject;
+  bit hold_between_blocks = 0;
+  bit hop_measuring = 0;
+  bit inject_pending = 0;
+  longint last_decoder_beat = 0;
+  longint dec_release_cycle [4];
+  int hop_blocks [8];
+  longint hop_after_release_min [8];
+  longint hop_after_release_max [8];
+  longint hop_span_min [8];
+  longint hop_span_max [8];
+  longint hop_last_input [8];
+  longint hop_latency_min [8];
+  longint hop_latency_max [8];
+  longint hop_output_cycles_max [8];
+  longint hop_output_pixels [8];
+  longint out_first_cycle [8];
+  longint out_block_pixels [8];
+  longint slot_beats_seen [8];
+  longint slot_first_seen [8];
+
   bit hold_valid [2];
   logic [255:0] hold_data [2];
   logic [31:0] hold_keep [2];
@@ -393,6 +421,29 @@ module gce_top_tb;
                      n, index / 64, index % 64, index / 64, index % 64 - 1));
   endfunction
 
+  // the span from the fourth beat leaves out the wait for the release
+  function automatic void hop_record_load(int d);
+    int slot;
+    longint after_release;
+    longint span;
+    slot = decoder_block_index(d) % 8;
+    after_release = cycle - dec_release_cycle[d] + 1;
+    span = cycle - dec_block_start[d] + 1;
+    if (hop_blocks[slot] == 0 || after_release < hop_after_release_min[slot])
+      hop_after_release_min[slot] = after_release;
+    if (hop_blocks[slot] == 0 || after_release > hop_after_release_max[slot])
+      hop_after_release_max[slot] = after_release;
+    if (hop_blocks[slot] == 0 || span < hop_span_min[slot])
+      hop_span_min[slot] = span;
+    if (hop_blocks[slot] == 0 || span > hop_span_max[slot])
+      hop_span_max[slot] = span;
+    hop_blocks[slot]++;
+    hop_last_input[slot] = cycle;
+    if (after_release > HOP_LOAD_CYCLES)
+      fail($sformatf("dec%0d to slot %0d: %0d cycles from the fourth beat of a block to its last, over the %0d of the slot's intake",
+                     d, slot, after_release, HOP_LOAD_CYCLES));
+  endfunction
+
   function automatic void decoder_step(int d);
     config_t c;
     bit accepted;
@@ -402,6 +453,7 @@ module gce_top_tb;
     if (accepted) begin
       c = configs[image_cfg[dec_job[d].image]];
       last_progress = cycle;
+      last_decoder_beat = cycle;
       dec_beats[d]++;
       if (measuring && first_in_cycle < 0)
         first_in_cycle = cycle;
@@ -409,7 +461,20 @@ module gce_top_tb;
         dec_block_start[d] = cycle;
       if (dec_beat[d] == 3 && block_inside(c, dec_job[d].tr, dec_job[d].tc, dec_br[d], dec_bc[d]))
         release_check(d);
+      if (dec_beat[d] == 3)
+        dec_release_cycle[d] = cycle;
       dec_beat[d]++;
+
+      // bad input: beat 100 of this block never reaches the port, or the decoder stops before it
+      if (inject_pending && dec_beat[d] == 100) begin
+        $display("inject %s: dec%0d image %0d block (%0d,%0d) at beat 100, cycle %0d", inject, d,
+                 dec_job[d].image, dec_br[d], dec_bc[d], cycle);
+        if (inject == "drop_beat")
+          dec_beat[d]++;
+        else
+          dec_hold[d] = 1;
+        inject_pending = 0;
+      end
       if (dec_beat[d] == BLOCK_BEATS) begin
         load_cycles = cycle - dec_block_start[d] + 1;
         load_min = (load_count == 0 || load_cycles < load_min) ? load_cycles : load_min;
@@ -418,7 +483,11 @@ module gce_top_tb;
         if (block_inside(c, dec_job[d].tr, dec_job[d].tc, dec_br[d], dec_bc[d])) begin
           image_in_left[dec_job[d].image]--;
           block_loaded[dec_job[d].image][decoder_block_index(d)] = 1;
+          if (hop_measuring)
+            hop_record_load(d);
         end
+        if (hold_between_blocks)
+          dec_hold[d] = 1;
         dec_beat[d] = 0;
         dec_block[d]++;
         if (dec_block[d] == blocks_per_tile_w(c) * blocks_per_tile_h(c))
@@ -434,7 +503,8 @@ module gce_top_tb;
       dec_beat[d] = 0;
       decoder_select_block(d);
     end
-    if (dec_busy[d] && !dec_hold[d] && cycle >= dec_start[d] && int'(random_next() % 100) >= dec_pause_pct[d])
+    if (dec_busy[d] && !dec_hold[d] && cycle >= dec_start[d] && int'(random_next() % 100) >= dec_pause_pct[d]
+        && !(inject == "decoder_gaps" && cycle % 3 == 0))
       decoder_present(d);
     else
       next_tvalid[d] = 1'b0;
@@ -466,7 +536,8 @@ module gce_top_tb;
       if (ready_bursts)
         burst_left[p]--;
       next_tready[p] = !ready_low[p] && !(ready_bursts && burst_low[p])
-                       && int'(random_next() % 100) < ready_pct[p];
+                       && int'(random_next() % 100) < ready_pct[p]
+                       && !(inject == "ready_gaps" && cycle % 5 != 0);
     end
     if (cycle > watchdog_cycles) begin
       fail("watchdog: run exceeded its cycle budget");
@@ -563,6 +634,34 @@ module gce_top_tb;
     slot_rect[slot] = o;
   endfunction
 
+  // only the slot's own beats count, so the other slots must be quiet
+  function automatic void hop_record_output(int p, int slot, int count);
+    longint cycles;
+    longint latency;
+    if (slot_beat[slot] == 0) begin
+      out_first_cycle[slot] = cycle;
+      out_block_pixels[slot] = 0;
+      latency = cycle - hop_last_input[slot];
+      if (hop_output_pixels[slot] == 0 || latency < hop_latency_min[slot])
+        hop_latency_min[slot] = latency;
+      if (hop_output_pixels[slot] == 0 || latency > hop_latency_max[slot])
+        hop_latency_max[slot] = latency;
+      return;
+    end
+    out_block_pixels[slot] += count;
+    if (slot_beat[slot] != slot_beats[slot] - 1)
+      return;
+    cycles = cycle - out_first_cycle[slot];
+    if (hop_output_pixels[slot] == 0
+        || out_block_pixels[slot] * hop_output_cycles_max[slot] < hop_output_pixels[slot] * cycles) begin
+      hop_output_pixels[slot] = out_block_pixels[slot];
+      hop_output_cycles_max[slot] = cycles;
+    end
+    if (cycles * LANES > out_block_pixels[slot])
+      fail($sformatf("slot %0d: %0d pixels after the first beat of a block took %0d cycles on rgba%0d, %0.3f pixels per cycle, below LANES = %0d",
+                     slot, out_block_pixels[slot], cycles, p, real'(out_block_pixels[slot]) / real'(cycles), LANES));
+  endfunction
+
   function automatic void check_beat(int p, logic [255:0] data, logic [31:0] keep, logic [2:0] id,
                                      logic [27:0] user, logic last);
     int slot;
@@ -621,6 +720,11 @@ module gce_top_tb;
     pixels_out += count;
     if (measuring)
       last_out_cycle = cycle;
+    if (hop_measuring && hold_between_blocks)
+      hop_record_output(p, slot, count);
+    if (slot_beats_seen[slot] == 0)
+      slot_first_seen[slot] = cycle;
+    slot_beats_seen[slot]++;
     slot_beat[slot]++;
     if (slot_beat[slot] == slot_beats[slot]) begin
       block_state[n][slot_row[slot] * 64 + slot_col[slot]] = 2;
@@ -1184,6 +1288,174 @@ module gce_top_tb;
           fail($sformatf("rgba%0d had no stall of %0d cycles", p, length));
   endtask
 
+  task automatic test_hop_rate();
+    int cfg;
+    int n;
+    string column;
+
+    // one tile of eight blocks in a row, so each decoder sends one block to each slot in turn.
+    // in the first pass the decoder waits after each block until its pixels are out, so that
+    // one slot alone is busy while its output rate is measured
+    cfg = add_config(grid_config(0, 0, 1, 1, 1, 512, 32, 512, 32));
+    commit_config(cfg);
+    hop_measuring = 1;
+    for (int d = 0; d < 4; d++) begin
+      hold_between_blocks = (d == 0);
+      tile_rr = d;
+      n = new_image(cfg, 0);
+      for (int col = 0; col < 8 && hold_between_blocks; col++) begin
+        `BENCH_WAIT(dec_hold[d])
+        `BENCH_WAIT(block_state[n][col] == 2)
+        dec_hold[d] = 0;
+      end
+      wait_done($sformatf("dec%0d to every slot", d));
+    end
+    hop_measuring = 0;
+    hold_between_blocks = 0;
+
+    $display("hop_rate bounds: %0d cycles from the fourth beat of a block to its last at the decoder port, %0d pixels per cycle at the output",
+             HOP_LOAD_CYCLES, LANES);
+    for (int s = 0; s < 8; s++) begin
+      column = $sformatf("column %0d %s", s < 4 ? s : 7 - s, s < 4 ? "north" : "south");
+      if (hop_blocks[s] != 4 || hop_output_pixels[s] == 0) begin
+        fail($sformatf("slot %0d (%s): %0d blocks measured at the decoders, expected 4", s, column, hop_blocks[s]));
+        continue;
+      end
+      $display("slot %0d (%s): fourth to last beat %0d to %0d cycles, first to last %0d to %0d; rgba%0d %0.3f pixels per cycle; last input beat to first output beat %0d to %0d cycles",
+               s, column, hop_after_release_min[s], hop_after_release_max[s], hop_span_min[s], hop_span_max[s],
+               s / 4, real'(hop_output_pixels[s]) / real'(hop_output_cycles_max[s]), hop_latency_min[s],
+               hop_latency_max[s]);
+    end
+  endtask
+
+  // while the outputs are held and no slot is near the end of a block, no bank frees. every beat
+  // past the third of a block then needs a bank that was free when the hold began, and each decoder
+  // may also hold the first three beats of one more block
+  function automatic longint hold_allowance();
+    int open [8];
+    int slot;
+    longint allowance;
+    allowance = PRE_RELEASE_BEATS * 4;
+    for (int s = 0; s < 8; s++)
+      open[s] = 0;
+    for (int n = image_oldest; n < image_count; n++)
+      if (!image_dead[n])
+        for (int b = 0; b < out_rows(configs[image_cfg[n]]) * 64; b++)
+          if (block_loaded[n][b] && block_state[n][b] != 2)
+            open[b % 8]++;
+    for (int d = 0; d < 4; d++)
+      if (dec_busy[d] && dec_beat[d] > PRE_RELEASE_BEATS) begin
+        slot = decoder_block_index(d) % 8;
+        open[slot]++;
+        allowance += BLOCK_BEATS - dec_beat[d];
+      end
+    for (int s = 0; s < 8; s++) begin
+      if (open[s] > BANKS)
+        fail($sformatf("slot %0d has %0d blocks past their third beat and not yet out, more than its %0d banks", s,
+                       open[s], BANKS));
+      else
+        allowance += (BANKS - open[s]) * BLOCK_BEATS;
+    end
+    return allowance;
+  endfunction
+
+  function automatic longint decoder_beats_total();
+    return dec_beats[0] + dec_beats[1] + dec_beats[2] + dec_beats[3];
+  endfunction
+
+  task automatic hold_outputs(string what);
+    longint start;
+    longint allowance;
+    longint beats_at_start;
+    longint taken;
+    allowance = hold_allowance();
+    beats_at_start = decoder_beats_total();
+    start = cycle;
+    ready_low = '{1, 1};
+    `BENCH_WAIT(cycle - last_progress >= 2 * HOP_LOAD_CYCLES)
+    taken = decoder_beats_total() - beats_at_start;
+    $display("%s: decoders stopped %0d cycles in, %0d beats taken against an allowance of %0d", what,
+             last_decoder_beat > start ? last_decoder_beat - start : 0, taken, allowance);
+    if (taken > allowance)
+      fail($sformatf("%s: decoders took %0d beats, over the %0d that the free banks and the beats before a release allow",
+                     what, taken, allowance));
+    void'(hold_allowance());
+    for (int d = 0; d < 4; d++)
+      if (dec_busy[d] && dec_beat[d] != PRE_RELEASE_BEATS)
+        fail($sformatf("%s: dec%0d stopped at beat %0d of a block, expected %0d, the beats taken before a release",
+                       what, d, dec_beat[d], PRE_RELEASE_BEATS));
+  endtask
+
+  function automatic bit slots_in_mid_block();
+    // bad input: the hold starts as a slot sends the last beat of a block, so a bank frees
+    if (inject == "late_hold") begin
+      for (int s = 0; s < 8; s++)
+        if (slot_active[s] && slot_beats[s] - slot_beat[s] <= 1)
+          return 1;
+      return 0;
+    end
+
+    for (int s = 0; s < 8; s++)
+      if (!slot_active[s] || slot_beat[s] < 16 || slot_beats[s] - slot_beat[s] < 32)
+        return 0;
+    for (int d = 0; d < 4; d++)
+      if (dec_busy[d] && dec_beat[d] > PRE_RELEASE_BEATS && dec_beat[d] < BLOCK_BEATS - 32)
+        return 1;
+    return 0;
+  endfunction
+
+  task automatic test_hop_stall();
+    int cfg;
+    longint start;
+    longint beats_before;
+    string rates;
+
+    // a column of eight blocks for each slot, decoders at full rate
+    cfg = add_config(grid_config(1, 0, 1, 2, 2, 256, 128, 512, 256));
+    commit_config(cfg);
+    stall_limit = 20000;
+    for (int s = 0; s < 8; s++)
+      slot_beats_seen[s] = 0;
+    for (int p = 0; p < 2; p++)
+      for (int length = 0; length <= 5; length++)
+        burst_lengths[p][length] = 0;
+
+    // both outputs held from the start, so every slot fills both banks
+    ready_low = '{1, 1};
+    void'(new_image(cfg, 0));
+    hold_outputs("outputs held from the start");
+
+    // every slot sends at full rate, then both outputs stop in mid-block while decoders load;
+    // the hold starts at least 32 beats before the end of every slot's block, so no bank can
+    // free while the spine's stages fill
+    ready_low = '{0, 0};
+    start = cycle;
+    beats_before = beats_out;
+    `BENCH_WAIT(slots_in_mid_block())
+    rates = "";
+    for (int s = 0; s < 8; s++)
+      rates = {rates, $sformatf(" %0.3f", 8.0 * real'(slot_beats_seen[s]) / real'(cycle - slot_first_seen[s] + 1))};
+    $display("before the second hold: %0d beats on both outputs in %0d cycles, pixels per cycle of slots 0 to 7:%s",
+             beats_out - beats_before, cycle - start, rates);
+    inject_pending = (inject == "drop_beat" || inject == "decoder_stop");
+    hold_outputs("outputs held in mid-block");
+    dec_hold = '{0, 0, 0, 0};
+
+    // released into short stalls
+    ready_low = '{0, inject == "ready_low"};
+    ready_bursts = 1;
+    wait_done("hop_stall");
+    ready_bursts = 0;
+    $display("stalls of 1 to 5 cycles on rgba0: %0d %0d %0d %0d %0d, on rgba1: %0d %0d %0d %0d %0d",
+             burst_lengths[0][1], burst_lengths[0][2], burst_lengths[0][3], burst_lengths[0][4],
+             burst_lengths[0][5], burst_lengths[1][1], burst_lengths[1][2], burst_lengths[1][3],
+             burst_lengths[1][4], burst_lengths[1][5]);
+    for (int p = 0; p < 2; p++)
+      for (int length = 1; length <= 5; length++)
+        if (burst_lengths[p][length] == 0)
+          fail($sformatf("rgba%0d had no stall of %0d cycles", p, length));
+  endtask
+
   task automatic test_reset_mid();
     config_t c;
     int cfg_a;
@@ -1577,6 +1849,9 @@ module gce_top_tb;
   initial begin
     int model_errors;
     int run_seed;
+    int start;
+    string test_list;
+    string tests [$];
 
     // plain starting values; a netlist run starts from random ones
     core_rst_n = 1'b0;
@@ -1624,19 +1899,27 @@ module gce_top_tb;
         burst_lengths[p][length] = 0;
       hold_valid[p] = 0;
     end
-    for (int s = 0; s < 8; s++)
+    for (int s = 0; s < 8; s++) begin
       slot_active[s] = 0;
+      hop_blocks[s] = 0;
+      hop_output_pixels[s] = 0;
+      slot_beats_seen[s] = 0;
+    end
 
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
+    if (!$value$plusargs("test=%s", test_list))
+      test_list = "workload";
     run_seed = 0;
-    for (int i = 0; i < test_name.len(); i++)
-      run_seed = run_seed * 31 + test_name[i];
+    for (int i = 0; i < test_list.len(); i++)
+      run_seed = run_seed * 31 + test_list[i];
     if (!$value$plusargs("seed=%d", seed))
       seed = run_seed;
     random_state = mix(seed) | 1;
     fabric_phase = real'(random_next() % 2500) * 0.001;
-    $display("run %s seed %0d core period %0.4f ns", test_name, seed, core_period);
+    $display("run %s seed %0d core period %0.4f ns", test_list, seed, core_period);
+    if (!$value$plusargs("inject=%s", inject))
+      inject = "";
+    else
+      $display("bad input injected: %s", inject);
 
     model_errors = self_check();
     if (model_errors != 0)
@@ -1653,22 +1936,37 @@ module gce_top_tb;
     fabric_cycle();
     ahb_checks_on = 1;
 
-    watchdog_cycles = (test_name == "workload" || test_name == "reset_min") ? 150000 : 100000;
-    case (test_name)
-      "workload": test_workload();
-      "orientations": test_orientations();
-      "crop": test_crop();
-      "backpressure": test_backpressure();
-      "skew": test_skew();
-      "stall": test_stall();
-      "order": test_order();
-      "reset_mid": test_reset_mid();
-      "reset_min": test_reset_min();
-      "registers": test_registers();
-      "landing": test_landing();
-      "tags": test_tags();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    // tests separated by commas run one after another
+    start = 0;
+    for (int i = 0; i <= test_list.len(); i++)
+      if (i == test_list.len() || test_list[i] == ",") begin
+        tests.push_back(test_list.substr(start, i - 1));
+        start = i + 1;
+      end
+    watchdog_cycles = 0;
+    foreach (tests[i])
+      watchdog_cycles += (tests[i] == "workload" || tests[i] == "reset_min") ? 150000 : 100000;
+
+    foreach (tests[i]) begin
+      test_name = tests[i];
+      case (test_name)
+        "workload": test_workload();
+        "orientations": test_orientations();
+        "crop": test_crop();
+        "backpressure": test_backpressure();
+        "skew": test_skew();
+        "stall": test_stall();
+        "order": test_order();
+        "reset_mid": test_reset_mid();
+        "reset_min": test_reset_min();
+        "registers": test_registers();
+        "landing": test_landing();
+        "tags": test_tags();
+        "hop_rate": test_hop_rate();
+        "hop_stall": test_hop_stall();
+        default: fail($sformatf("unknown test %s", test_name));
+      endcase
+    end
 
     for (int s = 0; s < 8; s++)
       if (slot_active[s])
@@ -1676,7 +1974,7 @@ module gce_top_tb;
     if (stopped)
       wait (0);
     $display("FIGURE cycles %0d", cycle);
-    $display("%s: %0d images, %0d beats and %0d pixels checked, %0d decoder beats, %0d cycles", test_name,
+    $display("%s: %0d images, %0d beats and %0d pixels checked, %0d decoder beats, %0d cycles", test_list,
              image_count, beats_out, pixels_out, dec_beats[0] + dec_beats[1] + dec_beats[2] + dec_beats[3], cycle);
     if (errors == 0)
       $display("BENCH PASS");
