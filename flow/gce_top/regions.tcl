@@ -114,6 +114,20 @@ lappend bands [list east_ports \
     [expr {$die_width - $core_margin_x}] [expr {$spine_north - $band_inset}]] \
   [list {u_gather.g_output\[*\].u_out_slice.*} {port_block_east*}]]
 
+# bands must not overlap, or their registers land on each other
+foreach band $bands {
+  lassign [lindex $band 1] ax1 ay1 ax2 ay2
+  foreach other $bands {
+    if {[lindex $other 0] eq [lindex $band 0]} {
+      continue
+    }
+    lassign [lindex $other 1] bx1 by1 bx2 by2
+    if {$ax1 < $bx2 && $bx1 < $ax2 && $ay1 < $by2 && $by1 < $ay2} {
+      error "regions: [lindex $band 0] overlaps [lindex $other 0]"
+    }
+  }
+}
+
 # registers by name, with the netlist's escapes taken out
 set members {}
 foreach inst [$block getInsts] {

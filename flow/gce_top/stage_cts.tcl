@@ -691,8 +691,20 @@ for {set step 0} {$step < 60} {incr step} {
     set y [expr {$spine_y + 2.0}]
     set cell $cts_trunk_root
   }
-  insert_buffer -buffer_cell $cell -load_pins [get_pins $loads] -location [list $x $y] \
-    -buffer_name clktrunk_delay_$added -net_name clktrunk_delay_net_$added
+  # the repeaters on the long runs leave the two halves on nets of their own: then each
+  # half gets its step at its own input
+  set nets [lsort -unique [lmap pin $loads {get_full_name [get_nets -of_objects [get_pins $pin]]}]]
+  if {[llength $nets] == 1} {
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $loads] -location [list $x $y] \
+      -buffer_name clktrunk_delay_$added -net_name clktrunk_delay_net_$added
+  } else {
+    foreach pin $loads {
+      lassign [split $pin /] inst_name term_name
+      lassign [pin_xy [[[ord::get_db_block] findInst $inst_name] findITerm $term_name]] x y
+      insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] -location [list $x $y] \
+        -buffer_name clktrunk_delay_${added}_$inst_name -net_name clktrunk_delay_net_${added}_$inst_name
+    }
+  }
   if {$registers < $target} {
     # the new buffer drives the old root: it is the root now
     set driver ""
