@@ -264,9 +264,27 @@ Faults in the built design that a run found after the reviews above.
        um. Those paths are the top's worst after the global route and
        before its setup repair (-258.8 ps, run B of record r32).
      - major
-     - Open. A stage on each decoder bus and descriptor at the third
-       column's west edge, with those columns' push and connection one
-       cycle later and their landing buffers one entry deeper (about 1,270
-       flops), is an RTL change after freeze that needs its review.
-     - Global route of the top (record r33)
+     - Open. A first attempt (record r35) registered the four buses and
+       descriptors once for the third and fourth columns, with those
+       columns' landing buffers one entry deeper, together with the gather's
+       stages of row F2; with 7,257 flops more in the spine, the top's
+       global route overflowed by 40,505 against 2,554 and the change was
+       not adopted. A leaner stage, only where a path crosses more than one
+       column, is the next attempt.
+     - Global route of the top (records r33, r35)
+     - open
+   * - F2
+     - The gather's merge decides in the cycle which packer takes a row, and
+       that choice reaches each slot's pixel slice, up to about 400 um away,
+       through the packer's ready and into the slice's clock-gate enable in
+       the same cycle: -146.6 ps on 46 gate enables after the setup repair
+       of run E, and the slice's payload crosses the same distance into the
+       packer's row (record r33).
+     - major
+     - Open. The first attempt (record r35) carried each slot's transfers to
+       its packer by credits, through a register stage at each slot column
+       crossed and a receive buffer of 4 + 2 x hops entries beside the
+       packer; it was not adopted with row F1's stage (global route
+       overflow 40,505).
+     - Global route of the top (records r33, r35)
      - open

@@ -113,8 +113,8 @@ Detailed route of run E
 
 ``make flow-gds-gce_top FLOW_THREADS=14`` started the detailed route on run
 E's database at 17:27 (the flow of record r33, RTL 8d09f86). It did not
-converge within this record's session; after 16 iterations and about 4 h 40
-min it stood at 286 violations, most of them shorts and end-of-line spacing
+converge within this record's session; after 16 iterations, 4 h 30 min
+in, it stood at 286 violations, most of them shorts and end-of-line spacing
 on M2 and M4 in the spine, and its later iterations each ran about half an
 hour on one thread (cpu time equal to elapsed time)::
 
@@ -139,8 +139,9 @@ Adopted
 The tree stage no longer repairs hold (``flow/gce_top/stage_cts.tcl``): hold
 is repaired once, in the global-route stage's hold session, on the clock
 that its balance leaves. This is the same as run G without the removal
-step. It is judged on the next RTL in record r35; run G itself is not
-routed.
+step. The first run with it (record r35) also changed the RTL, so the
+change has not yet run alone through the global route; run G itself is
+not routed.
 
 Not done
 --------

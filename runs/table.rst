@@ -467,3 +467,13 @@ global router's. DRC is not counted before routing.
      - global route total 2,554 (first call)
      - not routed
      - 639.36 x 336.96 um, 83,432 cells, 76.97%
+   * - r35
+     - gce_top
+     - 8d09f86 with register stages along the spine (crossbar and gather, 7,257 flops more; not adopted, kept out of the main line), the flow of record r34
+     - synthesis, placement, tree, first call of the global route
+     - -121.9 (placement), -83.9 (tree), -315.8 (first global route)
+     - -6,052 (placement), -1,116 (tree), -317,285 (first global route)
+     - +10.6 (placement), -151.4 (tree, no hold repair), -380.8 (first global route)
+     - global route total 40,505, 10,014 markers (first call)
+     - not routed
+     - 639.36 x 336.96 um, 76,897 cells at synthesis, 95,255 after the tree, 78.57%

@@ -17,37 +17,23 @@ current RTL: SIGNOFF PASS, 27 checks (record r20); setup +5.2 ps and hold
 +1.2 ps (SS), +5.2 ps (FF). The last sign-off of the top `gce_top` (record
 r22, RTL a48ab4d) passed 22 checks, DRC, LVS, routing and equivalence among
 them, and missed setup by 161.7 ps at SS, hold by 19.1 ps at FF, and its
-slew, clock and IR limits. Each of those misses has since been traced to its
-cause and changed (records r23 to r27): block flow control by credits, so that
-no slot output reaches a clock gate at the spine's centre in the cycle it
-leaves the slot; a registered slice beside each slot's pixel output; the
-decoder input gates enabled from registers; slot views that carry the slot's
-wires; a tree stage with no repair buffers inside the tree, clock gates at
-their registers and port registers on leaves of their own; slot M7 straps in
-the top's grid; and the units' registers set out in the spine in the order of
-the data flow, with the port registers beside their pins and the gather's
-middle slices out of the centre's clump. The top built on these has reached
-global route at most (records r23 and r29 to r31); it has not been routed in
-detail or signed off, and release 1.0 has not been cut. With the decoder
-heads' payload beside the west registers, so that each decoder bus runs once
-along the spine, the global route's total overflow fell from 58,324 to 2,578
-(record r31, run T); with repeaters on the clock tree's long runs the tree
-stage reads -17.2 ps, but the global-route estimate still reads -251.0 ps on
-the release loop, where the clock to the requests, routed round the
-congestion west of the centre, arrives 220 ps after the scoreboard's (run
-X). The top's own global-route stage now routes the clock from M5 up and
-balances the clock's leaves again on the global route's estimate; on run
-X's tree its setup repair ends at -143.8 ps on 2,150 endpoints (record r32,
-run B; run T of record r31: -168.4 ps on 2,812). Its hold repair now runs
-in a session of its own, since in the setup repair's session it made no
-progress in 80 minutes (record r33, run E: the stage ends at -157.5 ps
-and hold -19.7 ps, its database saved for the detailed route). The
-crossbar takes a beat from the decoder heads in the west strip into the
-third and fourth columns' landing buffers in one cycle, about 370 and 525
-um where the specification plans a register stage at each slot column and
-one cycle carries about 250 um (record r33); those paths are the worst
-before the setup repair, and the stage is an RTL change not yet made. See
-section What is open.
+slew, clock and IR limits. Records r23 to r33 traced each of those misses to
+its cause and changed the RTL, the floorplan and the flow for it; the top
+built on them has not been routed in detail or signed off, and release 1.0
+has not been cut.
+
+Record r34 took the failing paths of the top's global route apart: 217 of
+the 1,223 (run E of record r33) carried hold-repair cells that the tree
+stage had placed on its own estimate, 314 ps of them on the worst path.
+With those cells taken out, the same tree's global-route stage ends at
+-84.0 ps in place of -157.5 ps (run G), and the tree stage no longer
+repairs hold. The detailed route of run E did not converge: from 58,131 to
+286 violations in 16 iterations, its later iterations on one thread, where
+the global route had left a total overflow of 2,767 in the spine (record
+r34). Record r35 added the register stages along the spine that the
+specification plans, for the crossbar and the gather (design review, rows
+F1 and F2); with 7,257 flops more in the spine the global route overflowed
+by 40,505, and the change was not adopted. See section What is open.
 
 RTL freeze: commit 303edc9 (2026-12-25). The die outline that the floorplan
 needs is 639.36 x 336.96 um (215,439 um2): four slot columns of 146.88 um with
@@ -86,7 +72,7 @@ unchanged.
 | Slot port registers near the mean arrival | within 5% of the period | port skew 36.7 ps, passes | r20, sign-off | ce15c54, flow 45c04e6 |
 | Top setup at SS | slack at least 0 | -161.7 ps (15 endpoints: 8 decoder-slice clock-gate enables from `u_slot4/blk_tready`, 3 gather clock-gate enables, 4 registers) at sign-off after the threshold-voltage ECO (TNS -4,553 to -1,159 ps with 1,078 cells to SLVT); r16: -190.1 ps over 900 | r22, sign-off of the top routed by make on slot r20 | a48ab4d, flow 9ed8905 |
 | Top hold at FF | slack at least 0 | -19.1 ps (11 endpoints: AHB inputs into `u_regs.u_ahb`, `u_slot1/blk_tdata` at -2.5 ps) at sign-off | r22, sign-off | a48ab4d, flow 9ed8905 |
-| Top placed slack (issue aim) | no worse than -45 ps | -23.3 ps at placement and -17.2 ps after the tree with the heads' payload in the west and the clock repeaters (r31 runs T and X; the global-route estimate of run X reads -251.0 ps); -80.2 ps with the scoreboard's band (r30 run Q); r21: -144.6 ps, the placement routed in r22 | r31, placement and tree | 8d09f86, flow of r31 |
+| Top placed slack (issue aim) | no worse than -45 ps | -23.3 ps at placement and -17.2 ps after the tree (r31 runs T and X); the global-route stage on that tree ends at -157.5 ps with the tree's hold cells (r33 run E) and -84.0 ps without them (r34 run G); with the spine's stages of r35 (not adopted) -121.9 ps at placement | r31, r33, r34, r35 | 8d09f86, flow of r34 |
 | Slot starting utilization | 56% | 55.3% at floorplan, 63.4% routed | r06, r20 (own script) | ce15c54 |
 | Channels between slots | at most 8 um | 6.912 um, all six | r22, `make own-channels` on the routed top | a48ab4d |
 | SLVT share, slot | at most 32% of cells | 6.01% routed | r20, `scripts/slvt_share.tcl` | ce15c54 |
@@ -109,56 +95,28 @@ the SRAMs' typical-only views and are estimates.
 ## What is open
 
 - The top is not routed on the current RTL and flow; the routed top of record
-  r22 is the latest sign-off. Each decoder bus used to run twice between
-  the second slot column and the centre (east to the heads, west again to
-  the first two columns' landing buffers); with the heads' payload
-  registers beside the west registers it runs once, and the flow's global
-  route ends at a total overflow of 2,578 (record r31, run T; run K2 of
-  record r30: 58,324), 2,252 of it on the spine's gcells at 220 to 280 um
-  (the mapping, requests and configuration beside the second column's
-  landing buffers) and 500 to 540 um (the fourth column's landing buffers
-  and the gather). On the global-route estimate the clock tree's long runs,
-  routed round that congestion, came out far slower than the tree had
-  balanced them (a median shift of +271 ps, spread over 180 ps, on run W's probe); repeaters
-  every 80 um on the tree's runs along the spine (run X) halve the shift
-  and its spread and bring the tree stage to -17.2 ps, but the release loop
-  still reads -251.0 ps there, its launch clock at the requests 220 ps
-  after the scoreboard's. Not routed in detail; not adopted: the
-  scoreboard's band of record r30 with the payload in the west (run U),
-  two RTL changes for the crossbar select (runs V and W), and the requests
-  and mapping in the centre's band, which moved the overflow to the centre
-  (run Y, record r31).
-  The top's global-route stage (record r32) now routes the clock on M5 to
-  M7, the layers whose resistance the tree stage estimates it with (first
-  call: -240.2 ps and hold -96.3 ps against -251.0 and -128.7 ps from M4;
-  the overflow moves from M4 to M6, total 2,767), and brings the leaves
-  that its estimate reads early up to the median (831 steps; the 10th
-  percentile of the registers' clock from 629.6 to 674.2 ps, the 90th
-  unchanged at 763.6 ps; setup before the repair -258.8 ps, hold -92.9 ps).
-  Its setup repair ends at -143.8 ps on 2,150 endpoints, the worst a
-  gather clock gate's enable (record r33; record r32 named it a crossbar
-  gate), and its hold repair starts at -81.8 ps (run
-  B). The late tail of the clock (leaves routed round the congestion) is
-  not shortened by this stage. A placement density target of 0.45 in place
-  of 0.60 (run C) made placement -99.9 ps and the tree -126.0 ps and was
-  not adopted.
-  Record r33 runs the hold repair in a session of its own on the database
-  saved after the setup repair (run E: its hold repair took about 6 minutes, hold -19.7 ps and setup
-  -157.5 ps at the end of the stage). The crossbar has no
-  register stage at the slot columns, which the specification's section
-  Floorplan plans, so the third and fourth columns' landing buffers take a
-  beat about 370 and 525 um from the decoder heads' payload in one cycle
-  (*Beverley-GCE design review*, row F1); those paths are the worst before
-  the setup repair (-258.8 ps). After run E's repair the worst are the
-  gather's paths into its first output slice (-157.5 ps), a gather clock
-  gate's enable (-146.6 ps), the mapping (-139.5 ps) and a slot's
-  func-mode ``scan_out`` (-129.1 ps).
-  Open: that register stage (an RTL change after freeze, with its review,
-  about 1,270 flops), the congestion west of the centre, which detours the
-  clock leaves there, then the detailed route, ECO and sign-off, flat
-  timing, scan shift and the own targets. Flat timing on run K2's tree stage (record
-  r30, placement estimate): func SS setup -62.7 ps, hold -11.0 ps, FF hold
-  -55.8 ps; not yet run on run X.
+  r22 is the latest sign-off. The global-route stage of record r33's flow
+  ends at -84.0 ps (TNS -19,132 ps, hold -40.0 ps) without the tree's hold
+  cells (record r34, run G; -157.5 ps with them, run E); the current flow
+  gets there by leaving hold repair out of the tree stage, which has not yet
+  run on its own. Run G's worst classes are the release loop (scoreboard
+  column counters -84.0 ps, the requests -70.0 ps) with 150 to 180 ps
+  between its launching and capturing registers' clocks (derates included),
+  the gather's first output slice (-79.2 ps, still padded by hold cells where
+  a short and a long path meet at one register input), the landing entries
+  (-68.0 ps) and the clock-gate enables (-65.5 ps, the gather's pick into
+  the slots' pixel slices, design review row F2). The crossbar has no
+  register stage at the slot columns (row F1); record r35's stages for both
+  rows filled the spine (global route overflow 40,505) and were not adopted.
+  Run E's detailed route stalled at 286 violations where its global route
+  overflowed (total 2,767): a global route without overflow in the spine
+  comes before the next detailed route. Open, in order: a leaner stage where
+  a path crosses more than one column, the hold cells on setup paths, the
+  clock's spread in the release loop, the spine's overflow, then the
+  detailed route, ECO and sign-off, flat timing, scan shift and the own
+  targets. Not adopted earlier: the scoreboard's band (record r30), two
+  crossbar-select changes and the centre band (record r31), a placement
+  density of 0.45 (record r32).
 - The slot's constraints still load every output with 5 fF and drive every
   input with a BUFx4. Record r27 measured the top's loads and transitions by
   interface on record r22, but with the slot views that lacked wires, so the
