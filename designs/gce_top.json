@@ -79,7 +79,7 @@
       "+test=reset_min",
       "+test=registers",
       "+test=landing,hop_rate,hop_stall",
-      "+test=tags"
+      "+test=tags,alias_rows,alias_tiles,late_outside,open_order"
     ]
   },
   "spec": "doc/specification.rst",

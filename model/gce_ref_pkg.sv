@@ -523,10 +523,13 @@ package gce_ref_pkg;
     return beat;
   endfunction
 
-  function automatic logic [18:0] decoder_user(int image, int tr, int tc, int br, int bc);
+  // the image number takes the low image_bits bits, and the position sits above it
+  function automatic logic [20:0] decoder_user(int image_bits, int image, int tr, int tc, int br, int bc);
     /*verilator no_inline_task*/
-    logic [18:0] user;
-    user = {br[4:0], bc[3:0], tr[3:0], tc[3:0], image[1:0]};
+    logic [16:0] position;
+    logic [20:0] user;
+    position = {br[4:0], bc[3:0], tr[3:0], tc[3:0]};
+    user = (21'(position) << image_bits) | 21'(image % (1 << image_bits));
     return user;
   endfunction
 
@@ -864,6 +867,14 @@ package gce_ref_pkg;
     if (pixel_word(c, 16, 128, 128, 0) != 32'hFF00_00FF || pixel_word(c, 16, 128, 128, 255) != 32'hFF00_0000
         || blend_component(128, 200, 100) != 150) begin
       $display("MODEL ERROR: blend reference values");
+      errors++;
+    end
+
+    // decoder TUSER with 4-bit and 2-bit image fields
+    if (decoder_user(4, 13, 6, 9, 17, 11) != {5'd17, 4'd11, 4'd6, 4'd9, 4'd13}
+        || decoder_user(2, 13, 6, 9, 17, 11) != 21'({5'd17, 4'd11, 4'd6, 4'd9, 2'd1})) begin
+      $display("MODEL ERROR: decoder TUSER %06h %06h", decoder_user(4, 13, 6, 9, 17, 11),
+               decoder_user(2, 13, 6, 9, 17, 11));
       errors++;
     end
 

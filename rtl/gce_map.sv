@@ -28,6 +28,7 @@ module gce_map
   output logic                             result_valid,
   output logic [1:0]                       result_decoder,
   output logic [BLK_USER_W-1:0]            result_user,
+  output logic [IMAGE_NUMBER_W-1:0]        result_image,
   output logic                             result_discard,
   output logic                             result_up_same,
   output logic                             result_left_same,
@@ -51,7 +52,7 @@ module gce_map
   logic [3:0]               block_col;
   logic [3:0]               tile_row;
   logic [3:0]               tile_col;
-  logic [IMAGE_W-1:0]       image;
+  logic [IMAGE_NUMBER_W-1:0] image;
 
   // round robin pick
   always_comb begin
@@ -109,11 +110,11 @@ module gce_map
     tuser <= user[decoder*DEC_USER_W +: DEC_USER_W];
   end
 
-  assign block_row = tuser[18:14];
-  assign block_col = tuser[13:10];
-  assign tile_row = tuser[9:6];
-  assign tile_col = tuser[5:2];
-  assign image = tuser[1:0];
+  assign block_row = tuser[20:16];
+  assign block_col = tuser[15:12];
+  assign tile_row = tuser[11:8];
+  assign tile_col = tuser[7:4];
+  assign image = tuser[3:0];
 
   // tile products and source origin
   logic [14:0]      tile_x;
@@ -275,7 +276,8 @@ module gce_map
   end
 
   assign result_user = {last_row, last_col, first_row, first_col, out_h, out_w, out_y, out_x,
-                        out_col, out_row, image};
+                        out_col, out_row, image[IMAGE_W-1:0]};
+  assign result_image = image;
   assign result_discard = discard;
   assign result_up_same = up_same;
   assign result_left_same = left_same;

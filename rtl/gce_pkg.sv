@@ -10,7 +10,7 @@ package gce_pkg;
 
   // stream widths
   localparam int BEAT_W = 128;
-  localparam int DEC_USER_W = 19;
+  localparam int DEC_USER_W = 21;
   localparam int BLK_USER_W = 59;
   localparam int PIX_USER_W = 29;
   localparam int OUT_USER_W = 28;
@@ -24,6 +24,7 @@ package gce_pkg;
   localparam int COL_W = 6;
   localparam int SIZE_W = 7;
   localparam int IMAGE_W = 2;
+  localparam int IMAGE_NUMBER_W = 4;
 
   // slot configuration words
   localparam int CFG_CTRL = 0;

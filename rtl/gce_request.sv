@@ -18,15 +18,16 @@ module gce_request
   input  logic                  map_valid,
   input  logic [1:0]            map_decoder,
   input  logic [BLK_USER_W-1:0] map_user,
+  input  logic [IMAGE_NUMBER_W-1:0] map_image,
   input  logic                  map_discard,
   input  logic                  map_up_same,
   input  logic                  map_left_same,
   input  logic                  map_right_same,
 
   // scoreboard
-  output logic                  offer,
   output logic                  req_valid,
   output logic [BLK_USER_W-1:0] req_user,
+  output logic [IMAGE_NUMBER_W-1:0] req_image,
   output logic                  req_up_same,
   output logic                  req_left_same,
   output logic                  req_right_same,
@@ -88,8 +89,8 @@ module gce_request
           end
         end
         // a block outside the canvas is held while a snapshot waits, because
-        // applying it may move the canvas. its image need not be open, since
-        // the image can close before its last outside blocks arrive
+        // applying it may move the canvas. it never opens its image, since the
+        // image can close before its last outside blocks arrive
         DISCARD: begin
           if (!cfg_ready) begin
             state <= IDLE;
@@ -122,7 +123,6 @@ module gce_request
 
   assign want = (state == MAPPING);
   assign req_valid = (state == REQUEST);
-  assign offer = (state == REQUEST) || (state == DISCARD);
   assign drop = (state == DROP);
 
   // descriptor, written once a block
@@ -135,6 +135,7 @@ module gce_request
 
   always_ff @(posedge desc_clk) begin
     req_user <= map_user;
+    req_image <= map_image;
     req_up_same <= map_up_same;
     req_left_same <= map_left_same;
     req_right_same <= map_right_same;

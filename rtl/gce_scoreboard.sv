@@ -9,11 +9,10 @@ module gce_scoreboard
   input  logic [COL_W-1:0]               cfg_nco_last,
   input  logic [23:0]                    fault_limit,
 
-  // offered blocks, one per decoder; a block outside the canvas is offered
-  // only to open its image
-  input  logic [DECODERS-1:0]            req_offer,
+  // offered blocks, one per decoder
   input  logic [DECODERS-1:0]            req_valid,
   input  logic [DECODERS*BLK_USER_W-1:0] req_user,
+  input  logic [DECODERS*IMAGE_NUMBER_W-1:0] req_image_number,
   input  logic [DECODERS-1:0]            req_up_same,
   input  logic [DECODERS-1:0]            req_left_same,
   input  logic [DECODERS-1:0]            req_right_same,
@@ -43,7 +42,7 @@ module gce_scoreboard
   // could not pair its registers by name
 
   // request fields
-  logic [DECODERS-1:0][IMAGE_W-1:0] req_image;
+  logic [DECODERS-1:0][IMAGE_NUMBER_W-1:0] req_image;
   logic [DECODERS-1:0] req_ctx;
   logic [DECODERS-1:0][ROW_W-1:0] req_row;
   logic [DECODERS-1:0][COL_W-1:0] req_col;
@@ -56,7 +55,7 @@ module gce_scoreboard
 
   always_comb begin
     for (int d = 0; d < DECODERS; d++) begin
-      req_image[d] = req_user[d*BLK_USER_W +: 2];
+      req_image[d] = req_image_number[d*IMAGE_NUMBER_W +: IMAGE_NUMBER_W];
       req_ctx[d] = req_user[d*BLK_USER_W];
       req_row[d] = req_user[d*BLK_USER_W + 2 +: ROW_W];
       req_col[d] = req_user[d*BLK_USER_W + 9 +: COL_W];
@@ -71,8 +70,8 @@ module gce_scoreboard
 
   // image contexts, indexed by image[0]
   logic [CTX-1:0] ctx_open;
-  logic [CTX-1:0][IMAGE_W-1:0] ctx_image;
-  logic [IMAGE_W-1:0] next_image;
+  logic [CTX-1:0][IMAGE_NUMBER_W-1:0] ctx_image;
+  logic [IMAGE_NUMBER_W-1:0] next_image;
   logic [DECODERS-1:0] image_ready;
   logic               open_request;
   logic [CTX-1:0]     ctx_close;
@@ -82,7 +81,7 @@ module gce_scoreboard
     for (int d = 0; d < DECODERS; d++) begin
       image_ready[d] = ctx_open[req_ctx[d]] && (ctx_image[req_ctx[d]] == req_image[d]);
       decoder_image_ready[d] = image_ready[d];
-      if (req_offer[d] && (req_image[d] == next_image)) begin
+      if (req_valid[d] && (req_image[d] == next_image)) begin
         open_request = 1'b1;
       end
     end
@@ -104,7 +103,7 @@ module gce_scoreboard
       if (open_request && open_allowed && !ctx_open[next_image[0]]) begin
         ctx_open[next_image[0]] <= 1'b1;
         ctx_image[next_image[0]] <= next_image;
-        next_image <= next_image + 2'd1;
+        next_image <= next_image + 1'b1;
       end
     end
   end

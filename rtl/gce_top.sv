@@ -275,13 +275,14 @@ module gce_top
   logic                           map_valid;
   logic [1:0]                     map_decoder;
   logic [BLK_USER_W-1:0]          map_user;
+  logic [IMAGE_NUMBER_W-1:0]      map_image;
   logic                           map_discard;
   logic                           map_up_same;
   logic                           map_left_same;
   logic                           map_right_same;
-  logic [DECODERS-1:0]            req_offer;
   logic [DECODERS-1:0]            req_valid;
   logic [DECODERS*BLK_USER_W-1:0] req_user;
+  logic [DECODERS*IMAGE_NUMBER_W-1:0] req_image;
   logic [DECODERS-1:0]            req_up_same;
   logic [DECODERS-1:0]            req_left_same;
   logic [DECODERS-1:0]            req_right_same;
@@ -314,6 +315,7 @@ module gce_top
     .result_valid      (map_valid),
     .result_decoder    (map_decoder),
     .result_user       (map_user),
+    .result_image      (map_image),
     .result_discard    (map_discard),
     .result_up_same    (map_up_same),
     .result_left_same  (map_left_same),
@@ -335,13 +337,14 @@ module gce_top
       .map_valid      (map_valid),
       .map_decoder    (map_decoder),
       .map_user       (map_user),
+      .map_image      (map_image),
       .map_discard    (map_discard),
       .map_up_same    (map_up_same),
       .map_left_same  (map_left_same),
       .map_right_same (map_right_same),
-      .offer          (req_offer[d]),
       .req_valid      (req_valid[d]),
       .req_user       (req_user[d*BLK_USER_W +: BLK_USER_W]),
+      .req_image      (req_image[d*IMAGE_NUMBER_W +: IMAGE_NUMBER_W]),
       .req_up_same    (req_up_same[d]),
       .req_left_same  (req_left_same[d]),
       .req_right_same (req_right_same[d]),
@@ -369,9 +372,9 @@ module gce_top
     .open_allowed        (open_allowed),
     .cfg_nco_last        (cfg_nco_last),
     .fault_limit         (fault_limit),
-    .req_offer           (req_offer),
     .req_valid           (req_valid),
     .req_user            (req_user),
+    .req_image_number    (req_image),
     .req_up_same         (req_up_same),
     .req_left_same       (req_left_same),
     .req_right_same      (req_right_same),

@@ -11,7 +11,10 @@
       fail({"timed out waiting for ", `"condition`"}); \
   end
 
-module gce_top_tb;
+// IMAGE_BITS is the width of the image number field, which sets the width of decoder TUSER
+module gce_top_tb #(
+  parameter int IMAGE_BITS = 4
+);
 
   import gce_ref_pkg::*;
 
@@ -25,13 +28,20 @@ module gce_top_tb;
   localparam int BANKS = 2;
   localparam int PRE_RELEASE_BEATS = 3;
 
+  // a commit on an idle engine clears within 15 fabric cycles of the write, read here in steps of two
+  localparam int COMMIT_BOUND = 16;
+  localparam int DEC_USER_W = 17 + IMAGE_BITS;
+  localparam int IMAGE_NUMBERS = 1 << IMAGE_BITS;
+
   // a slot takes luma and alpha beats one a cycle and chroma beats one every two cycles
   localparam int HOP_LOAD_CYCLES = (256 - PRE_RELEASE_BEATS) + 2 * 64;
 
+  // a decoder starts a tile no earlier than its start cycle
   typedef struct {
     int image;
     int tr;
     int tc;
+    longint start;
   } tile_job_t;
 
   // run selection and clocks
@@ -49,7 +59,7 @@ module gce_top_tb;
   // decoder streams
   logic dec_tvalid [4];
   logic [127:0] dec_tdata [4];
-  logic [18:0] dec_tuser [4];
+  logic [DEC_USER_W-1:0] dec_tuser [4];
   logic dec_tlast [4];
   wire dec_tready [4];
 
@@ -164,6 +174,7 @@ module gce_top_tb;
   int image_in_left [MAX_IMAGES];
   bit image_dead [MAX_IMAGES];
   bit image_seen [MAX_IMAGES];
+  bit image_offered [MAX_IMAGES];
   byte unsigned block_state [MAX_IMAGES][MAX_BLOCKS];
   bit block_loaded [MAX_IMAGES][MAX_BLOCKS];
 
@@ -187,7 +198,7 @@ module gce_top_tb;
   int most_in_flight = 0;
   logic next_tvalid [4];
   logic [127:0] next_tdata [4];
-  logic [18:0] next_tuser [4];
+  logic [DEC_USER_W-1:0] next_tuser [4];
   logic next_tlast [4];
   logic next_tready [2];
 
@@ -316,10 +327,9 @@ module gce_top_tb;
     return config_count - 1;
   endfunction
 
-  function automatic int new_image(int cfg, int pattern);
+  // an image with its number, and no tile given to a decoder yet
+  function automatic int add_image(int cfg, int pattern);
     int n;
-    int tr;
-    int tc;
     config_t c;
     c = configs[cfg];
     if (images_done())
@@ -331,22 +341,39 @@ module gce_top_tb;
     image_seed[n] = mix(seed ^ (n * 32'h2545_F491));
     image_pattern[n] = pattern;
     image_tag[n] = next_tag;
-    next_tag = (next_tag + 1) % 4;
+    next_tag = (next_tag + 1) % IMAGE_NUMBERS;
     image_out_left[n] = out_rows(c) * out_cols(c);
     image_in_left[n] = image_out_left[n];
     image_dead[n] = 0;
     image_seen[n] = 0;
+    image_offered[n] = 0;
     for (int b = 0; b < MAX_BLOCKS; b++) begin
       block_state[n][b] = 0;
       block_loaded[n][b] = 0;
     end
+    return n;
+  endfunction
+
+  function automatic void queue_tile(int d, int n, int tr, int tc, longint start);
+    tile_job_t job;
+    job.image = n;
+    job.tr = tr;
+    job.tc = tc;
+    job.start = start;
+    dec_jobs[d].push_back(job);
+  endfunction
+
+  // tiles in the order of the delivery rules, dealt to the decoders in turn
+  function automatic int new_image(int cfg, int pattern);
+    int n;
+    int tr;
+    int tc;
+    config_t c;
+    c = configs[cfg];
+    n = add_image(cfg, pattern);
     for (int t = 0; t < c.grid_cols * c.grid_rows; t++) begin
-      tile_job_t job;
       tile_order(c, t, tr, tc);
-      job.image = n;
-      job.tr = tr;
-      job.tc = tc;
-      dec_jobs[tile_rr].push_back(job);
+      queue_tile(tile_rr, n, tr, tc, 0);
       tile_rr = (tile_rr + 1) % 4;
     end
     return n;
@@ -382,7 +409,8 @@ module gce_top_tb;
     next_tvalid[d] = 1'b1;
     next_tdata[d] = decoder_beat(c, image_seed[n], image_pattern[n], dec_job[d].tr, dec_job[d].tc,
                                  dec_br[d], dec_bc[d], dec_beat[d]);
-    next_tuser[d] = decoder_user(image_tag[n], dec_job[d].tr, dec_job[d].tc, dec_br[d], dec_bc[d]);
+    next_tuser[d] = DEC_USER_W'(decoder_user(IMAGE_BITS, image_tag[n], dec_job[d].tr, dec_job[d].tc, dec_br[d],
+                                            dec_bc[d]));
     next_tlast[d] = (dec_beat[d] == BLOCK_BEATS - 1);
   endfunction
 
@@ -409,10 +437,42 @@ module gce_top_tb;
   // the fourth beat of a block passes only after its release, and the release waits until
   // the left and upper neighbours are complete, so their last beats have been taken
   function automatic void release_check(int d);
+    config_t c;
     int n;
     int index;
+    int gr;
+    int gc;
+    bit offered;
     n = dec_job[d].image;
+    c = configs[image_cfg[n]];
     index = decoder_block_index(d);
+
+    // two images at most are open, so the image two before this one has closed
+    for (int m = image_oldest; m <= n - 2; m++)
+      if (!image_dead[m] && image_in_left[m] != 0)
+        fail($sformatf("dec%0d image %0d (number %0d): block (%0d,%0d) released while image %0d (number %0d) still has %0d blocks to load",
+                       d, n, image_tag[n], index / 64, index % 64, m, image_tag[m], image_in_left[m]));
+
+    // images open in order, each on a block of its own inside the canvas
+    for (int m = image_oldest; m < n; m++)
+      if (!image_dead[m] && !image_offered[m])
+        fail($sformatf("dec%0d image %0d (number %0d): block (%0d,%0d) released before any block of image %0d (number %0d) was offered",
+                       d, n, image_tag[n], index / 64, index % 64, m, image_tag[m]));
+
+    // a block at a tile's right edge goes only while another decoder offers its right neighbour
+    if (index % 64 < out_cols(c) - 1) begin
+      out_to_block(c, index / 64, index % 64 + 1, gr, gc);
+      if (gr / blocks_per_tile_h(c) != dec_job[d].tr || gc / blocks_per_tile_w(c) != dec_job[d].tc) begin
+        offered = 0;
+        for (int e = 0; e < 4; e++)
+          if (e != d && dec_busy[e] && dec_job[e].image == n && dec_beat[e] >= 1 && decoder_block_index(e) == index + 1)
+            offered = 1;
+        if (!offered)
+          fail($sformatf("dec%0d image %0d: tile edge block (%0d,%0d) released while no other decoder offers block (%0d,%0d)",
+                         d, n, index / 64, index % 64, index / 64, index % 64 + 1));
+      end
+    end
+
     if (index >= 64 && !block_loaded[n][index - 64])
       fail($sformatf("dec%0d image %0d: block (%0d,%0d) released before block (%0d,%0d) above it was loaded", d, n,
                      index / 64, index % 64, index / 64 - 1, index % 64));
@@ -459,6 +519,8 @@ module gce_top_tb;
         first_in_cycle = cycle;
       if (dec_beat[d] == 0)
         dec_block_start[d] = cycle;
+      if (dec_beat[d] == 0 && block_inside(c, dec_job[d].tr, dec_job[d].tc, dec_br[d], dec_bc[d]))
+        image_offered[dec_job[d].image] = 1;
       if (dec_beat[d] == 3 && block_inside(c, dec_job[d].tr, dec_job[d].tc, dec_br[d], dec_bc[d]))
         release_check(d);
       if (dec_beat[d] == 3)
@@ -496,7 +558,7 @@ module gce_top_tb;
           decoder_select_block(d);
       end
     end
-    if (!dec_busy[d] && dec_jobs[d].size() != 0 && cycle >= dec_start[d]) begin
+    if (!dec_busy[d] && dec_jobs[d].size() != 0 && cycle >= dec_start[d] && cycle >= dec_jobs[d][0].start) begin
       dec_job[d] = dec_jobs[d].pop_front();
       dec_busy[d] = 1;
       dec_block[d] = 0;
@@ -566,9 +628,10 @@ module gce_top_tb;
 
   // output checking
 
+  // output TUSER carries the low two bits of the image number
   function automatic int find_image(int tag);
     for (int n = image_oldest; n < image_count; n++)
-      if (!image_dead[n] && image_out_left[n] != 0 && image_tag[n] == tag)
+      if (!image_dead[n] && image_out_left[n] != 0 && image_tag[n] % 4 == tag)
         return n;
     return -1;
   endfunction
@@ -589,7 +652,8 @@ module gce_top_tb;
     rect_t o;
     n = find_image(tag);
     if (n < 0) begin
-      fail($sformatf("rgba%0d slot %0d: beat of image %0d at (%0d,%0d) with no such image in flight", p, slot, tag, x, y));
+      fail($sformatf("rgba%0d slot %0d: beat of image number %0d (low two bits) at (%0d,%0d) with no such image in flight",
+                     p, slot, tag, x, y));
       return;
     end
     c = configs[image_cfg[n]];
@@ -690,9 +754,10 @@ module gce_top_tb;
       return;
     n = slot_image[slot];
     beat_position(slot_rect[slot], slot_beat[slot], ex, ey, count);
-    if (tag != image_tag[n] || x != ex || y != ey) begin
+    if (tag != image_tag[n] % 4 || x != ex || y != ey) begin
       fail($sformatf("rgba%0d slot %0d image %0d block (%0d,%0d) beat %0d: TUSER image %0d x %0d y %0d, expected image %0d x %0d y %0d",
-                     p, slot, n, slot_row[slot], slot_col[slot], slot_beat[slot], tag, x, y, image_tag[n], ex, ey));
+                     p, slot, n, slot_row[slot], slot_col[slot], slot_beat[slot], tag, x, y, image_tag[n] % 4, ex,
+                     ey));
       slot_active[slot] = 0;
       return;
     end
@@ -1542,8 +1607,8 @@ module gce_top_tb;
     run_images(rows_cfg, 1, 0, "three rows from three decoders");
     run_images(tiny_cfg, 3, 0, "images 1 to 3");
 
-    // image number 0 again, so each seam has the tag of a seam of the first image
-    run_images(rows_cfg, 1, 0, "image number 0 again");
+    // image 4, whose low two bits are those of image 0, so each seam has the tag of a seam of the first image
+    run_images(rows_cfg, 1, 0, "image 4, low bits of image 0");
 
     // image 5, an odd number, has 46 block columns. column 45 is a tile of its own, so its
     // block is offered at once and waits until block (0,44) is complete. a core reset
@@ -1844,6 +1909,162 @@ module gce_top_tb;
     tiny_image(cfg_c, -1, "image after the third commit");
   endtask
 
+  // a tile held back until the bench lets it go
+  localparam longint HELD = 64'h7FFF_FFFF_FFFF_FFFF;
+
+  // every block goes to slot 0, and image numbers four apart share their low two bits, which
+  // is all that the slots and the outputs see
+  task automatic test_alias_rows();
+    int cfg;
+    int n [8];
+    longint base;
+    longint waited;
+    cfg = add_config(grid_config(0, 0, 0, 1, 2, 64, 64, 64, 128));
+    commit_config(cfg);
+    stall_limit = 20000;
+    for (int i = 0; i < 8; i++)
+      n[i] = add_image(cfg, 0);
+
+    // decoder 0 goes on to image 4 while decoder 1 brings image 0's lower tile late, and
+    // decoder 3 holds image 2's lower tile until decoder 2 offers image 6
+    base = cycle;
+    queue_tile(0, n[0], 0, 0, 0);
+    queue_tile(0, n[4], 0, 0, 0);
+    queue_tile(0, n[5], 0, 0, 0);
+    queue_tile(1, n[0], 1, 0, base + 4000);
+    queue_tile(1, n[4], 1, 0, 0);
+    queue_tile(1, n[5], 1, 0, 0);
+    foreach (n[i])
+      if (i != 0 && i != 4 && i != 5) begin
+        queue_tile(2, n[i], 0, 0, 0);
+        queue_tile(3, n[i], 1, 0, i == 2 ? HELD : 0);
+      end
+
+    // image 4's first block stops at its fourth beat while image 0 is open
+    `BENCH_WAIT(dec_busy[0] && dec_job[0].image == n[4] && dec_beat[0] == PRE_RELEASE_BEATS)
+    if (image_in_left[n[0]] == 0)
+      fail("decoder 0 reached image 4 only after image 0 was loaded, so no block of image 4 met an open image 0");
+    waited = cycle;
+
+    // image 6's first block stops likewise while image 2 is open
+    `BENCH_WAIT(dec_busy[2] && dec_job[2].image == n[6] && dec_beat[2] == PRE_RELEASE_BEATS)
+    wait_cycles(300);
+    if (dec_beat[2] != PRE_RELEASE_BEATS || image_in_left[n[2]] == 0)
+      fail($sformatf("image 6's first block at beat %0d with %0d blocks of image 2 to load, expected it held at beat 3 with image 2 open",
+                     dec_beat[2], image_in_left[n[2]]));
+    if (dec_busy[3] || dec_jobs[3].size() == 0 || dec_jobs[3][0].image != n[2])
+      fail("decoder 3 is not holding image 2's lower tile");
+    else
+      dec_jobs[3][0].start = 0;
+    `BENCH_WAIT(dec_job[0].image != n[4] || dec_beat[0] > PRE_RELEASE_BEATS)
+    $display("image 4's first block waited %0d cycles at its fourth beat, from cycle %0d", cycle - waited,
+             waited - base);
+    wait_done("alias_rows");
+  endtask
+
+  // decoder 0 runs four images ahead on the other tile of the column
+  task automatic test_alias_tiles();
+    int cfg;
+    int n [5];
+    longint base;
+    cfg = add_config(grid_config(0, 0, 1, 1, 2, 64, 64, 64, 128));
+    commit_config(cfg);
+    stall_limit = 20000;
+    for (int i = 0; i < 5; i++)
+      n[i] = add_image(cfg, 0);
+    base = cycle;
+    queue_tile(0, n[0], 0, 0, 0);
+    queue_tile(0, n[4], 1, 0, 0);
+    queue_tile(1, n[0], 1, 0, base + 4000);
+    for (int i = 1; i < 4; i++) begin
+      queue_tile(2, n[i], 0, 0, 0);
+      queue_tile(3, n[i], 1, 0, 0);
+    end
+    queue_tile(2, n[4], 0, 0, 0);
+
+    // image 4's lower tile is offered while image 0 is open and its lower tile missing
+    `BENCH_WAIT(dec_busy[0] && dec_job[0].image == n[4] && dec_beat[0] == PRE_RELEASE_BEATS)
+    if (image_in_left[n[0]] == 0)
+      fail("decoder 0 reached image 4 only after image 0 was loaded, so no block of image 4 met an open image 0");
+    wait_done("alias_tiles");
+  endtask
+
+  // one-block images, with image 0 late and image 4 offered first from the fourth decoder
+  task automatic test_open_order();
+    int cfg;
+    int n [5];
+    longint base;
+    cfg = add_config(grid_config(0, 0, 1, 1, 1, 64, 32, 64, 32));
+    commit_config(cfg);
+    for (int i = 0; i < 5; i++)
+      n[i] = add_image(cfg, 0);
+    base = cycle;
+    queue_tile(0, n[0], 0, 0, base + 2000);
+    queue_tile(1, n[1], 0, 0, 0);
+    queue_tile(2, n[2], 0, 0, 0);
+    queue_tile(2, n[3], 0, 0, 0);
+    queue_tile(3, n[4], 0, 0, 0);
+
+    // images 1 and 4 wait at their fourth beat until image 0 is offered
+    wait_cycles(1900);
+    if (dec_beat[1] != PRE_RELEASE_BEATS || dec_beat[3] != PRE_RELEASE_BEATS || dec_busy[0])
+      fail($sformatf("before image 0 starts: image 1 at beat %0d and image 4 at beat %0d, expected both held at beat 3",
+                     dec_beat[1], dec_beat[3]));
+    wait_done("open_order");
+  endtask
+
+  // one block inside the canvas and fifteen outside it, so each image closes while its
+  // decoder still sends blocks of it
+  task automatic test_late_outside();
+    config_t c;
+    int cfg;
+    int next_cfg;
+    int n [4];
+    int unsigned status;
+    int fabric_cycles;
+    longint base;
+    c = grid_config(0, 0, 0, 1, 1, 256, 128, 24, 18);
+    cfg = add_config(c);
+    c.rotate = 2;
+    c.mirror = 1;
+    c.blend = 1;
+    c.bg_r = 17;
+    c.bg_g = 230;
+    c.bg_b = 96;
+    next_cfg = add_config(c);
+    commit_config(cfg);
+    base = cycle;
+    for (int i = 0; i < 4; i++) begin
+      n[i] = add_image(cfg, 0);
+      queue_tile(i, n[i], 0, 0, 0);
+    end
+    `BENCH_WAIT(image_in_left[n[3]] == 0)
+    if (!dec_busy[0] || dec_job[0].image != n[0])
+      fail("image 3's block loaded only after decoder 0 had finished image 0");
+    $display("image 3's block loaded at cycle %0d with decoder 0 at block %0d of image 0", cycle - base,
+             dec_block[0]);
+    wait_done("late_outside");
+    $display("the decoders delivered their 64 blocks in %0d cycles", last_decoder_beat - base + 1);
+
+    // a commit with every image closed and the slots idle
+    ahb_write(REG_CTRL, reg_value(configs[next_cfg], REG_CTRL));
+    ahb_write(REG_BACKGROUND, reg_value(configs[next_cfg], REG_BACKGROUND));
+    ahb_write(REG_COMMIT, 1);
+    fabric_cycles = 0;
+    do begin
+      ahb_read(REG_STATUS, status);
+      fabric_cycles += 2;
+    end while (status[0] && fabric_cycles < COMMIT_BOUND);
+    if (status[0]) begin
+      fail($sformatf("COMMIT_PENDING still 1 %0d fabric cycles after a COMMIT with no image open and the slots idle",
+                     fabric_cycles));
+      return;
+    end
+    $display("COMMIT_PENDING cleared within %0d fabric cycles", fabric_cycles);
+    void'(new_image(next_cfg, 0));
+    wait_done("image after the commit");
+  endtask
+
   // run control
 
   initial begin
@@ -1886,7 +2107,7 @@ module gce_top_tb;
       next_tdata[d] = '0;
       next_tuser[d] = '0;
       next_tlast[d] = 1'b0;
-      dec_job[d] = '{0, 0, 0};
+      dec_job[d] = '{0, 0, 0, 0};
     end
     for (int p = 0; p < 2; p++) begin
       out_tready[p] = 1'b0;
@@ -1964,6 +2185,10 @@ module gce_top_tb;
         "tags": test_tags();
         "hop_rate": test_hop_rate();
         "hop_stall": test_hop_stall();
+        "alias_rows": test_alias_rows();
+        "alias_tiles": test_alias_tiles();
+        "late_outside": test_late_outside();
+        "open_order": test_open_order();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
     end

@@ -18,7 +18,7 @@ module fourstate_tb;
   logic [3:0]   dec_tvalid = '0;
   logic [3:0]   dec_tlast = '0;
   logic [127:0] dec_tdata = '0;
-  logic [18:0]  dec_tuser = '0;
+  logic [20:0]  dec_tuser = '0;
   wire  [3:0]   dec_tready;
 
   logic [1:0]   rgba_tready = '0;

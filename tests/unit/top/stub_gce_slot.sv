@@ -34,7 +34,7 @@ module gce_slot
 
   typedef struct {
     logic [58:0] desc;
-    logic [18:0] src;
+    logic [DEC_USER_W-1:0] src;
     int          beats;
     int          seam_at;
   } block_t;
@@ -155,10 +155,10 @@ module gce_slot
       // block input
       if (blk_tvalid && blk_tready) begin
         block_t b;
-        logic [18:0] src;
+        logic [DEC_USER_W-1:0] src;
         int beat;
-        src = blk_tdata[127:109];
-        beat = int'(blk_tdata[108:100]);
+        src = blk_tdata[127 -: DEC_USER_W];
+        beat = int'(blk_tdata[127 - DEC_USER_W -: 9]);
         if (blk_tdata != beat_data(src, beat)) begin
           fail($sformatf("slot %0d beat data corrupted", index));
         end

@@ -18,7 +18,7 @@ module tb_top_unit;
   logic [3:0]       dec_tvalid;
   logic [3:0]       dec_tready;
   logic [127:0]     dec_tdata [4];
-  logic [18:0]      dec_tuser [4];
+  logic [DEC_USER_W-1:0] dec_tuser [4];
   logic [3:0]       dec_tlast;
 
   // outputs
@@ -129,7 +129,7 @@ module tb_top_unit;
   end
 
   // decoders
-  logic [18:0] jobs [4][$];
+  logic [DEC_USER_W-1:0] jobs [4][$];
   int          beat [4];
   int          hold_until [4];
   int          gap_percent;
@@ -220,7 +220,7 @@ module tb_top_unit;
         int bc, br;
         bc = (blocks[j] % 4096) / 64;
         br = blocks[j] % 64;
-        jobs[k % 4].push_back({5'(br), 4'(bc), 4'(tr), 4'(tc), 2'(image)});
+        jobs[k % 4].push_back({5'(br), 4'(bc), 4'(tr), 4'(tc), (DEC_USER_W - 17)'(image)});
       end
       k++;
     end
@@ -316,7 +316,7 @@ module tb_top_unit;
           bit offered;
           g = int'(dut.grant_decoder[s*2 +: 2]);
           d = dut.req_user[g*59 +: 59];
-          image = int'(d[1:0]);
+          image = int'(dut.req_image[g*IMAGE_NUMBER_W +: IMAGE_NUMBER_W]);
           r = int'(d[8:2]);
           c = int'(d[14:9]);
           if (!d[57] && tile_of(r, c) != tile_of(r, c + 1)) begin
@@ -324,7 +324,8 @@ module tb_top_unit;
             for (int e = 0; e < 4; e++) begin
               logic [58:0] n;
               n = dut.req_user[e*59 +: 59];
-              if (e != g && dut.req_valid[e] && int'(n[1:0]) == image && int'(n[8:2]) == r && int'(n[14:9]) == c + 1) offered = 1;
+              if (e != g && dut.req_valid[e] && int'(dut.req_image[e*IMAGE_NUMBER_W +: IMAGE_NUMBER_W]) == image
+                  && int'(n[8:2]) == r && int'(n[14:9]) == c + 1) offered = 1;
             end
             if (!offered) begin
               fail($sformatf("tile edge block (%0d,%0d) of image %0d released while its right neighbour is not offered", r, c, image));
@@ -567,12 +568,13 @@ module tb_top_unit;
         wait_outputs(expected_blocks, 100000);
         if (pixels_out != 3 * 480 * 130) fail($sformatf("%0d pixels out", pixels_out));
       end
-      // the last decoder lags a whole image: a third image must wait for the first
+      // the last decoder lags a whole image: a third image must wait for the first,
+      // and the fifth, image 4, shares its low two bits with the first
       "images": begin
         configure(0, 0, 128, 64, 256, 128, 2, 2);
         wait (broadcasts == 2);
         hold_until[3] = cycle + 30000;
-        for (int i = 0; i < 5; i++) queue_image(i % 4);
+        for (int i = 0; i < 5; i++) queue_image(i);
         expected_blocks = 5 * 16;
         wait_jobs(400000);
         wait_outputs(expected_blocks, 100000);

@@ -88,15 +88,16 @@ package top_tb_pkg;
   endfunction
 
   // reference block mapping, straight from the geometry rules
-  function automatic void map_block(input logic [18:0] tuser, output bit discard,
+  // the image number fills the bits below the position fields; slots see its low two bits
+  function automatic void map_block(input logic [DEC_USER_W-1:0] tuser, output bit discard,
                                     output logic [58:0] desc, output int out_row, output int out_col);
     int br, bc, tr, tc, image;
     int xs0, ys0, w, h, gc, gr, r, c, xo0, yo0, wo, ho;
-    br = int'(tuser[18:14]);
-    bc = int'(tuser[13:10]);
-    tr = int'(tuser[9:6]);
-    tc = int'(tuser[5:2]);
-    image = int'(tuser[1:0]);
+    br = int'(tuser[DEC_USER_W-1 -: 5]);
+    bc = int'(tuser[DEC_USER_W-6 -: 4]);
+    tr = int'(tuser[DEC_USER_W-10 -: 4]);
+    tc = int'(tuser[DEC_USER_W-14 -: 4]);
+    image = int'(tuser[DEC_USER_W-18:0]);
     xs0 = tc * tile_w + bc * 64;
     ys0 = tr * tile_h + br * 32;
     discard = (xs0 >= canvas_w) || (ys0 >= canvas_h);
@@ -141,9 +142,10 @@ package top_tb_pkg;
     return {13'(x), 13'(y), 2'(image), 4'h5};
   endfunction
 
-  function automatic logic [127:0] beat_data(logic [18:0] tuser, int beat);
+  function automatic logic [127:0] beat_data(logic [DEC_USER_W-1:0] tuser, int beat);
     logic [31:0] word;
-    word = {tuser, 9'(beat), 4'hc};
+    word = 32'({tuser, 9'(beat)}) << (23 - DEC_USER_W);
+    word[0] = 1'b1;
     return {word, word, word, word};
   endfunction
 
