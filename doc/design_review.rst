@@ -110,7 +110,7 @@ bench's eleven runs and the models passed on commit c78a7cc.
        r10), so it grew one step to 60.48 um (record r11). After the
        closure changes M4 read 73.3% there (record r31) and the global
        route overflowed (records r31 to r34), so it grew a second step to
-       69.12 um, from the south margin within the frozen die (record r36).
+       69.12 um, from the south margin within the die of commit 6346819 (record r36).
      - Global route of the first placed top (congestion map, overflow);
        trial and flow global route of the top on the closure RTL
      - M4 64.4%, M6 56.9% (r11); no overflow after the tree (r22); at

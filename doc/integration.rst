@@ -54,7 +54,8 @@ build.
      - 0 ps
 
 A closure rebuild of the top is under way to clear these misses. It keeps
-the top's ports and outline. The timing, latency and IR figures in these notes
+the top's outline and ports, except that each ``decN_tuser`` is 21 bits wide,
+against 19 in record r22. The timing, latency and IR figures in these notes
 are those of record r22 and will be replaced by the rebuild's.
 
 Record r22 ran the top's detailed route, its threshold-voltage ECO, the GDS, a
@@ -66,11 +67,18 @@ timing or IR analysis of the macro in the accelerator has been run.
 Outline and orientation
 -----------------------
 
-The outline is 639.36 x 336.96 um (215,439 um\ :sup:`2`), that is
+The outline as built is 639.36 x 336.96 um (215,439 um\ :sup:`2`), that is
 370 x 1.728 um across and 39 x 8.64 um up. These are the steps on which the
 specification puts every outline (*Beverley-GCE specification*, section
 Floorplan), so an origin placed on multiples of them keeps the macro on the
 kit's rows and its M4 and M5 pins on the kit's tracks.
+
+The outline at the RTL freeze (commit 303edc9) was 639.36 x 328.32 um
+(209,915 um\ :sup:`2`) with a spine 51.84 um high, and its area is the
+specification's goal for the top. The top as built misses that goal by
+5,524 um\ :sup:`2`, because the spine grew to 69.12 um after global routes
+of the top overflowed in it (*Beverley-GCE specification*, section Die
+outline).
 
 The macro has been built and checked in R0 only, which is the orientation of
 the pin plan. Its M9 and M8 power straps are symmetric about both centre lines
@@ -135,11 +143,11 @@ except ``core_clk``, which is 0.192 um deep.
      - Pins
    * - Decoder streams
      - ``dec0_`` to ``dec3_``: ``tvalid``, ``tready``, ``tdata[127:0]``,
-       ``tuser[18:0]``, ``tlast``
+       ``tuser[20:0]``, ``tlast``
      - west
      - M4
      - y = 142.96 to 200.46 um
-     - 600
+     - 608
    * - Pixel outputs
      - ``rgba0_``, ``rgba1_``: ``tvalid``, ``tready``, ``tdata[255:0]``,
        ``tkeep[31:0]``, ``tid[2:0]``, ``tuser[27:0]``, ``tlast``
@@ -241,7 +249,7 @@ place cells inside it, and the abstract blocks every layer that the macro
 uses over its whole outline. The macro's rows stop 0.216 um inside its west
 and east edges and 0.54 um inside its north and south edges. No halo outside
 the outline has been derived, so the chip sets its own. It must leave room to
-fan out 600 decoder wires on the west and 644 pixel wires on the east from
+fan out 608 decoder wires on the west and 644 pixel wires on the east from
 their bands.
 
 Clocks
@@ -311,11 +319,12 @@ checks each reset at its minimum length, alone and together.
      - The registers, STATUS and ``irq``. The core keeps its configuration
        and its traffic goes on.
 
-After ``ahb_hresetn`` rises, the first address phase in the next cycle is
-taken, for a write and for a read. After ``core_rst_n`` rises, every
-``decN_tready`` stays 0 until the core has fetched the last committed
-configuration from the registers and sent it to every slot, and the fetch
-waits while the fabric side is in reset. A start-up therefore runs as follows.
+An address phase at the first rising edge of ``fabric_clk`` at which
+``ahb_hresetn`` is sampled high is taken, for a write and for a read. After
+``core_rst_n`` rises, every ``decN_tready`` stays 0 until the core has
+fetched the last committed configuration from the registers and sent it to
+every slot, and the fetch waits while the fabric side is in reset. A
+start-up therefore runs as follows.
 
 #. Both clocks run, and both resets are held low for at least their minimum
    lengths.

@@ -56,7 +56,7 @@ Top ports
      - decoder N beat (section Decoder stream)
    * - ``decN_tuser``
      - in
-     - 19
+     - 21
      - ``core_clk``
      - block position, constant over a block
    * - ``decN_tlast``
@@ -251,13 +251,13 @@ bottom edge can be partial, and the decoder pads it with values that are
 never used. ``xs0``, ``ys0``, ``w`` and ``h`` are always even.
 
 A block with ``xs0 >= W`` or ``ys0 >= H`` lies wholly outside the canvas.
-The engine accepts all its beats and drops it as soon as its image is open or
-no snapshot waits to be applied, even if its image has already closed. It is
-never released, sends no seam and produces no pixels, and it counts neither as
-a neighbour nor toward the completion of its image. Because the block is
-mapped with the configuration in force when it arrives, software must not
-commit a new configuration while any decoder still delivers blocks of an
-earlier image.
+It never opens its image. The engine accepts all its beats and drops it as
+soon as its image is open or no snapshot waits to be applied, even if its
+image has already closed. It is never released, sends no seam and produces no
+pixels, and it counts neither as a neighbour nor toward the completion of its
+image. It has no other effect. Because the block is mapped with the
+configuration in force when it arrives, software must not commit a new
+configuration while any decoder still delivers blocks of an earlier image.
 
 Block grid
 ~~~~~~~~~~
@@ -355,21 +355,21 @@ alpha byte.
    * - ``decN_tuser`` bits
      - Field
      - Range
-   * - [18:14]
+   * - [20:16]
      - block row ``br`` in the tile
      - 0 to 31
-   * - [13:10]
+   * - [15:12]
      - block column ``bc`` in the tile
      - 0 to 15
-   * - [9:6]
+   * - [11:8]
      - tile row ``tr``
      - 0 to 15
-   * - [5:2]
+   * - [7:4]
      - tile column ``tc``
      - 0 to 15
-   * - [1:0]
+   * - [3:0]
      - image number
-     - 0 to 3
+     - 0 to 15
 
 Delivery order
 ~~~~~~~~~~~~~~
@@ -389,8 +389,10 @@ The decoders must keep to this order, and the engine relies on it.
   outside the canvas delivered in their places.
 * A decoder delivers its tiles of one image in the output raster order of the
   tiles, and all its blocks of image ``k`` before any block of image ``k + 1``.
-* Image numbers run 0, 1, 2, 3, 0 and so on, and start at 0 after every core
-  reset.
+* Image numbers run 0 to 15 and then from 0 again, and start at 0 after
+  every core reset.
+* A decoder delivers no block of image ``k + 16`` before image ``k`` has
+  closed, because the two have the same number.
 * A decoder may pause at any beat.
 
 The raster order of a tile's blocks, in the tile's block indices, is:
@@ -453,13 +455,15 @@ Beat fields
    * - ``rgbaM_tid``
      - slot number, ``C mod 8`` of the block
    * - ``rgbaM_tuser``
-     - [27:26] image number, [25:13] ``y``, [12:0] ``x`` of pixel 0 in the
-       output canvas
+     - [27:26] low two bits of the image number, [25:13] ``y``, [12:0] ``x``
+       of pixel 0 in the output canvas
    * - ``rgbaM_tlast``
      - 1 on the last beat of an output block
 
 ``n`` is at least 2 and always even. Bytes outside ``rgbaM_tkeep`` carry no
-meaning. Pixel ``k`` of a beat sits at (``x + k``, ``y``).
+meaning. Pixel ``k`` of a beat sits at (``x + k``, ``y``). The two open
+images are consecutive (section Release rule, Images), so the low two bits
+of the number name them.
 
 Pixel word
 ~~~~~~~~~~
@@ -549,15 +553,26 @@ Release rule
 The rule below decides when a block's beats can pass into a slot. The first
 three beats of a block are taken into the engine's input registers before its
 release, so that the block can be mapped and offered. A decoder whose block
-is not released then sees ``tready`` low from the fourth beat on.
+is not released then sees ``tready`` low from the fourth beat on. Outside a
+core reset and the fetch after it, the three beats are taken at most 6
+``core_clk`` cycles after the decoder's previous block has been taken whole,
+when that block was dropped or its slot has no other block outstanding.
+Otherwise that slot's chroma reads for its other blocks go ahead of the load,
+and no bound is promised.
 
 Images
 ~~~~~~
 
-At most two images are open. A block of image ``k`` opens it when ``k`` is
-the next image number, fewer than two images are open and no configuration
-snapshot is pending in the core. Otherwise the block waits. An image closes
-when all its blocks inside the canvas are complete.
+At most two images are open, and they are consecutive. A block of image
+``k`` that lies inside the canvas opens it when ``k`` is the next image
+number, fewer than two images are open and no configuration snapshot is
+pending in the core. Otherwise the block waits, so a block of image ``k + 2``
+waits for image ``k`` to close. A block that lies wholly outside the canvas
+never opens an image (section Image geometry, Blocks). The engine compares all
+four bits of the image number when it decides whether an offered block belongs
+to an open image, opens the next image or waits, and in the tile edge
+rendezvous. An image closes when all its blocks inside the canvas are
+complete.
 
 Release
 ~~~~~~~
@@ -585,14 +600,15 @@ pixel, but a block only a few rows high can send its last pixel first while
 its seam waits on the link.
 
 A decoder offers a block from the time the engine has taken its first beat
-and mapped it, a few cycles after the beat is valid at the port, until the
-block is released. The block to the right of a tile edge cannot be released
-before the edge block is complete, so it stays offered for as long as the edge
-block waits for it. The rendezvous keeps a decoder that runs ahead from
-filling a seam store with seams for rows that the decoder of the next tile
-reaches much later. Without it the credits can run out for good, at any store
-depth, once a tile is at least as wide as the ring of eight slots
-(*Beverley-GCE specification*, section Protocol around the ring).
+and mapped it, a few cycles after the beat is valid at the port in the
+mapping order of section Requests that meet, until the block is released. The
+block to the right of a tile edge cannot be released before the edge block is
+complete, so it stays offered for as long as the edge block waits for it.
+The rendezvous keeps a decoder that runs ahead from filling a seam store with
+seams for rows that the decoder of the next tile reaches much later. Without
+it the credits can run out for good, at any store depth, once a tile is at
+least as wide as the ring of eight slots (*Beverley-GCE specification*,
+section Protocol around the ring).
 
 The grant is decided in one cycle. The loop from a slot's ``done`` pulse to
 the next block valid at a slot that waited for it is at most four cycles.
@@ -622,6 +638,15 @@ holds until it clears.
 Output backpressure, a stalled decoder, a decoder that is late with a
 neighbouring tile and a wait at a tile edge for the block to the right
 therefore never raise the fault.
+
+The counter can start once the waiting block is offered. While every slot is
+idle and no configuration is being applied, a block is offered at most 35
+``core_clk`` cycles after its first beat is valid at the port, or 11 cycles
+when no block of another decoder is being mapped or waits to be mapped.
+``STATUS.ORDER_FAULT`` reads 1 and ``irq`` is 1 (with ``IRQ_ENABLE[0]`` set)
+at most 2 ``core_clk`` cycles and then 4 ``fabric_clk`` cycles after the
+counter reaches ``FAULT_LIMIT``. This holds outside a fabric reset and the six
+cycles after it, and while no earlier fault is still crossing.
 
 Registers
 ---------
@@ -773,10 +798,12 @@ has until the next commit is applied.
    configuration.
 
 Software must commit before it starts the decoders of the image that uses the
-new configuration. The core learns of a commit only after the crossing, a few
-cycles of each clock, so software starts those decoders once
-``COMMIT_PENDING`` reads 0. Two images in flight therefore always share one
-configuration.
+new configuration. The core learns of a commit only after the crossing, so
+software starts those decoders once ``COMMIT_PENDING`` reads 0. Two images in
+flight therefore always share one configuration. At the rated clocks, when
+``COMMIT_PENDING`` has read 0 before the COMMIT write, no image is open and
+every slot is idle, a STATUS read whose address phase is 15 ``fabric_clk``
+cycles or more after that of the write returns ``COMMIT_PENDING`` 0.
 
 Resets
 ------
@@ -789,27 +816,33 @@ block and image in flight is lost, including output blocks that have been
 partly sent, and the next image number is 0. The fabric registers, STATUS
 and ``irq`` are not touched.
 
-Every ``decN_tready`` and every ``rgbaM_tvalid`` is 0 from one cycle before
-the core logic enters reset until one cycle after it leaves, so no transfer
-is taken while the logic behind a port is in reset. The internal reset follows
-``core_rst_n`` through a two-stage synchronizer on both edges. After the
-reset, ``decN_tready`` stays 0 until the core has fetched the last committed
-snapshot from the fabric registers (the reset values if there has been no
-commit since the last fabric reset) and sent it to every slot. If the fabric
-side is in reset at that time, the fetch waits until it leaves. From then on
-the release rule decides when each block is taken.
+Every ``decN_tready`` and every ``rgbaM_tvalid`` is 0 from the sixth rising
+edge of ``core_clk`` after ``core_rst_n`` falls, or the seventh when the
+synchronizer takes the fall one edge late, until one cycle after the core
+logic leaves reset. That edge is one cycle before the core logic enters
+reset, so no transfer is taken while the logic behind a port is in reset. The
+internal reset follows ``core_rst_n`` through a two-stage synchronizer on both
+edges. After the reset, ``decN_tready`` stays 0 until the core has fetched
+the last committed snapshot from the fabric registers (the reset values if
+there has been no commit since the last fabric reset) and sent it to every
+slot. If the fabric side is in reset at that time, the fetch waits until it
+leaves. From then on the release rule decides when each block is taken.
 
 The decoders must start again with image 0 and a new block at beat 0, so
-they are reset together with the core. The scaler sees the output blocks that
-were in flight cut short.
+they are reset together with the core. A decoder reset with the core raises
+``tvalid`` no earlier than the seventh rising edge of ``core_clk`` after
+``core_rst_n`` falls, because a beat taken at the sixth is lost with the
+reset when the synchronizer takes the fall late. The scaler sees the output
+blocks that were in flight cut short.
 
 Fabric reset
 ~~~~~~~~~~~~
 
 While ``ahb_hresetn`` is low, every register, STATUS and ``irq`` return to
 their reset values, and transfers on the bus are ignored. The core keeps its
-configuration and its traffic goes on. The first address phase in the cycle
-after ``ahb_hresetn`` rises is taken, for a write and for a read.
+configuration and its traffic goes on. An address phase at the first rising
+edge of ``fabric_clk`` at which ``ahb_hresetn`` is sampled high is taken, for
+a write and for a read.
 
 In the first six ``fabric_clk`` cycles after ``ahb_hresetn`` rises the
 register block takes no order fault from the core, because its reset is still
@@ -844,8 +877,14 @@ or the order is free as stated.
 
    * - Case
      - Outcome
-   * - Two or more decoders ask for one slot in the same cycle
-     - Round robin per slot. The grant goes to the first asking decoder after
+   * - Blocks of several decoders wait to be mapped
+     - Blocks are mapped one at a time, and a block asks for its slot once it
+       is mapped. The next block mapped is that of the first waiting decoder
+       after the decoder mapped last, counting 0 to 3 and round. After a core
+       reset the search starts at decoder 0.
+   * - Two or more mapped blocks can be released to one slot in the same
+       cycle
+     - Round robin per slot. The grant goes to the first such decoder after
        the one last granted that slot, counting 0 to 3 and round. After a
        core reset the search starts at decoder 0.
    * - A decoder offers a block for a slot that is connected to another
@@ -862,7 +901,8 @@ or the order is free as stated.
    * - A block of a new image is offered while a snapshot is pending
      - The image does not open until the snapshot has been applied.
    * - A block of a third image is offered while two are open
-     - It waits until the older image closes.
+     - It waits until the older image closes and its own image is the next
+       to open.
    * - An AHB write to STATUS clears ``ORDER_FAULT`` in the cycle in which
        the core's fault event sets it
      - Both are applied and the set wins, so the bit reads 1.
@@ -875,9 +915,10 @@ or the order is free as stated.
      - The read goes first and the write waits. This is seen only as a slower
        chroma load, that is, as decoder backpressure.
    * - Left seams reach a slot in another order than the slot uses them
-     - Each seam is stored by its tag (image, row, column of the consumer) and
-       read by that tag, so the arrival order is free. The seam credits keep
-       a free entry for every seam in flight.
+     - Each seam is stored by its tag (low two bits of the image number,
+       row, column of the consumer) and read by that tag, so the arrival
+       order is free. The seam credits keep a free entry for every seam in
+       flight.
    * - Two open images use one column of the neighbour-line SRAM
      - The images have different parity and use different entries. A block
        reads its entry before it overwrites it.
@@ -967,8 +1008,8 @@ Slot ports
    * - ``pix_tuser``
      - out
      - 29
-     - [28] last transfer of a tile row, [27:26] image, [25:13] ``y``,
-       [12:0] ``x`` of lane 0
+     - [28] last transfer of a tile row, [27:26] low two bits of the image
+       number, [25:13] ``y``, [12:0] ``x`` of lane 0
    * - ``pix_tlast``
      - out
      - 1
@@ -1007,7 +1048,11 @@ Slot ports
      - seam word taken
 
 The slot has no index of its own. Everything that differs between the
-locations travels in ``blk_tuser``, so the eight copies are identical.
+locations travels in ``blk_tuser``, so the eight copies are identical. A slot
+sees only the low two bits of the image number. Its seam tags name an image
+by those two bits and its neighbour-line entries by the lowest. This is safe
+because only blocks of the two open images, which are consecutive, are
+released.
 
 Block descriptor
 ~~~~~~~~~~~~~~~~
@@ -1038,7 +1083,7 @@ Block descriptor
    * - [8:2]
      - ``R``
    * - [1:0]
-     - image number
+     - low two bits of the image number
 
 The valid source size follows from ``wo``, ``ho`` and ``ROTATE``. The slot
 walks the output block in local coordinates (``u``, ``v``), with ``u`` below
@@ -1091,7 +1136,8 @@ next slot while it loads. A seam is 17 words:
      - Content
    * - 0
      - header naming the consuming block: [31:15] zero, [14:9] its column
-       (the producer's ``C + 1``), [8:2] its row ``R``, [1:0] image number
+       (the producer's ``C + 1``), [8:2] its row ``R``, [1:0] low two bits
+       of the image number
    * - 1 to 8
      - Cb samples ``k`` = 0 to 31 of the producer's last valid chroma column,
        top to bottom in output orientation, sample ``k`` in byte ``k mod 4``

@@ -7,7 +7,7 @@ violations where that overflow lay (record r34). The placed top's trial
 route read M4 at 73.3% of its tracks at the worst cut (record r31, run T),
 against the 70% of *Beverley-GCE specification*, section Spine, whose rule
 grows the spine one step when either layer is over it. This record grows
-the spine from 60.48 to 69.12 um within the frozen die and runs the top by
+the spine from 60.48 to 69.12 um within the die of commit 6346819 and runs the top by
 make from synthesis through the global-route stage (runs V1 and V2), on the
 RTL of commit 8d09f86 (unchanged on main since) and the slot of record r20.
 Figures are the flow's own at SS unless a line says otherwise.
