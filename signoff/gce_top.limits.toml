@@ -82,7 +82,7 @@ output_ns = [0.0, 2.0]
 figure = "bench_pixels_per_cycle"
 min = 12.0
 
-# die outline fixed at RTL freeze: 639.36 x 336.96 um
+# die outline fixed at RTL freeze (commit 303edc9): 639.36 x 328.32 um
 [[goal]]
 figure = "die_area_um2"
-max = 215439.0
+max = 209915.0
