@@ -299,3 +299,38 @@ Faults in the built design that a run found after the reviews above.
        row F1's landing entries, and it is not adopted yet.
      - Global route of the top (records r33, r35, r36, r37)
      - open
+   * - F3
+     - With a 2-bit image number, a decoder four images ahead of a stalled
+       image (image 0's lower tile late on decoder 1, decoder 0 on to image
+       4) had its block of image 4 released as a block of the open image 0,
+       with wrong pixels from then on.
+     - critical
+     - Image numbers are 4 bits in ``decN_tuser``, the scoreboard compares
+       the whole number, and the delivery order forbids a block of image
+       ``k + 16`` before image ``k`` has closed (commit 6899c8a).
+     - Bench runs ``alias_rows``, ``alias_tiles`` and ``open_order``
+       (record r38)
+     - pass (6899c8a)
+   * - F4
+     - A late block outside the canvas of image 0, after image 3 had opened,
+       opened a new image 0 that had no blocks and never closed, so no
+       commit could be applied until a core reset.
+     - critical
+     - A block outside the canvas never opens an image (commit 6899c8a).
+     - Bench run ``late_outside`` (record r38)
+     - pass (6899c8a)
+   * - F5
+     - Found by a review of the change for rows F3 and F4. Grid 2 x 1,
+       tiles 256 x 32, canvas 320 x 32, ``rgba1`` held low: image 0's block
+       (0, 4) completes and image 0 closes while its pixels and its left
+       seam stay in slot 4, images 2 and 3 open and close, and image 4's
+       block (0, 3) stores a seam in slot 4 under the same 2-bit tag. The
+       store merges the two (24 wrong pixels in image 0), frees both when
+       image 0's block ends, and image 4's block (0, 4) then waits for good.
+     - critical
+     - The scoreboard keeps the low two bits of every block released and
+       not yet freed, and an image opens only when none of them equals its
+       own, so image ``k + 4`` waits until every block of image ``k`` has
+       left its slot.
+     - Bench run ``seam_alias`` (record r38)
+     - pass

@@ -461,9 +461,13 @@ Beat fields
      - 1 on the last beat of an output block
 
 ``n`` is at least 2 and always even. Bytes outside ``rgbaM_tkeep`` carry no
-meaning. Pixel ``k`` of a beat sits at (``x + k``, ``y``). The two open
-images are consecutive (section Release rule, Images), so the low two bits
-of the number name them.
+meaning. Pixel ``k`` of a beat sits at (``x + k``, ``y``). An image opens
+only once every block of the image four numbers before it has sent its last
+pixel from its slot (section Release rule, Images), and a slot sends its
+blocks in release order, so the beats of one TID that carry the same low two
+bits belong to one image until its last block has left. Beats of the older
+image can still wait in the output registers while the newer image's beats
+leave on other TIDs.
 
 Pixel word
 ~~~~~~~~~~
@@ -564,10 +568,15 @@ Images
 ~~~~~~
 
 At most two images are open, and they are consecutive. A block of image
-``k`` that lies inside the canvas opens it when ``k`` is the next image
-number, fewer than two images are open and no configuration snapshot is
-pending in the core. Otherwise the block waits, so a block of image ``k + 2``
-waits for image ``k`` to close. A block that lies wholly outside the canvas
+``k`` that lies inside the canvas opens it when all of these hold:
+
+* ``k`` is the next image number
+* image ``k - 2`` has closed
+* every block of image ``k - 4`` is complete and has sent its last pixel
+  from its slot, since the slots name an image by the number's low two bits
+* no configuration snapshot is pending in the core
+
+Otherwise the block waits. A block that lies wholly outside the canvas
 never opens an image (section Image geometry, Blocks). The engine compares all
 four bits of the image number when it decides whether an offered block belongs
 to an open image, opens the next image or waits, and in the tile edge
@@ -1052,7 +1061,8 @@ locations travels in ``blk_tuser``, so the eight copies are identical. A slot
 sees only the low two bits of the image number. Its seam tags name an image
 by those two bits and its neighbour-line entries by the lowest. This is safe
 because only blocks of the two open images, which are consecutive, are
-released.
+released, and an image opens only once no slot holds a block of the image
+four numbers before it (section Release rule, Images).
 
 Block descriptor
 ~~~~~~~~~~~~~~~~

@@ -75,6 +75,7 @@ module gce_scoreboard
   logic [DECODERS-1:0] image_ready;
   logic               open_request;
   logic [CTX-1:0]     ctx_close;
+  logic [3:0]         number_held;
 
   always_comb begin
     open_request = 1'b0;
@@ -100,7 +101,7 @@ module gce_scoreboard
           ctx_open[c] <= 1'b0;
         end
       end
-      if (open_request && open_allowed && !ctx_open[next_image[0]]) begin
+      if (open_request && open_allowed && !ctx_open[next_image[0]] && !number_held[next_image[1:0]]) begin
         ctx_open[next_image[0]] <= 1'b1;
         ctx_image[next_image[0]] <= next_image;
         next_image <= next_image + 1'b1;
@@ -117,6 +118,7 @@ module gce_scoreboard
   logic [SLOTS-1:0][1:0] entry_done;
   logic [SLOTS-1:0][1:0] entry_finished;
   logic [SLOTS-1:0][1:0] entry_ctx;
+  logic [SLOTS-1:0][1:0] entry_number_high;
   logic [SLOTS-1:0][1:0][ROW_W-1:0] entry_row;
   logic [SLOTS-1:0][1:0][2:0] entry_col_high;
   logic [SLOTS-1:0][1:0] entry_first_col;
@@ -477,10 +479,31 @@ module gce_scoreboard
     for (int s = 0; s < SLOTS; s++) begin
       if (grant_valid[s]) begin
         entry_ctx[s][write_pointer[s]] <= req_ctx[grant_decoder[s*2 +: 2]];
+        entry_number_high[s][write_pointer[s]] <= req_image[grant_decoder[s*2 +: 2]][1];
         entry_row[s][write_pointer[s]] <= req_row[grant_decoder[s*2 +: 2]];
         entry_col_high[s][write_pointer[s]] <= req_col[grant_decoder[s*2 +: 2]][5:3];
         entry_first_col[s][write_pointer[s]] <= req_first_col[grant_decoder[s*2 +: 2]];
         entry_last_row[s][write_pointer[s]] <= req_last_row[grant_decoder[s*2 +: 2]];
+      end
+    end
+  end
+
+  // low two bits of the numbers still held in a slot. the slots name an image by
+  // those bits only, so image k + 4 opens only once every block of image k has
+  // completed and sent its last pixel; until then its seams can still sit in a
+  // seam store under the same tag. registered: a release only ever adds a number
+  // of an open image, never the next one, so the copy is late only in freeing
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      number_held <= '0;
+    end else begin
+      number_held <= '0;
+      for (int s = 0; s < SLOTS; s++) begin
+        for (int e = 0; e < 2; e++) begin
+          if (entry_valid[s][e]) begin
+            number_held[{entry_number_high[s][e], entry_ctx[s][e]}] <= 1'b1;
+          end
+        end
       end
     end
   end

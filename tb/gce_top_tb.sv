@@ -629,10 +629,20 @@ module gce_top_tb #(
   // output checking
 
   // output TUSER carries the low two bits of the image number
-  function automatic int find_image(int tag);
+  // a beat names its image by the low two bits only, so among the images in flight with
+  // that number take the oldest whose block at this slot and origin has not started
+  function automatic int find_image(int tag, int slot = -1, int x = -1, int y = -1);
+    config_t c;
     for (int n = image_oldest; n < image_count; n++)
-      if (!image_dead[n] && image_out_left[n] != 0 && image_tag[n] % 4 == tag)
-        return n;
+      if (!image_dead[n] && image_out_left[n] != 0 && image_tag[n] % 4 == tag) begin
+        if (slot < 0)
+          return n;
+        c = configs[image_cfg[n]];
+        for (int k = slot; k < out_cols(c); k += 8)
+          for (int r = 0; r < out_rows(c); r++)
+            if (out_block_rect(c, 0, k).x0 == x && out_block_rect(c, r, 0).y0 == y && block_state[n][r * 64 + k] == 0)
+              return n;
+      end
     return -1;
   endfunction
 
@@ -650,7 +660,7 @@ module gce_top_tb #(
     int in_flight;
     config_t c;
     rect_t o;
-    n = find_image(tag);
+    n = find_image(tag, slot, x, y);
     if (n < 0) begin
       fail($sformatf("rgba%0d slot %0d: beat of image number %0d (low two bits) at (%0d,%0d) with no such image in flight",
                      p, slot, tag, x, y));
@@ -1989,6 +1999,46 @@ module gce_top_tb #(
     wait_done("alias_tiles");
   endtask
 
+
+  // a block of image 0 in slot 4 still sends pixels (rgba1 held) when image 4 could
+  // release its block (0,3) into slot 3, whose seam for block (0,4) carries the same
+  // low two bits as image 0's seam still held in slot 4's store
+  task automatic test_seam_alias();
+    int cfg;
+    int n [5];
+    cfg = add_config(grid_config(0, 0, 0, 2, 1, 256, 32, 320, 32));
+    commit_config(cfg);
+    stall_limit = 20000;
+    for (int i = 0; i < 5; i++)
+      n[i] = add_image(cfg, 0);
+    queue_tile(0, n[0], 0, 0, 0);
+    queue_tile(0, n[4], 0, 0, 0);
+    queue_tile(1, n[0], 0, 1, HELD);
+    queue_tile(1, n[4], 0, 1, 0);
+    for (int i = 1; i < 4; i++) begin
+      queue_tile(2, n[i], 0, 0, 0);
+      queue_tile(3, n[i], 0, 1, 0);
+    end
+    `BENCH_WAIT(image_out_left[n[1]] == 0)
+    $display("image 1 out at cycle %0d; rgba1 held low, image 0's right tile let go", cycle);
+    ready_low[1] = 1;
+    dec_jobs[1][0].start = 0;
+    `BENCH_WAIT(image_in_left[n[2]] == 0)
+    begin
+      longint held;
+      held = cycle;
+      while (!block_loaded[n[4]][3] && cycle - held < 6000)
+        @(posedge core_clk);
+    end
+    if (block_loaded[n[4]][3] && image_out_left[n[0]] != 0)
+      fail("image 4's block (0,3) loaded while a block of image 0 was still in a slot");
+    $display("image 4 block (0,3) %s at cycle %0d with %0d pixels of image 0 still to leave",
+             block_loaded[n[4]][3] ? "loaded" : "held", cycle, image_out_left[n[0]]);
+    wait_cycles(200);
+    ready_low[1] = 0;
+    wait_done("seam_alias");
+  endtask
+
   // one-block images, with image 0 late and image 4 offered first from the fourth decoder
   task automatic test_open_order();
     int cfg;
@@ -2189,6 +2239,7 @@ module gce_top_tb #(
         "alias_tiles": test_alias_tiles();
         "late_outside": test_late_outside();
         "open_order": test_open_order();
+        "seam_alias": test_seam_alias();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
     end
