@@ -78,14 +78,17 @@ module gce_land
   end
 
 `ifndef SYNTHESIS
-  // buffer bounds, and the descriptor held from a block's first beat to its last
+  // buffer bounds, and the descriptor held from a block's first beat to its last,
+  // once a reset has acted
+  bit                    reset_seen = 1'b0;
   logic                  check_inside;
   logic [BLK_USER_W-1:0] check_user;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      reset_seen <= 1'b1;
       check_inside <= 1'b0;
-    end else begin
+    end else if (reset_seen) begin
       assert (count <= COUNT_W'(DEPTH))
         else $error("gce_land: %0d beats held, more than %0d", count, DEPTH);
       assert (!(push && (count == COUNT_W'(DEPTH)) && !pop))

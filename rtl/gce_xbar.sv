@@ -100,10 +100,19 @@ module gce_xbar
   end
 
 `ifndef SYNTHESIS
-  // credits, beats held and credits on their way back add up to the depth
+  // credits, beats held and credits on their way back add up to the depth, once a
+  // reset has acted: before it the registers hold whatever they powered up with
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   for (genvar s = 0; s < SLOTS; s++) begin : g_check
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n && reset_seen) begin
         assert (int'(credit[s]) + int'(g_land[s].u_land.count) + int'(credit_return[s]) == LAND_DEPTH)
           else $error("gce_xbar: slot %0d has %0d credits, %0d beats held and %0d returning", s, credit[s],
                       g_land[s].u_land.count, credit_return[s]);
