@@ -507,3 +507,23 @@ global router's. DRC is not counted before routing.
      - global route total 473, 149 markers (first call); no marker after the incremental route
      - not routed
      - 639.36 x 336.96 um, 62,379 cells at synthesis, 83,652 at the end of the stage, 76.98%
+   * - r38
+     - gce_slot
+     - ee90e97 (slot RTL and netlist of record r20), the flow of daab7a0, from an empty build folder
+     - synthesis to GDS (3 h 0 min on 8 threads), hold ECO on 40 register inputs and its detailed route
+     - +10.0 (end of the global-route stage)
+     - 0 (end of the global-route stage)
+     - -3.0 (end of the global-route stage)
+     - not read
+     - detailed route 14,544 to 0; ECO route 14,719 to 0
+     - 146.88 x 129.6 um, 56.46% placed, 54,945 cells at the final stage
+   * - r38
+     - gce_top
+     - cb76272 (4-bit image numbers and the held-number open rule), the flow of daab7a0, the slot of this record
+     - synthesis to the global-route stage
+     - -48.9 (placement), -125.4 (tree), -246.0 (first global route), -255.5 (balanced)
+     - -118 (placement), -3,444 (tree), -78,034 (first global route)
+     - +10.6 (placement), -245.6 (tree), -221.6 (first global route)
+     - global route total 381 (first call)
+     - not routed
+     - 639.36 x 336.96 um, 60,578 cells at synthesis, 76,458 after the tree, 76.64%

@@ -12,43 +12,41 @@ partition `gce_slot` (six SRAMs each, 48 in all), and AHB-Lite registers on a
 
 ![routed top, record r22](runs/pictures/gce_top_final.png)
 
-The design is not signed off. The slot `gce_slot` is signed off on the
-current RTL: SIGNOFF PASS, 27 checks (record r20); setup +5.2 ps and hold
-+1.2 ps (SS), +5.2 ps (FF). The last sign-off of the top `gce_top` (record
-r22, RTL a48ab4d) passed 22 checks, DRC, LVS, routing and equivalence among
+The design is not signed off. Commits 6899c8a and cb76272 change the top's
+RTL after freeze for four failing runs of the top testbench (record r38):
+decoders name an image by a 4-bit number, so `decN_tuser` is 21 bits, a
+block outside the canvas no longer opens an image, and an image opens only
+once no slot holds a block of the image four numbers before it. The slot's
+RTL and netlist are unchanged. Both levels were rebuilt from an empty build
+folder on that RTL (record r38). The slot was routed again with its hold
+ECO; its sign-off on this rebuild is given in the table below, and its last
+full SIGNOFF PASS is that of record r20 on the same netlist and flow. The
+top reached its global-route stage in record r38 and has not been routed in
+detail or signed off; its last sign-off is that of record r22 (RTL
+a48ab4d), which passed 22 checks, DRC, LVS, routing and equivalence among
 them, and missed setup by 161.7 ps at SS, hold by 19.1 ps at FF, and its
-slew, clock and IR limits. Records r23 to r33 traced each of those misses to
-its cause and changed the RTL, the floorplan and the flow for it; the top
-built on them has not been routed in detail or signed off, and release 1.0
-has not been cut.
+slew, clock and IR limits. Release 1.0 has not been cut.
 
-Record r34 took the failing paths of the top's global route apart and
-dropped the tree stage's hold repair, whose cells padded the worst setup
-paths (-157.5 ps with them, -84.0 ps without, runs E and G). Run E's
-detailed route stalled at 286 violations where its global route had left a
-total overflow of 2,767 in the spine. Record r36 grows the spine a second
-step, to 69.12 um, from the die's empty south margin: the trial route's
-worst cut falls to M4 67.4% (from 73.3%), the global route's first call
-overflows by 287 to 347 (from 2,554) and leaves no marker after its
-incremental route. Setup at the end of the global-route stage varies from
-run to run on clock-gate enables and landing entries that cross the spine
-(-83.6 ps in run V1, -141.9 ps in run V2, whose floorplan is the committed
-one); run V2's detailed route had started when this README was written.
-Record r37 kept the pixel slices off clock gates and grouped the gates in
-pairs in the tree (run V4): the registers' clock spread fell from 100 to
-57 ps, but the stage ended at -148.0 ps on the landing entries (TNS
--55,313 ps), and those changes are not adopted yet. Record r35's register stages along the
-spine (design review, rows F1 and F2) overflowed the old spine by 40,505
-and the new one by 4,924, and were not adopted. See section What is open.
+Records r23 to r37 traced the misses of record r22 to their causes and
+changed the RTL, the floorplan and the flow for them. The spine is 69.12 um
+(record r36), where the global route's first call overflows by a few
+hundred and leaves no marker after its incremental route. Setup at the end
+of the global-route stage varies from run to run on clock-gate enables and
+landing entries that cross the spine in one cycle (-83.6 ps and -141.9 ps
+in runs V1 and V2 of record r36, -148.0 ps in run V4 of record r37; design
+review, rows F1 and F2). See section What is open.
 
-RTL freeze: commit 303edc9 (2026-12-25). The die outline that the floorplan
-needs is 639.36 x 336.96 um (215,439 um2): four slot columns of 146.88 um with
+RTL freeze: commit 303edc9 (2026-12-25). The outline at the freeze, which
+is the specification's die-area goal, is 639.36 x 328.32 um (209,915 um2,
+spine 51.84 um). The top as built is 639.36 x 336.96 um (215,439 um2) and
+misses that goal by 5,524 um2, a miss listed in signoff/pending. It holds four slot columns of 146.88 um with
 6.912 um channels and 15.552 um strips, two slot rows of 129.6 um with a
 69.12 um spine and an 8.64 um north margin, the south row on the die's south
 edge. The spine grew two steps from 51.84 um by the rule of *Beverley-GCE
 specification*, section Spine, each after the global route of the top
-overflowed in it (records r10 and r11; records r34 and r36, the second
-within the frozen die from the south margin, which held nothing). At that outline the slot
+overflowed in it: to 60.48 um with the die 8.64 um taller (records r10 and
+r11, commit 6346819), then to 69.12 um inside that die from its south
+margin, which held nothing (records r34 and r36). At that outline the slot
 starts at 55.3% utilization and ends at 63.4% after routing (r14), and the top
 is 74.6% full at placement with its eight slots (r13) and 75.4% routed (r22). After freeze an RTL
 change needs a reason from a report, a review or a failing test. Since the
@@ -67,8 +65,13 @@ slice beside each slot's pixel output (c78a7cc, record r23's congestion). Commit
 8d09f86 gives the port enable a copy for each edge and loads the packers'
 entries whenever the packer is ready, for two paths of record r29's run H
 after the tree (a register driving ports on both edges; a slot's pixel-slice
-valid into the packers' clock-gate enables, -30.7 ps). The slot's RTL is
-unchanged.
+valid into the packers' clock-gate enables, -30.7 ps). Commit 6899c8a
+mends two faults that legal traffic showed, for three runs of the top
+testbench that fail without it (record r38): decoders name an image by a
+4-bit number, so `decN_tuser` is 21 bits, and a block outside the canvas no
+longer opens an image. The slot's RTL and netlist are unchanged. No ECO
+script or patch of an earlier layout is kept; the flow's own ECO stages run
+on every rebuild.
 
 ## Targets
 
@@ -82,12 +85,13 @@ unchanged.
 | Top hold at FF | slack at least 0 | -19.1 ps (11 endpoints: AHB inputs into `u_regs.u_ahb`, `u_slot1/blk_tdata` at -2.5 ps) at sign-off | r22, sign-off | a48ab4d, flow 9ed8905 |
 | Top placed slack (issue aim) | no worse than -45 ps | at the 69.12 um spine, end of the global-route stage: -141.9 ps (TNS -61,444 ps, hold -12.3 ps; r36 run V2, the committed flow) and -83.6 ps (TNS -4,274 ps; r36 run V1, the south row off the tracks); -46.8 ps at placement and -31.2 ps after the tree (run V2); at 60.48 um the stage ended at -84.0 ps (TNS -19,132 ps; r34 run G) | r36, r34 | 8d09f86, flow of daab7a0 |
 | Slot starting utilization | 56% | 55.3% at floorplan, 63.4% routed | r06, r20 (own script) | ce15c54 |
+| Die area of the top | at most 209,915 um2 (the outline at the RTL freeze) | 215,439 um2 (639.36 x 336.96 um), missed; the spine grew after the freeze (pending) | r11, r36, floorplan | 6346819, fe310e7 |
 | Channels between slots | at most 8 um | 6.912 um, all six | r22, `make own-channels` on the routed top | a48ab4d |
 | SLVT share, slot | at most 32% of cells | 6.01% routed | r20, `scripts/slvt_share.tcl` | ce15c54 |
 | SLVT share, top | at most 32% of cells | 6.48% routed, after the ECO | r22, `scripts/slvt_share.tcl` | a48ab4d, flow 9ed8905 |
 | Spine congestion (review R10) | M4 and M6 under 70% | passes at the 69.12 um spine: M4 67.4%, M6 59.8% at the worst cuts of the placed top's trial route, total overflow 180; the flow's global route overflows by 347 at its first call and leaves no marker after its incremental route (r36 run V1); at 60.48 um M4 73.3% (r31 run T) and a global-route overflow of 2,544 to 2,767 (r31 to r34) | r36, `make flow-congestion-gce_top` and the global-route stage | 8d09f86, flow of r36 |
 | Slot cells, synthesis | 44,000 (plan's estimate 26,000 corrected at first synthesis), at most 88,000 | 42,017 cells with buffers | r20, sign-off size | ce15c54 |
-| Top's own cells, synthesis | 45,000 (plan's estimate 15,000 corrected at first synthesis), at most 90,000 | 60,389 cells with buffers, 14,691 flops (60,440 at c78a7cc, 48,644 at 303edc9); 81,705 after the tree stage (r30 run K2), 83,656 with the scoreboard's band (run Q) | r30 run K2, synthesis | 8d09f86 |
+| Top's own cells, synthesis | 45,000 (plan's estimate 15,000 corrected at first synthesis), at most 90,000 | 60,578 cells with buffers, 14,735 flops (60,389 at 8d09f86, 48,644 at 303edc9) | r38, synthesis | cb76272 |
 | Static IR drop, slot | at most 1.0% (of the 3% per rail) | 0.680% on the worse rail (estimate: typical-only SRAM views) | r20, sign-off | ce15c54, flow 45c04e6 |
 | Static IR drop, top | at most 2.0% | sign-off: VDD 2.55%, VSS 2.41% at the slots' current points (r22); on the new grid with slot M7 straps, by the same analysis on r22's placement: VDD 1.13%, VSS 0.97%, not yet signed off (all estimates: typical-only SRAM views) | r22 sign-off; r25 | a48ab4d; grid a4fe5cd |
 | Port budgets and flat timing, eight contexts | met | func: setup -306.5 ps (SS) and -75.2 ps (TT), hold -48.9 ps (FF) and -19.2 ps (TT), on the slots' ready into clock-gate enables and on `u_xbar` into `u_slot1`'s input skid register; shift SS passes; on run K2's tree stage before routing (r30, placement estimate, func only): setup -62.7 ps at SS (the top's own func-mode `scan_out[8]`; crossbar selects into landing entries -53.2 ps), hold -11.0 ps at SS and -55.8 ps at FF (r29 run H: -51.5, -13.0, -50.0) | r22, `make own-flat-timing`; r30, r29 | a48ab4d, flow 9ed8905; 8d09f86, flow 7dcb29a |
@@ -103,9 +107,12 @@ the SRAMs' typical-only views and are estimates.
 ## What is open
 
 - The top is not routed on the current RTL and flow; the routed top of record
-  r22 is the latest sign-off. At the 69.12 um spine the global route leaves
-  no congestion marker, and the global-route stage ends at -141.9 ps (TNS
-  -61,444 ps, hold -12.3 ps) on the committed flow (record r36, run V2). Its
+  r22 is the latest sign-off. The rebuild of record r38 on commit cb76272
+  reached the global-route stage (first call overflow 381); run V2 of record
+  r36, on the RTL before the change, ended that stage at -141.9 ps (TNS
+  -61,444 ps, hold -12.3 ps) and its detailed route converged to no
+  violation, but the session's runs ended before its ECO and sign-off, and
+  that database is gone. Its
   worst classes cross the spine in one cycle and move with the placement
   from run to run: clock-gate enables (a crossbar select into a landing
   buffer's gate in run V2, the gather's pick into a pixel slice's gate in
@@ -117,7 +124,7 @@ the SRAMs' typical-only views and are estimates.
   grouping of clock gates leaves a gate's branch one latency buffer later
   than the registers that launch into it, and 1,693 of the hold misses at
   FF are scan hops between chain neighbours on different branches (record
-  r37). Open, in order: the detailed route of run V2 (started), its ECO and
+  r37). Open, in order: the top's detailed route on the current RTL, its ECO and
   sign-off, flat timing, scan shift and the own targets; then row F1's
   register stage where a path crosses more than one column, clock-gate
   enables from a register within one hop, record r37's gate grouping,
@@ -151,6 +158,13 @@ the SRAMs' typical-only views and are estimates.
   top's final stage now equals sign-off on the routed top (4cc077c); the
   slot's final stage and its ECO still time without reading their
   extraction back, which waits for the next slot rebuild.
+- The tile-edge rendezvous compares all four bits of the image number, and
+  a mutant that cuts the compare to two bits survives every bench run:
+  with four decoders no legal traffic offers a block of image k + 4 while
+  image k's edge block waits for its partner (record r38).
+- The DISCARD state's wait for a pending snapshot, which holds a block
+  outside the canvas, is not covered by the bench; it needs decoders running
+  while COMMIT_PENDING is 1, which the interface forbids.
 - One bench mutant survives, a bit of the seam store's skid register stuck
   at 0; the skid only fills when a header arrives at a full store, which the
   store's credits never allow, so no test at the ports can see it.
