@@ -184,6 +184,12 @@ The top ran by make from synthesis on commit cb76272 (``FLOW_THREADS=6``).
      - 
      - 77,590
 
+The placed top's trial route (``make flow-congestion-gce_top``) reads M4 at
+66.9% and M6 at 60.0% of the spine's tracks at their worst cuts, under the
+70% of *Beverley-GCE specification*, section Spine (run V1 of record r36:
+67.4% and 59.8%). The placement is in
+``runs/pictures/gce_top_place_r38.png``.
+
 After the tree the worst paths run from a gather pixel slice's valid
 (``u_gather.g_pack[0].u_slot_slice.out_valid``) into clock-gate enables
 (-125.4 ps), the class of design review row F2; run V2 of record r36 had

@@ -89,7 +89,7 @@ on every rebuild.
 | Channels between slots | at most 8 um | 6.912 um, all six | r22, `make own-channels` on the routed top | a48ab4d |
 | SLVT share, slot | at most 32% of cells | 6.01% routed | r20, `scripts/slvt_share.tcl` | ce15c54 |
 | SLVT share, top | at most 32% of cells | 6.48% routed, after the ECO | r22, `scripts/slvt_share.tcl` | a48ab4d, flow 9ed8905 |
-| Spine congestion (review R10) | M4 and M6 under 70% | passes at the 69.12 um spine: M4 67.4%, M6 59.8% at the worst cuts of the placed top's trial route, total overflow 180; the flow's global route overflows by 347 at its first call and leaves no marker after its incremental route (r36 run V1); at 60.48 um M4 73.3% (r31 run T) and a global-route overflow of 2,544 to 2,767 (r31 to r34) | r36, `make flow-congestion-gce_top` and the global-route stage | 8d09f86, flow of r36 |
+| Spine congestion (review R10) | M4 and M6 under 70% | passes at the 69.12 um spine: M4 66.9%, M6 60.0% at the worst cuts of the placed top's trial route on cb76272 (r38); M4 67.4%, M6 59.8%, total overflow 180 on 8d09f86 (r36 run V1); the flow's global route overflows by 347 at its first call and leaves no marker after its incremental route (r36 run V1); at 60.48 um M4 73.3% (r31 run T) and a global-route overflow of 2,544 to 2,767 (r31 to r34) | r36, `make flow-congestion-gce_top` and the global-route stage | 8d09f86, flow of r36 |
 | Slot cells, synthesis | 44,000 (plan's estimate 26,000 corrected at first synthesis), at most 88,000 | 42,017 cells with buffers | r20, sign-off size | ce15c54 |
 | Top's own cells, synthesis | 45,000 (plan's estimate 15,000 corrected at first synthesis), at most 90,000 | 60,578 cells with buffers, 14,735 flops (60,389 at 8d09f86, 48,644 at 303edc9) | r38, synthesis | cb76272 |
 | Static IR drop, slot | at most 1.0% (of the 3% per rail) | 0.680% on the worse rail (estimate: typical-only SRAM views) | r20, sign-off | ce15c54, flow 45c04e6 |
