@@ -148,6 +148,19 @@ route 1 h 21 min (14,719, 1,755, 1,090, 34, 1, 1, 0). The slot netlist is
 the one of record r20 (42,017 cells, 8,373 flops); placement 56.46%, end of
 the global-route stage +10.0 ps and hold -3.0 ps (the flow's own figures).
 
+``signoff run signoff/gce_slot.toml -j 3`` on the rebuilt slot, with the
+RTL and bench of commit ee90e97, 50 minutes::
+
+    SIGNOFF PASS gce_slot: 29 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults
+
+Every figure equals record r20's: setup +5.2 ps at SS, hold +1.2 ps at SS
+(+9.7 ps at TT), clock-pin slew 52.02 ps, static IR drop 0.680% on VDD
+(estimate: typical-only SRAM views), power 44.69 mW, mutants 86.7% and
+control mutants 80% (four survivors in the slot's RTL: the corner entry
+compare of the upsampler, a seam-store valid bit under reset, one loader
+sample bit and the address generator's reset into the seam output valid).
+
 The top ran by make from synthesis on commit cb76272 (``FLOW_THREADS=6``).
 
 .. list-table::
