@@ -615,6 +615,10 @@ foreach clock $cts_balanced_clocks {
     balance_leaf_inputs $clock ss $cts_step_buffer $cts_step_delay $cts_balance_window $cts_balance_percentile 3
   }
 }
+# the steps under each clock gate go ahead of its clock pin (flow/gce_top/gate_steps.tcl)
+source flow/$block/gate_steps.tcl
+lift_gate_steps $cts_step_buffer tree
+detailed_placement
 
 # the slots' own insertion at the slow corner, midway between their views' shortest and
 # longest clock paths

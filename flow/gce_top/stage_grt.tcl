@@ -149,6 +149,15 @@ if {$phase eq "setup"} {
   foreach clock $cts_balanced_clocks {
     balance_routed_leaves $clock ss $cts_step_buffer $cts_step_delay $cts_balance_window $cts_balance_percentile $grt_balance_passes
   }
+  # the new steps under each clock gate go ahead of its clock pin (flow/gce_top/gate_steps.tcl),
+  # their nets routed incrementally as the balance's are
+  source flow/$block/gate_steps.tcl
+  estimate_parasitics -placement
+  global_route -start_incremental
+  detailed_placement
+  lift_gate_steps $cts_step_buffer routed
+  detailed_placement
+  global_route -end_incremental -allow_congestion
   estimate_parasitics -global_routing
   report_stage global_route_balanced
 
