@@ -57,6 +57,13 @@ what = "constant_output"
 names = ["rgba0_tid[2]"]
 reason = "rgba0 carries slots 0 to 3 and TID names the slot, so its bit 2 is always 0 (interface, section Beat fields)"
 
+# rgba1 carries slots 4 to 7, so every beat loads TID bit 2 as 1 into the merge's output
+# slices; these registers have no reset, and synthesis ties their outputs to that 1. In
+# both designs rgba1_tid[2] is then rgba1_tvalid, since a beat is loaded before valid rises
+[[retimed]]
+registers = ["u_gather.g_output[1].u_mid_slice.skid_data[286]", "u_gather.g_output[1].mid_data[286]", "u_gather.g_output[1].u_out_slice.skid_data[286]", "u_gather.g_output[1].out_data[286]"]
+reason = "synthesis replaces the registers of rgba1's TID bit 2, always loaded as 1 (interface, section Beat fields), by that constant"
+
 [[allow]]
 what = "unread_input"
 names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hburst[0]", "ahb_hburst[1]", "ahb_hburst[2]", "ahb_hprot[0]", "ahb_hprot[1]", "ahb_hprot[2]", "ahb_hprot[3]"]
