@@ -355,4 +355,4 @@ slot's flow or the top's tree, and another detailed route of the top.
 The routed top (``make build/flow/pictures/gce_top_final.png``, from this
 run's GDS):
 
-.. image:: pictures/gce_top_final.png
+.. image:: pictures/gce_top_final_r22.png

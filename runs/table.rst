@@ -527,3 +527,23 @@ global router's. DRC is not counted before routing.
      - global route total 381 (first call)
      - not routed
      - 639.36 x 336.96 um, 60,578 cells at synthesis, 76,458 after the tree, 76.64%
+   * - r39
+     - gce_top
+     - run S: 0361f44 (netlist of cb76272), the flow of daab7a0, the slot of record r38
+     - detailed route (1 h 29 min on 6 threads), setup ECO by threshold voltage (5,547 cells to SLVT), final, GDS; sign-off
+     - -240.4 (end of the global-route stage), -217.2 (routed, sign-off's parasitics), -201.0 (after the ECO; sign-off)
+     - -14,663 (end of the global-route stage), -4,891 (after the ECO; sign-off)
+     - -9.2 (end of the global-route stage), -10.5 at FF (sign-off)
+     - no marker after the incremental route
+     - detailed route 43,779 to 0; sign-off DRC 0 on 436 sampled windows, LVS passes
+     - 639.36 x 336.96 um, 86,118 cells, 77.1%
+   * - r39
+     - gce_top
+     - run G: f4d4f48 (clock gates' steps ahead of their clock pins), run S's netlist and placement
+     - tree to GDS by make: tree, global route, detailed route (1 h 30 min on 6 threads), setup ECO by threshold voltage (5,602 cells to SLVT), final, GDS
+     - -70.0 (tree), -290.8 (first global route), -254.1 (balanced, steps moved), -126.9 (end of the stage), -145.8 (routed, sign-off's parasitics), -111.9 (after the ECO)
+     - -2,778 (tree), -104,442 (first global route), -23,694 (end of the stage), -2,732 (after the ECO)
+     - -245.0 (tree), -227.9 (first global route), -20.5 (end of the stage), -4.3 at SS and -11.9 at FF (after the ECO)
+     - no marker after the incremental route
+     - detailed route 41,118 to 0; no sign-off DRC run
+     - 639.36 x 336.96 um, 83,397 cells at the end of the global-route stage, 76.99%

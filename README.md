@@ -10,7 +10,7 @@ AXI4-Stream outputs. It is one top level, `gce_top`, with eight copies of the
 partition `gce_slot` (six SRAMs each, 48 in all), and AHB-Lite registers on a
 400 MHz fabric clock.
 
-![routed top, record r22](runs/pictures/gce_top_final.png)
+![routed top, record r39 (run S)](runs/pictures/gce_top_final_r39.png)
 
 The design is not signed off. Commits 6899c8a and cb76272 change the top's
 RTL after freeze for four failing runs of the top testbench (record r38):
@@ -18,23 +18,31 @@ decoders name an image by a 4-bit number, so `decN_tuser` is 21 bits, a
 block outside the canvas no longer opens an image, and an image opens only
 once no slot holds a block of the image four numbers before it. The slot's
 RTL and netlist are unchanged. Both levels were rebuilt from an empty build
-folder on that RTL (record r38). The slot `gce_slot` is signed off on the
-rebuild: SIGNOFF PASS, 29 checks, with every figure equal to record r20's
-on the same netlist and flow (setup +5.2 ps and hold +1.2 ps at SS). The
-top reached its global-route stage in record r38 and has not been routed in
-detail or signed off; its last sign-off is that of record r22 (RTL
-a48ab4d), which passed 22 checks, DRC, LVS, routing and equivalence among
-them, and missed setup by 161.7 ps at SS, hold by 19.1 ps at FF, and its
-slew, clock and IR limits. Release 1.0 has not been cut.
+folder on that RTL (records r38 and r39). The slot `gce_slot` is signed off
+on the rebuild: SIGNOFF PASS, 29 checks, every figure equal to record r20's
+(setup +5.2 ps and hold +1.2 ps at SS). The top `gce_top` was routed in
+detail on the rebuild (run S of record r39, RTL 0361f44, flow of daab7a0)
+and its sign-off ends SIGNOFF OPEN: 24 checks pass, DRC, LVS, routing, RTL
+and equivalence, gate-level simulation and the IR drop (1.129%) among them,
+and the open items are all listed in signoff/pending. It misses setup by 201.0 ps at SS
+(123 endpoints), hold by 10.5 ps at FF (18 endpoints), and its slew,
+port-skew and clock-pin slew limits, and the die-area goal. The first full
+run failed on the RTL check (`rgba1_tid[2]`, whose always-1 registers
+synthesis replaces by a constant, now listed under `[[retimed]]`), on a
+stale pending row and on `runs/signoff.csv`, which held record r22's
+figures; the second, on the same layout, gave the verdict above. Flat timing of both levels (`make own-flat-timing`) reads setup -201.0 ps at SS and hold -10.5 ps at FF, and shows slot-boundary misses that the slot's views hide (-57.4 ps setup at SS, -8.4 ps hold at FF). Release
+1.0 has not been cut.
 
-Records r23 to r37 traced the misses of record r22 to their causes and
-changed the RTL, the floorplan and the flow for them. The spine is 69.12 um
-(record r36), where the global route's first call overflows by a few
-hundred and leaves no marker after its incremental route. Setup at the end
-of the global-route stage varies from run to run on clock-gate enables and
-landing entries that cross the spine in one cycle (-83.6 ps and -141.9 ps
-in runs V1 and V2 of record r36, -148.0 ps in run V4 of record r37; design
-review, rows F1 and F2). See section What is open.
+The worst class, clock-gate enables, had the leaf balance's step buffers
+below each gate, so that the gate was clocked up to 228 ps before its
+registers. Since commit f4d4f48 the flow moves them ahead of the gate's
+clock pin; on the same placement that took the end of the global-route
+stage from -240.4 ps to -126.9 ps (run G of record r39). Run G, built by that flow
+through GDS, ends its setup ECO at -111.9 ps (hold -11.9 ps at FF) on sign-off's
+parasitics; it has not had a full sign-off run. Records r23 to r37 traced the misses of record r22
+to their causes and changed the RTL, the floorplan and the flow for them;
+the classes that remain cross the spine in one cycle (*Beverley-GCE design
+review*, rows F1 and F2). See section What is open.
 
 RTL freeze: commit 303edc9 (2026-12-25). The outline at the freeze, which
 is the specification's die-area goal, is 639.36 x 328.32 um (209,915 um2,
@@ -48,7 +56,7 @@ overflowed in it: to 60.48 um with the die 8.64 um taller (records r10 and
 r11, commit 6346819), then to 69.12 um inside that die from its south
 margin, which held nothing (records r34 and r36). At that outline the slot
 starts at 55.3% utilization and ends at 63.4% after routing (r14), and the top
-is 74.6% full at placement with its eight slots (r13) and 75.4% routed (r22). After freeze an RTL
+is 75.8% full at placement with its eight slots (r38) and 77.1% routed (r39). After freeze an RTL
 change needs a reason from a report, a review or a failing test. Since the
 freeze two RTL changes have landed, neither with a change of function, both for
 the sign-off RTL check's report: commit ce15c54 packs two register arrays of
@@ -81,24 +89,24 @@ on every rebuild.
 | Slot setup at SS, 5% OCV, extracted | slack at least 0 | +5.2 ps (TT +103.5, FF +153.1) | r20, sign-off; the same in r38 | ce15c54, flow 45c04e6; ee90e97, flow daab7a0 |
 | Slot hold, SS, TT and FF, both modes | slack at least 0 | +1.2 ps at SS (TT +9.7, FF +5.2) | r20, sign-off; the same in r38 | ce15c54, flow 45c04e6; ee90e97, flow daab7a0 |
 | Slot port registers near the mean arrival | within 5% of the period | port skew 36.7 ps, passes | r20, sign-off | ce15c54, flow 45c04e6 |
-| Top setup at SS | slack at least 0 | -161.7 ps (15 endpoints: 8 decoder-slice clock-gate enables from `u_slot4/blk_tready`, 3 gather clock-gate enables, 4 registers) at sign-off after the threshold-voltage ECO (TNS -4,553 to -1,159 ps with 1,078 cells to SLVT); r16: -190.1 ps over 900 | r22, sign-off of the top routed by make on slot r20 | a48ab4d, flow 9ed8905 |
-| Top hold at FF | slack at least 0 | -19.1 ps (11 endpoints: AHB inputs into `u_regs.u_ahb`, `u_slot1/blk_tdata` at -2.5 ps) at sign-off | r22, sign-off | a48ab4d, flow 9ed8905 |
-| Top placed slack (issue aim) | no worse than -45 ps | at the 69.12 um spine, end of the global-route stage: -141.9 ps (TNS -61,444 ps, hold -12.3 ps; r36 run V2, the committed flow) and -83.6 ps (TNS -4,274 ps; r36 run V1, the south row off the tracks); -46.8 ps at placement and -31.2 ps after the tree (run V2); at 60.48 um the stage ended at -84.0 ps (TNS -19,132 ps; r34 run G) | r36, r34 | 8d09f86, flow of daab7a0 |
+| Top setup at SS | slack at least 0 | -201.0 ps over 123 endpoints (TNS -4.891 ns) at sign-off after the threshold-voltage ECO (5,547 cells to SLVT, TNS -37.3 to -4.9 ns): 34 clock-gate enables (slot 0's pixel slice, -201.0 ps), 34 merge output slices (-115.0 ps), 14 landing entries (-42.2 ps), 36 decoder west registers from an input port (-26.4 ps); TT -18.4 ps on one endpoint; record r22: -161.7 ps | r39 run S, sign-off | 0361f44 (netlist of cb76272), flow daab7a0 |
+| Top hold at FF | slack at least 0 | -10.5 ps over 18 endpoints (TNS -78.8 ps), the worst `ahb_hresetn` into the fabric reset register of `u_regs.u_ahb`; SS +5.7 ps, TT +6.2 ps | r39 run S, sign-off | 0361f44, flow daab7a0 |
+| Top placed slack (issue aim) | no worse than -45 ps | -48.9 ps at placement (r38); at the end of the global-route stage -240.4 ps (TNS -14,663 ps, hold -9.2 ps; r39 run S) and -126.9 ps with the clock gates' steps ahead of their clock pins (TNS -23,694 ps, hold -20.5 ps; r39 run G, same placement); r36 run V2: -141.9 ps | r38, r39 | cb76272; flow daab7a0 (S) and f4d4f48 (G) |
 | Slot starting utilization | 56% | 55.3% at floorplan, 63.4% routed | r06, r20 (own script) | ce15c54 |
 | Die area of the top | at most 209,915 um2 (the outline at the RTL freeze) | 215,439 um2 (639.36 x 336.96 um), missed; the spine grew after the freeze (pending) | r11, r36, floorplan | 6346819, fe310e7 |
-| Channels between slots | at most 8 um | 6.912 um, all six | r22, `make own-channels` on the routed top | a48ab4d |
+| Channels between slots | at most 8 um | 6.912 um, all six | r39 run S, `scripts/channels.tcl` on the routed top (the recipe of `make own-channels`) | 0361f44 |
 | SLVT share, slot | at most 32% of cells | 6.01% routed | r20, `scripts/slvt_share.tcl` | ce15c54 |
-| SLVT share, top | at most 32% of cells | 6.48% routed, after the ECO | r22, `scripts/slvt_share.tcl` | a48ab4d, flow 9ed8905 |
+| SLVT share, top | at most 32% of cells | 11.23% routed, after the ECO (9,673 of 86,118) | r39 run S, `scripts/slvt_share.tcl` | 0361f44, flow daab7a0 |
 | Spine congestion (review R10) | M4 and M6 under 70% | passes at the 69.12 um spine: M4 66.9%, M6 60.0% at the worst cuts of the placed top's trial route on cb76272 (r38); M4 67.4%, M6 59.8%, total overflow 180 on 8d09f86 (r36 run V1); the flow's global route overflows by 347 at its first call and leaves no marker after its incremental route (r36 run V1); at 60.48 um M4 73.3% (r31 run T) and a global-route overflow of 2,544 to 2,767 (r31 to r34) | r36, `make flow-congestion-gce_top` and the global-route stage | 8d09f86, flow of r36 |
 | Slot cells, synthesis | 44,000 (plan's estimate 26,000 corrected at first synthesis), at most 88,000 | 42,017 cells with buffers | r20, sign-off size | ce15c54 |
 | Top's own cells, synthesis | 45,000 (plan's estimate 15,000 corrected at first synthesis), at most 90,000 | 60,578 cells with buffers, 14,735 flops (60,389 at 8d09f86, 48,644 at 303edc9) | r38, synthesis | cb76272 |
 | Static IR drop, slot | at most 1.0% (of the 3% per rail) | 0.680% on the worse rail (estimate: typical-only SRAM views) | r20, sign-off | ce15c54, flow 45c04e6 |
-| Static IR drop, top | at most 2.0% | sign-off: VDD 2.55%, VSS 2.41% at the slots' current points (r22); on the new grid with slot M7 straps, by the same analysis on r22's placement: VDD 1.13%, VSS 0.97%, not yet signed off (all estimates: typical-only SRAM views) | r22 sign-off; r25 | a48ab4d; grid a4fe5cd |
-| Port budgets and flat timing, eight contexts | met | func: setup -306.5 ps (SS) and -75.2 ps (TT), hold -48.9 ps (FF) and -19.2 ps (TT), on the slots' ready into clock-gate enables and on `u_xbar` into `u_slot1`'s input skid register; shift SS passes; on run K2's tree stage before routing (r30, placement estimate, func only): setup -62.7 ps at SS (the top's own func-mode `scan_out[8]`; crossbar selects into landing entries -53.2 ps), hold -11.0 ps at SS and -55.8 ps at FF (r29 run H: -51.5, -13.0, -50.0) | r22, `make own-flat-timing`; r30, r29 | a48ab4d, flow 9ed8905; 8d09f86, flow 7dcb29a |
-| Clock-pin slew | at most 60 ps at TT (sign-off) | slot 52.02 ps, passes (r20); top 128.73 ps at a gather pack register on a gated branch over 120 um, 48 pins (r22; r16: 201.23 ps) | r20, r22, sign-off | ce15c54 (flow 45c04e6), a48ab4d (flow 9ed8905) |
+| Static IR drop, top | at most 2.0% | 1.129% (7.9 mV) at sign-off, passes (estimate: typical-only SRAM views); record r22 on the old grid: VDD 2.55%, VSS 2.41% | r39 run S, sign-off | 0361f44; grid a4fe5cd |
+| Port budgets and flat timing, eight contexts | met | func: setup -201.0 ps at SS (TNS -5,412.9 ps) and -18.4 ps at TT, +84.2 ps at FF; hold -10.5 ps at FF (TNS -219.4 ps), +4.4 ps at SS, +5.6 ps at TT; across the slots' boundaries setup -57.4 ps at SS (landing read index into slot 5's loader) and hold -8.4 ps at FF (slot 5's seam output into slot 6); shift: setup passes, hold -10.5 ps at FF; record r22 on the views without wires: setup -306.5 ps, hold -48.9 ps | r39 run S, `make own-flat-timing` | 0361f44, flow daab7a0 |
+| Clock-pin slew | at most 60 ps at TT (sign-off) | slot 52.02 ps, passes (r20, r38); top 103.72 ps on 17 pins, the worst a landing buffer's credit register (r39 run S; r22: 128.73 ps) | r20, r38, r39, sign-off | ce15c54 and ee90e97 (slot), 0361f44 (top) |
 | Bench mutants (all / control) | 85% / 70% | 96.7% / 100% (29 of 30 caught; the survivor, a seam-store skid bit, is not reachable from the ports) | sign-off `--only mutants` with the bench of this landing | 85cec11 RTL |
 | Coverage, lines and branches | 90% | 99.6% / 97.5% | sign-off `--only coverage` | 85cec11 |
-| Scan shift through every chain | every chain shifts | slot routed: 2 chains, 8,373 flops pass (r20, Icarus); top routed: 10 chains, 77,516 flops pass (r22, Verilator, slot r20) | `make scan-shift-slot`, `make scan-shift-top` | ce15c54, a48ab4d |
+| Scan shift through every chain | every chain shifts | slot routed: 2 chains, 8,373 flops pass (r20, Icarus); top routed: 10 chains, 81,705 flops pass (r39 run S, Verilator, 275 s, slot of r38) | `make scan-shift-slot`, `make scan-shift-top SCAN_STAGE=final` | ce15c54, 0361f44 |
 | Four-state reset simulation | no unknown control output | passes (every control output known from 6,216 ps); it could not run from 303edc9 until the bitwise multiplexers were mapped | `make fourstate` | c78a7cc |
 
 Figures of paths that touch the SRAMs, and the SRAMs' share of power, rest on
@@ -106,33 +114,31 @@ the SRAMs' typical-only views and are estimates.
 
 ## What is open
 
-- The top is not routed on the current RTL and flow; the routed top of record
-  r22 is the latest sign-off. The rebuild of record r38 on commit cb76272
-  reached the global-route stage (first call overflow 381); run V2 of record
-  r36, on the RTL before the change, ended that stage at -141.9 ps (TNS
-  -61,444 ps, hold -12.3 ps) and its detailed route converged to no
-  violation, but the session's runs ended before its ECO and sign-off, and
-  that database is gone. Its
-  worst classes cross the spine in one cycle and move with the placement
-  from run to run: clock-gate enables (a crossbar select into a landing
-  buffer's gate in run V2, the gather's pick into a pixel slice's gate in
-  run V1; design review row F2), the landing entries of the third and
-  fourth columns (row F1, -37.6 to -171.9 ps in runs V1, V2 and V4), the
-  gather's middle slices, where the hold repair of run V1 put its cells on
-  a launching register's output that a short hold path and a long setup
-  path share, and the release loop (-36.9 ps in run V1). The tree builder's
-  grouping of clock gates leaves a gate's branch one latency buffer later
-  than the registers that launch into it, and 1,693 of the hold misses at
-  FF are scan hops between chain neighbours on different branches (record
-  r37). Open, in order: the top's detailed route on the current RTL, its ECO and
-  sign-off, flat timing, scan shift and the own targets; then row F1's
-  register stage where a path crosses more than one column, clock-gate
-  enables from a register within one hop, record r37's gate grouping,
-  scan stitching by clock branch, and hold cells on the short path's own
-  branch. Not adopted: the scoreboard's band (record r30), two
+- The top (record r39, run S) misses setup at SS by 201.0 ps, hold at FF by
+  10.5 ps, and its slew, port-skew and clock-pin slew limits (pending rows
+  `gce_top:slack`, `gce_top:electrical`, `gce_top:clocks`); flat timing
+  fails as listed in the targets. Its worst class, the clock-gate enables,
+  lost the leaf balance's steps below each gate; the flow moves them ahead of
+  the gate's clock pin since commit f4d4f48 (run G: -126.9 ps against
+  -240.4 ps at the end of the global-route stage), and run G, built by that
+  flow, ends its ECO at -111.9 ps; its full sign-off is the next. The classes that remain cross the spine in one cycle
+  and move with the placement from run to run: the merge's output slices
+  from its pick (-115.0 ps), the landing entries of the third and fourth
+  columns (design review row F1), the decoders' west registers from their
+  input ports, and gate enables whose gate's own subtree (about 70 ps)
+  still stands against them (row F2). Open, in order: a sign-off of the top
+  built by the current flow, then row F1's register stage where a path
+  crosses more than one column, clock-gate enables from a register within
+  one hop, scan stitching by clock branch, and hold cells on the short
+  path's own branch. Not adopted: the scoreboard's band (record r30), two
   crossbar-select changes and the centre band (record r31), a placement
   density of 0.45 (record r32), the spine's stages of record r35 (on both
   spines), and record r37's two changes, pending row F1.
+- The top's first full sign-off run of record r39 failed on `rtl`, `ir` and
+  `record`; each is mended in the configuration, the pending list and
+  `runs/signoff.csv`, and the second run on the same layout ended SIGNOFF
+  OPEN. The RTL check's pass rests on random runs for 11 of 47,105 compare
+  points (`rgba1_tid[2]` and what lies behind it).
 - The slot's constraints still load every output with 5 fF and drive every
   input with a BUFx4. Record r27 measured the top's loads and transitions by
   interface on record r22, but with the slot views that lacked wires, so the
