@@ -906,7 +906,9 @@ or the order is free as stated.
    * - COMMIT is written while ``COMMIT_PENDING`` is 1
      - The write is ignored. Register writes made meanwhile are not in the
        pending snapshot and need another commit after ``COMMIT_PENDING``
-       clears.
+       clears. A COMMIT write whose data phase falls in the ``fabric_clk``
+       cycle in which ``COMMIT_PENDING`` clears is taken as a new commit, so
+       the bit stays 1.
    * - A block of a new image is offered while a snapshot is pending
      - The image does not open until the snapshot has been applied.
    * - A block of a third image is offered while two are open
