@@ -66,7 +66,8 @@
       "+test=order",
       "+test=reset_mid",
       "+test=reset_min",
-      "+test=registers"
+      "+test=registers",
+      "+test=reset_seam,wide_corner,seam_store"
     ]
   },
   "spec": "doc/specification.rst",

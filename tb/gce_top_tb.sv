@@ -28,6 +28,12 @@ module gce_top_tb #(
   localparam int BANKS = 2;
   localparam int PRE_RELEASE_BEATS = 3;
 
+  // a core reset this many cycles after the first Cb beat of a 16x16 block is taken reaches
+  // slot 0 in the middle of its burst of eight Cb seam words, or of the last seven Cr words.
+  // both follow the latency of the load path, so a change there moves them
+  localparam int SEAM_CB_DELAY = 28;
+  localparam int SEAM_CR_DELAY = 92;
+
   // a commit on an idle engine clears within 15 fabric cycles of the write, read here in steps of two
   localparam int COMMIT_BOUND = 16;
   localparam int DEC_USER_W = 17 + IMAGE_BITS;
@@ -2115,6 +2121,77 @@ module gce_top_tb #(
     wait_done("image after the commit");
   endtask
 
+  // true once the decoder of block (0,0) of image n has had more than k beats taken
+  function automatic bit first_block_past(int n, int k);
+    for (int d = 0; d < 4; d++)
+      if (dec_busy[d] && dec_job[d].image == n && decoder_block_index(d) == 0 && dec_beat[d] > k)
+        return 1;
+    return 0;
+  endfunction
+
+  // slot 0 sends the seam of block (0,0) to slot 1 while it takes the chroma beats, with the
+  // eight Cb words in a row and the last seven Cr words in a row. a core reset lands in each
+  // of these bursts, and the image after it must still come out whole and right
+  task automatic test_reset_seam();
+    int cfg;
+    int n;
+    int delays [2];
+    delays = '{SEAM_CB_DELAY, SEAM_CR_DELAY};
+    cfg = add_config(grid_config(0, 0, 1, 2, 1, 16, 16, 32, 16));
+    commit_config(cfg);
+    ready_low = '{0, 0};
+    ready_pct = '{100, 100};
+    dec_pause_pct = '{0, 0, 0, 0};
+    foreach (delays[i]) begin
+      n = new_image(cfg, 0);
+      `BENCH_WAIT(first_block_past(n, 255))
+      wait_cycles(delays[i]);
+      core_reset(4, 300);
+      core_reset_bookkeeping();
+      void'(new_image(cfg, 0));
+      wait_done($sformatf("image after a core reset %0d cycles past the first Cb beat", delays[i]));
+    end
+  endtask
+
+  // the corner sample for the block below is kept by image parity and by group of eight
+  // columns. an odd image of 17 output columns and two rows reaches the group of columns
+  // 16 to 23
+  task automatic test_wide_corner();
+    int pair_cfg;
+    int wide_cfg;
+    pair_cfg = add_config(grid_config(0, 0, 1, 2, 1, 16, 16, 32, 16));
+    wide_cfg = add_config(grid_config(1, 0, 0, 2, 2, 16, 288, 32, 544));
+    ready_low = '{0, 0};
+    ready_pct = '{100, 100};
+    dec_pause_pct = '{0, 0, 0, 0};
+    if (next_tag % 2 == 0)
+      run_images(pair_cfg, 1, 0, "image before the odd one");
+    run_images(wide_cfg, 1, 0, "odd image 17 columns wide");
+  endtask
+
+  // one output row per decoder at 90 degrees, twelve columns. with rgba1 held, slot 4 keeps
+  // the blocks of rows 0 and 1, and its store the seams of all four rows from slot 3, one in
+  // each entry. slot 3 and rgba0 go on, so row 0 still loads to its last column, whose block
+  // in slot 3 follows the fourth seam out of that slot
+  task automatic test_seam_store();
+    int cfg;
+    int n;
+    cfg = add_config(grid_config(1, 0, 1, 4, 1, 16, 384, 64, 384));
+    commit_config(cfg);
+    ready_low = '{0, 1};
+    ready_pct = '{100, 100};
+    dec_pause_pct = '{0, 0, 0, 0};
+    stall_limit = 20000;
+    n = new_image(cfg, 0);
+    `BENCH_WAIT(block_loaded[n][11])
+    if (!block_loaded[n][3 * 64 + 3])
+      fail("block (0,11) was loaded before block (3,3), so it did not follow the fourth seam out of slot 3");
+    $display("row 0 loaded at cycle %0d with rgba1 held", cycle);
+    core_reset(12, 300);
+    core_reset_bookkeeping();
+    ready_low = '{0, 0};
+  endtask
+
   // run control
 
   initial begin
@@ -2240,6 +2317,9 @@ module gce_top_tb #(
         "late_outside": test_late_outside();
         "open_order": test_open_order();
         "seam_alias": test_seam_alias();
+        "reset_seam": test_reset_seam();
+        "wide_corner": test_wide_corner();
+        "seam_store": test_seam_store();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
     end
