@@ -332,5 +332,7 @@ Faults in the built design that a run found after the reviews above.
        not yet freed, and an image opens only when none of them equals its
        own, so image ``k + 4`` waits until every block of image ``k`` has
        left its slot.
-     - Bench run ``seam_alias`` (record r38)
+     - Bench runs ``seam_alias`` (record r38) and ``entry_alias``, in which
+       image 8 waits while the only block of image 4 left in a slot is in
+       slot 2's first entry
      - pass

@@ -547,3 +547,23 @@ global router's. DRC is not counted before routing.
      - no marker after the incremental route
      - detailed route 41,118 to 0; no sign-off DRC run
      - 639.36 x 336.96 um, 83,397 cells at the end of the global-route stage, 76.99%
+   * - r40
+     - gce_slot
+     - 846536a (slot RTL and netlist of record r20), the flow of daab7a0, from an empty build folder on a new machine
+     - synthesis to GDS (2 h 47 min on 8 threads), hold ECO on 40 register inputs and its detailed route; sign-off
+     - +10.0 (end of the global-route stage), +5.2 (sign-off)
+     - 0 (end of the global-route stage)
+     - -3.0 (end of the global-route stage), +1.2 (sign-off)
+     - not read
+     - detailed route 14,544 to 0; ECO route 14,719 to 0; sign-off DRC passes
+     - 146.88 x 129.6 um, 42,017 cells at synthesis
+   * - r40
+     - gce_top
+     - 846536a, the flow of f4d4f48, the slot of this record, from an empty build folder
+     - synthesis to the global-route stage (2 h 0 min on 6 threads after the slot); detailed route started, not finished
+     - -48.9 (placement), -70.0 (tree), -290.8 (first global route), -254.1 (balanced, steps moved), -126.9 (end of the stage)
+     - -118 (placement), -2,778 (tree), -23,694 (end of the stage)
+     - +10.6 (placement), -245.0 (tree), -20.5 (end of the stage)
+     - no marker after the incremental route
+     - not routed
+     - 639.36 x 336.96 um, 83,397 cells at the end of the global-route stage, 76.99%

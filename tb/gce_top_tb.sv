@@ -2006,6 +2006,17 @@ module gce_top_tb #(
   endtask
 
 
+  // true once a block of image n inside the canvas has passed its fourth beat
+  function automatic bit image_released(int n);
+    config_t c;
+    c = configs[image_cfg[n]];
+    for (int d = 0; d < 4; d++)
+      if (dec_busy[d] && dec_job[d].image == n && dec_beat[d] > PRE_RELEASE_BEATS
+          && block_inside(c, dec_job[d].tr, dec_job[d].tc, dec_br[d], dec_bc[d]))
+        return 1;
+    return image_in_left[n] != out_rows(c) * out_cols(c);
+  endfunction
+
   // a block of image 0 in slot 4 still sends pixels (rgba1 held) when image 4 could
   // release its block (0,3) into slot 3, whose seam for block (0,4) carries the same
   // low two bits as image 0's seam still held in slot 4's store
@@ -2033,8 +2044,14 @@ module gce_top_tb #(
     begin
       longint held;
       held = cycle;
-      while (!block_loaded[n[4]][3] && cycle - held < 6000)
+      while (!block_loaded[n[4]][3] && cycle - held < 6000) begin
+        if (image_released(n[4]) && image_out_left[n[0]] != 0) begin
+          fail($sformatf("image %0d (number %0d) opened while slot 4 still held a block of image %0d (number %0d)",
+                         n[4], image_tag[n[4]], n[0], image_tag[n[0]]));
+          break;
+        end
         @(posedge core_clk);
+      end
     end
     if (block_loaded[n[4]][3] && image_out_left[n[0]] != 0)
       fail("image 4's block (0,3) loaded while a block of image 0 was still in a slot");
@@ -2043,6 +2060,59 @@ module gce_top_tb #(
     wait_cycles(200);
     ready_low[1] = 0;
     wait_done("seam_alias");
+  endtask
+
+  // numbers 4 and 8 share the low two bits 0. after a core reset and one block in slot 2,
+  // image 4's block (0,2) takes slot 2's first entry and stays there (rgba0 held) while the
+  // blocks of image 4 in slots 0 and 1 have left, so only that entry keeps image 8 waiting
+  task automatic test_entry_alias();
+    int pad_cfg;
+    int cfg;
+    int n [5];
+    pad_cfg = add_config(grid_config(0, 0, 0, 1, 1, 16, 16, 16, 16));
+    cfg = add_config(grid_config(0, 0, 0, 2, 1, 128, 32, 192, 32));
+    core_reset(12, 300);
+    core_reset_bookkeeping();
+    run_images(cfg, 1, 0, "image 0, one block in slot 2");
+    run_images(pad_cfg, 3, 0, "images 1 to 3");
+    commit_config(cfg);
+    stall_limit = 20000;
+    for (int i = 0; i < 5; i++)
+      n[i] = add_image(cfg, 0);
+
+    // image 7 is offered only by its right tile, so it opens without taking slot 0
+    queue_tile(0, n[0], 0, 0, 0);
+    queue_tile(0, n[4], 0, 0, 0);
+    queue_tile(1, n[0], 0, 1, HELD);
+    queue_tile(1, n[4], 0, 1, 0);
+    for (int i = 1; i < 4; i++) begin
+      queue_tile(2, n[i], 0, 0, i == 3 ? HELD : 0);
+      queue_tile(3, n[i], 0, 1, 0);
+    end
+    `BENCH_WAIT(image_out_left[n[1]] == 0)
+    dec_jobs[1][0].start = 0;
+    `BENCH_WAIT(block_state[n[0]][1] == 2)
+    ready_low[0] = 1;
+    if (image_out_left[n[0]] != 1)
+      fail("image 4's block (0,2) left before rgba0 was held");
+    `BENCH_WAIT(image_in_left[n[2]] == 0)
+    begin
+      longint held;
+      held = cycle;
+      while (cycle - held < 3000) begin
+        if (image_released(n[4]) && image_out_left[n[0]] != 0) begin
+          fail($sformatf("image %0d (number %0d) opened while slot 2 still held a block of image %0d (number %0d)",
+                         n[4], image_tag[n[4]], n[0], image_tag[n[0]]));
+          break;
+        end
+        @(posedge core_clk);
+      end
+    end
+    $display("image 8 %s at cycle %0d with %0d blocks of image 4 still to leave",
+             image_released(n[4]) ? "released" : "held", cycle, image_out_left[n[0]]);
+    ready_low[0] = 0;
+    dec_jobs[2][0].start = 0;
+    wait_done("entry_alias");
   endtask
 
   // one-block images, with image 0 late and image 4 offered first from the fourth decoder
@@ -2317,6 +2387,7 @@ module gce_top_tb #(
         "late_outside": test_late_outside();
         "open_order": test_open_order();
         "seam_alias": test_seam_alias();
+        "entry_alias": test_entry_alias();
         "reset_seam": test_reset_seam();
         "wide_corner": test_wide_corner();
         "seam_store": test_seam_store();

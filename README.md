@@ -20,7 +20,10 @@ once no slot holds a block of the image four numbers before it. The slot's
 RTL and netlist are unchanged. Both levels were rebuilt from an empty build
 folder on that RTL (records r38 and r39). The slot `gce_slot` is signed off
 on the rebuild: SIGNOFF PASS, 29 checks, every figure equal to record r20's
-(setup +5.2 ps and hold +1.2 ps at SS). The top `gce_top` was routed in
+(setup +5.2 ps and hold +1.2 ps at SS), and again from an empty build
+folder on a new machine (record r40, SIGNOFF PASS, the same figures), where
+the top's stages up to the end of its global route repeated run G's to the
+figure. The top `gce_top` was routed in
 detail on the rebuild (run S of record r39, RTL 0361f44, flow of daab7a0)
 and its sign-off ends SIGNOFF OPEN: 24 checks pass, DRC, LVS, routing, RTL
 and equivalence, gate-level simulation and the IR drop (1.129%) among them,
@@ -104,8 +107,8 @@ on every rebuild.
 | Static IR drop, top | at most 2.0% | 1.129% (7.9 mV) at sign-off, passes (estimate: typical-only SRAM views); record r22 on the old grid: VDD 2.55%, VSS 2.41% | r39 run S, sign-off | 0361f44; grid a4fe5cd |
 | Port budgets and flat timing, eight contexts | met | func: setup -201.0 ps at SS (TNS -5,412.9 ps) and -18.4 ps at TT, +84.2 ps at FF; hold -10.5 ps at FF (TNS -219.4 ps), +4.4 ps at SS, +5.6 ps at TT; across the slots' boundaries setup -57.4 ps at SS (landing read index into slot 5's loader) and hold -8.4 ps at FF (slot 5's seam output into slot 6); shift: setup passes, hold -10.5 ps at FF; record r22 on the views without wires: setup -306.5 ps, hold -48.9 ps | r39 run S, `make own-flat-timing` | 0361f44, flow daab7a0 |
 | Clock-pin slew | at most 60 ps at TT (sign-off) | slot 52.02 ps, passes (r20, r38); top 103.72 ps on 17 pins, the worst a landing buffer's credit register (r39 run S; r22: 128.73 ps) | r20, r38, r39, sign-off | ce15c54 and ee90e97 (slot), 0361f44 (top) |
-| Bench mutants (all / control) | 85% / 70% | 96.7% / 100% (29 of 30 caught; the survivor, a seam-store skid bit, is not reachable from the ports) | sign-off `--only mutants` with the bench of this landing | 85cec11 RTL |
-| Coverage, lines and branches | 90% | 99.6% / 97.5% | sign-off `--only coverage` | 85cec11 |
+| Bench mutants (all / control) | 85% / 70% | top 96.7% / 100% (29 of 30 caught; the survivor, a seam-store skid bit, is not reachable from the ports); slot 96.7% / 80% (the survivor, a loader seam-sample bit, needs a geometry that the interface leaves unspecified) | r40, sign-off `--only mutants` on each level | 0361f44 RTL, bench of r40 |
+| Coverage, lines and branches | 90% | 99.6% / 97.4% | r40, sign-off `--only bench,coverage` | 0361f44 RTL, bench of r40 |
 | Scan shift through every chain | every chain shifts | slot routed: 2 chains, 8,373 flops pass (r20, Icarus); top routed: 10 chains, 81,705 flops pass (r39 run S, Verilator, 275 s, slot of r38) | `make scan-shift-slot`, `make scan-shift-top SCAN_STAGE=final` | ce15c54, 0361f44 |
 | Four-state reset simulation | no unknown control output | passes (every control output known from 6,216 ps); it could not run from 303edc9 until the bitwise multiplexers were mapped | `make fourstate` | c78a7cc |
 
@@ -154,9 +157,12 @@ the SRAMs' typical-only views and are estimates.
   record r20). Routing only the cut nets on the routed wires, with the
   scan-enable vias that stopped r20's attempts screened first, took 42 min
   for the router's first pass alone on 4 threads and was not adopted (record
-  r28). The turnaround of `make signoff` from a clean build (slot route and
-  ECO, top route, both sign-off runs) has not been measured in one run and is
-  over 6 hours.
+  r28). From an empty build folder the slot takes 2 h 47 min to GDS and its
+  views on 8 threads, and the top 2 h 0 min from there to the end of its
+  global-route stage on 6 threads (record r40); with the top's detailed
+  route (1 h 30 min), ECO, final stage and both sign-off runs, `make signoff`
+  from a clean build takes over 8 hours, and has not been measured in one
+  run.
 - The flow's tree and global-route stages load the slow and fast corners in
   one session; seven RVT cells' fast-corner arcs are then wrong (STA-1111),
   and the global-route estimate is 15 to 30 ps pessimistic on the spine's
@@ -173,7 +179,11 @@ the SRAMs' typical-only views and are estimates.
   while COMMIT_PENDING is 1, which the interface forbids.
 - One bench mutant survives, a bit of the seam store's skid register stuck
   at 0; the skid only fills when a header arrives at a full store, which the
-  store's credits never allow, so no test at the ports can see it.
+  store's credits never allow, so no test at the ports can see it. In the
+  slot's draw one survives, bit 119 of the loader's seam sample: it matters
+  only for a block 30 or 62 pixels wide whose seam comes from its far
+  column, which no configuration that the interface specifies gives (record
+  r40).
 - The tree stage copies clock gates whose registers spread past a leaf (360
   copies of 85 gates in record r23); sign-off's equivalence and RTL checks
   have not yet read a netlist with copies.
