@@ -79,7 +79,7 @@
       "+test=reset_min",
       "+test=registers",
       "+test=landing,hop_rate,hop_stall,reset_seam,wide_corner,seam_store",
-      "+test=tags,alias_rows,alias_tiles,late_outside,open_order,seam_alias,entry_alias"
+      "+test=tags,alias_rows,alias_tiles,late_outside,open_order,seam_alias,entry_alias,edge_alias"
     ]
   },
   "spec": "doc/specification.rst",

@@ -309,7 +309,8 @@ Faults in the built design that a run found after the reviews above.
        the whole number, and the delivery order forbids a block of image
        ``k + 16`` before image ``k`` has closed (commit 6899c8a).
      - Bench runs ``alias_rows``, ``alias_tiles`` and ``open_order``
-       (record r38)
+       (record r38), and ``edge_alias`` for the tile-edge rendezvous
+       (record r41)
      - pass (6899c8a)
    * - F4
      - A late block outside the canvas of image 0, after image 3 had opened,

@@ -2115,6 +2115,51 @@ module gce_top_tb #(
     wait_done("entry_alias");
   endtask
 
+  // two tiles side by side, four blocks wide each. decoder 2 offers image 4's block (0,4)
+  // from the start, while image 0's right tile comes late on decoder 1, so image 0's edge
+  // block (0,3) waits beside a block whose number has the same low two bits as its own.
+  // the edge block must wait for image 0's (0,4) from decoder 1
+  task automatic test_edge_alias();
+    int cfg;
+    int n [5];
+    longint base;
+    longint held;
+    cfg = add_config(grid_config(0, 0, 0, 2, 1, 256, 64, 512, 64));
+    commit_config(cfg);
+    stall_limit = 20000;
+    for (int i = 0; i < 5; i++)
+      n[i] = add_image(cfg, 0);
+    base = cycle;
+    queue_tile(0, n[0], 0, 0, 0);
+    queue_tile(0, n[2], 0, 1, 0);
+    queue_tile(0, n[3], 0, 1, 0);
+    queue_tile(1, n[0], 0, 1, base + 4000);
+    queue_tile(1, n[1], 0, 1, 0);
+    queue_tile(2, n[4], 0, 1, 0);
+    for (int i = 1; i < 5; i++)
+      queue_tile(3, n[i], 0, 0, 0);
+
+    // image 0's edge block at its fourth beat, image 4's (0,4) offered, image 0's (0,4) not yet
+    `BENCH_WAIT(dec_busy[0] && dec_job[0].image == n[0] && decoder_block_index(0) == 3
+                && dec_beat[0] == PRE_RELEASE_BEATS)
+    if (!dec_busy[2] || dec_job[2].image != n[4] || decoder_block_index(2) != 4 || dec_beat[2] != PRE_RELEASE_BEATS)
+      fail("image 0's edge block (0,3) reached its fourth beat without image 4's block (0,4) waiting on decoder 2");
+    if (dec_busy[1])
+      fail("image 0's right tile started before image 0's edge block (0,3) reached its fourth beat");
+    held = cycle;
+    while (!dec_busy[1] && !stopped) begin
+      if (dec_job[0].image != n[0] || decoder_block_index(0) != 3 || dec_beat[0] != PRE_RELEASE_BEATS) begin
+        fail($sformatf("image 0's edge block (0,3) released %0d cycles after its fourth beat was offered, before decoder 1 offered image 0's block (0,4)",
+                       cycle - held));
+        break;
+      end
+      @(posedge core_clk);
+    end
+    $display("image 0's edge block (0,3) held %0d cycles beside image 4's block (0,4), until cycle %0d", cycle - held,
+             cycle - base);
+    wait_done("edge_alias");
+  endtask
+
   // one-block images, with image 0 late and image 4 offered first from the fourth decoder
   task automatic test_open_order();
     int cfg;
@@ -2388,6 +2433,7 @@ module gce_top_tb #(
         "open_order": test_open_order();
         "seam_alias": test_seam_alias();
         "entry_alias": test_entry_alias();
+        "edge_alias": test_edge_alias();
         "reset_seam": test_reset_seam();
         "wide_corner": test_wide_corner();
         "seam_store": test_seam_store();

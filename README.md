@@ -115,6 +115,13 @@ on every rebuild.
 Figures of paths that touch the SRAMs, and the SRAMs' share of power, rest on
 the SRAMs' typical-only views and are estimates.
 
+The scoreboard compares all four bits of the image number; cut by hand to
+its low two bits, each compare fails a bench run: the open contexts'
+compare `alias_rows` and `alias_tiles`, the compare with the next number to
+open `open_order`, and the tile-edge rendezvous `edge_alias`, in which a
+decoder that skipped images 1 to 3 offers image 4's block beside image 0's
+waiting edge block (records r38 and r41).
+
 ## What is open
 
 - The top (record r39, run S) misses setup at SS by 201.0 ps, hold at FF by
@@ -170,10 +177,6 @@ the SRAMs' typical-only views and are estimates.
   top's final stage now equals sign-off on the routed top (4cc077c); the
   slot's final stage and its ECO still time without reading their
   extraction back, which waits for the next slot rebuild.
-- The tile-edge rendezvous compares all four bits of the image number, and
-  a mutant that cuts the compare to two bits survives every bench run:
-  with four decoders no legal traffic offers a block of image k + 4 while
-  image k's edge block waits for its partner (record r38).
 - The DISCARD state's wait for a pending snapshot, which holds a block
   outside the canvas, is not covered by the bench; it needs decoders running
   while COMMIT_PENDING is 1, which the interface forbids.
