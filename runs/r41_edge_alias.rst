@@ -58,9 +58,14 @@ since the top's design file already holds twelve runs. That run passes in
 ``signoff run signoff/gce_top.toml --only lock,design,bench``: bench 16 of
 16 runs pass.
 
+``signoff run signoff/gce_top.toml --only bench,coverage,mutants -j 3``
+on this bench, in its own output folder (30 min): bench 16 of 16, lines
+99.60%, branches 97.41%, mutants 96.7% (29 of 30; the survivor is the seam
+store's skid bit of every earlier run) and control mutants 100% (20 of 20),
+the figures of record r40. The sign-off's own draw does not hold the hand
+mutant above.
+
 What was not run
 ----------------
 
-No layout run: the RTL and netlist are unchanged. The sign-off's own mutant
-draw is not the hand mutant above; its figures on this bench are given by
-the next run of ``--only mutants``.
+No layout run: the RTL and netlist are unchanged.

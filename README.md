@@ -107,8 +107,8 @@ on every rebuild.
 | Static IR drop, top | at most 2.0% | 1.129% (7.9 mV) at sign-off, passes (estimate: typical-only SRAM views); record r22 on the old grid: VDD 2.55%, VSS 2.41% | r39 run S, sign-off | 0361f44; grid a4fe5cd |
 | Port budgets and flat timing, eight contexts | met | func: setup -201.0 ps at SS (TNS -5,412.9 ps) and -18.4 ps at TT, +84.2 ps at FF; hold -10.5 ps at FF (TNS -219.4 ps), +4.4 ps at SS, +5.6 ps at TT; across the slots' boundaries setup -57.4 ps at SS (landing read index into slot 5's loader) and hold -8.4 ps at FF (slot 5's seam output into slot 6); shift: setup passes, hold -10.5 ps at FF; record r22 on the views without wires: setup -306.5 ps, hold -48.9 ps | r39 run S, `make own-flat-timing` | 0361f44, flow daab7a0 |
 | Clock-pin slew | at most 60 ps at TT (sign-off) | slot 52.02 ps, passes (r20, r38); top 103.72 ps on 17 pins, the worst a landing buffer's credit register (r39 run S; r22: 128.73 ps) | r20, r38, r39, sign-off | ce15c54 and ee90e97 (slot), 0361f44 (top) |
-| Bench mutants (all / control) | 85% / 70% | top 96.7% / 100% (29 of 30 caught; the survivor, a seam-store skid bit, is not reachable from the ports); slot 96.7% / 80% (the survivor, a loader seam-sample bit, needs a geometry that the interface leaves unspecified) | r40, sign-off `--only mutants` on each level | 0361f44 RTL, bench of r40 |
-| Coverage, lines and branches | 90% | 99.6% / 97.4% | r40, sign-off `--only bench,coverage` | 0361f44 RTL, bench of r40 |
+| Bench mutants (all / control) | 85% / 70% | top 96.7% / 100% (29 of 30 caught; the survivor, a seam-store skid bit, is not reachable from the ports); slot 96.7% / 80% (the survivor, a loader seam-sample bit, needs a geometry that the interface leaves unspecified) | r40 and r41 (top, bench of e1b760f), sign-off `--only mutants` on each level | 0361f44 RTL, bench of r40 and r41 |
+| Coverage, lines and branches | 90% | 99.6% / 97.4% | r41, sign-off `--only bench,coverage,mutants` | 0361f44 RTL, bench of e1b760f |
 | Scan shift through every chain | every chain shifts | slot routed: 2 chains, 8,373 flops pass (r20, Icarus); top routed: 10 chains, 81,705 flops pass (r39 run S, Verilator, 275 s, slot of r38) | `make scan-shift-slot`, `make scan-shift-top SCAN_STAGE=final` | ce15c54, 0361f44 |
 | Four-state reset simulation | no unknown control output | passes (every control output known from 6,216 ps); it could not run from 303edc9 until the bitwise multiplexers were mapped | `make fourstate` | c78a7cc |
 
