@@ -567,3 +567,13 @@ global router's. DRC is not counted before routing.
      - no marker after the incremental route
      - not routed
      - 639.36 x 336.96 um, 83,397 cells at the end of the global-route stage, 76.99%
+   * - r42
+     - gce_top
+     - 846536a (RTL of 0361f44), the flow of f4d4f48, the global-route stage of record r40
+     - detailed route (1 h 36 min on 6 threads), setup ECO by threshold voltage (5,602 cells to SLVT), final, GDS; sign-off (SIGNOFF OPEN, 25 passed)
+     - -145.8 (routed, sign-off's parasitics), -111.9 (after the ECO), -111.9 (sign-off)
+     - -56,047 (routed), -2,732 (after the ECO), -2,630 (sign-off)
+     - -4.3 at SS and -11.9 at FF (after the ECO); -17.9 at FF (sign-off)
+     - no marker after the incremental route (record r40)
+     - detailed route 41,118 to 0; sign-off DRC passes
+     - 639.36 x 336.96 um, 83,397 cells, 77.0%

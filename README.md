@@ -10,7 +10,7 @@ AXI4-Stream outputs. It is one top level, `gce_top`, with eight copies of the
 partition `gce_slot` (six SRAMs each, 48 in all), and AHB-Lite registers on a
 400 MHz fabric clock.
 
-![routed top, record r39 (run S)](runs/pictures/gce_top_final_r39.png)
+![routed top, record r42 (run G)](runs/pictures/gce_top_final_r42.png)
 
 The design is not signed off. Commits 6899c8a and cb76272 change the top's
 RTL after freeze for four failing runs of the top testbench (record r38):
@@ -23,26 +23,27 @@ on the rebuild: SIGNOFF PASS, 29 checks, every figure equal to record r20's
 (setup +5.2 ps and hold +1.2 ps at SS), and again from an empty build
 folder on a new machine (record r40, SIGNOFF PASS, the same figures), where
 the top's stages up to the end of its global route repeated run G's to the
-figure. The top `gce_top` was routed in
-detail on the rebuild (run S of record r39, RTL 0361f44, flow of daab7a0)
-and its sign-off ends SIGNOFF OPEN: 24 checks pass, DRC, LVS, routing, RTL
-and equivalence, gate-level simulation and the IR drop (1.129%) among them,
-and the open items are all listed in signoff/pending. It misses setup by 201.0 ps at SS
-(123 endpoints), hold by 10.5 ps at FF (18 endpoints), and its slew,
-port-skew and clock-pin slew limits, and the die-area goal. The first full
-run failed on the RTL check (`rgba1_tid[2]`, whose always-1 registers
-synthesis replaces by a constant, now listed under `[[retimed]]`), on a
-stale pending row and on `runs/signoff.csv`, which held record r22's
-figures; the second, on the same layout, gave the verdict above. Flat timing of both levels (`make own-flat-timing`) reads setup -201.0 ps at SS and hold -10.5 ps at FF, and shows slot-boundary misses that the slot's views hide (-57.4 ps setup at SS, -8.4 ps hold at FF). Release
-1.0 has not been cut.
+figure. The top `gce_top` is routed in
+detail by the current flow (run G, RTL of 846536a, which is 0361f44's,
+flow of f4d4f48; record r42) and its sign-off ends SIGNOFF OPEN: 25 checks
+pass, lock, DRC, LVS, routing, RTL and equivalence, gate-level simulation,
+mutants and the IR drop (1.170%) among them, and the open items are all
+listed in signoff/pending. It misses setup by 111.9 ps at SS (90
+endpoints), the `decN_tready` output budget by 34.5 ps, hold by 17.9 ps at
+FF (22 endpoints, a scan hop), and its slew, port-skew and clock-pin slew
+limits, and the die-area goal. Flat timing of both levels (`make
+own-flat-timing`) reads setup -111.9 ps at SS and hold -17.9 ps at FF, and
+shows slot-boundary misses that the slot's views hide (-49.8 ps setup at SS into slot 4's
+loader, -17.8 ps hold at FF from a landing buffer into it). The
+earlier layout of record r39 (run S, the flow of daab7a0) signed off at
+-201.0 ps. Release 1.0 has not been cut.
 
 The worst class, clock-gate enables, had the leaf balance's step buffers
 below each gate, so that the gate was clocked up to 228 ps before its
 registers. Since commit f4d4f48 the flow moves them ahead of the gate's
 clock pin; on the same placement that took the end of the global-route
-stage from -240.4 ps to -126.9 ps (run G of record r39). Run G, built by that flow
-through GDS, ends its setup ECO at -111.9 ps (hold -11.9 ps at FF) on sign-off's
-parasitics; it has not had a full sign-off run. Records r23 to r37 traced the misses of record r22
+stage from -240.4 ps to -126.9 ps (run G of record r39), and run G's
+sign-off from -201.0 ps to -111.9 ps (record r42). Records r23 to r37 traced the misses of record r22
 to their causes and changed the RTL, the floorplan and the flow for them;
 the classes that remain cross the spine in one cycle (*Beverley-GCE design
 review*, rows F1 and F2). See section What is open.
@@ -59,7 +60,7 @@ overflowed in it: to 60.48 um with the die 8.64 um taller (records r10 and
 r11, commit 6346819), then to 69.12 um inside that die from its south
 margin, which held nothing (records r34 and r36). At that outline the slot
 starts at 55.3% utilization and ends at 63.4% after routing (r14), and the top
-is 75.8% full at placement with its eight slots (r38) and 77.1% routed (r39). After freeze an RTL
+is 75.8% full at placement with its eight slots (r38) and 77.0% routed (r42). After freeze an RTL
 change needs a reason from a report, a review or a failing test. Since the
 freeze two RTL changes have landed, neither with a change of function, both for
 the sign-off RTL check's report: commit ce15c54 packs two register arrays of
@@ -92,24 +93,24 @@ on every rebuild.
 | Slot setup at SS, 5% OCV, extracted | slack at least 0 | +5.2 ps (TT +103.5, FF +153.1) | r20, sign-off; the same in r38 | ce15c54, flow 45c04e6; ee90e97, flow daab7a0 |
 | Slot hold, SS, TT and FF, both modes | slack at least 0 | +1.2 ps at SS (TT +9.7, FF +5.2) | r20, sign-off; the same in r38 | ce15c54, flow 45c04e6; ee90e97, flow daab7a0 |
 | Slot port registers near the mean arrival | within 5% of the period | port skew 36.7 ps, passes | r20, sign-off | ce15c54, flow 45c04e6 |
-| Top setup at SS | slack at least 0 | -201.0 ps over 123 endpoints (TNS -4.891 ns) at sign-off after the threshold-voltage ECO (5,547 cells to SLVT, TNS -37.3 to -4.9 ns): 34 clock-gate enables (slot 0's pixel slice, -201.0 ps), 34 merge output slices (-115.0 ps), 14 landing entries (-42.2 ps), 36 decoder west registers from an input port (-26.4 ps); TT -18.4 ps on one endpoint; record r22: -161.7 ps | r39 run S, sign-off | 0361f44 (netlist of cb76272), flow daab7a0 |
-| Top hold at FF | slack at least 0 | -10.5 ps over 18 endpoints (TNS -78.8 ps), the worst `ahb_hresetn` into the fabric reset register of `u_regs.u_ahb`; SS +5.7 ps, TT +6.2 ps | r39 run S, sign-off | 0361f44, flow daab7a0 |
+| Top setup at SS | slack at least 0 | -111.9 ps over 90 endpoints (TNS -2.63 ns) at sign-off after the threshold-voltage ECO (5,602 cells to SLVT, 5,363 kept, TNS -56.0 to -2.7 ns on the flow's session): slot 0's pixel-slice clock gates (-111.9 ps), landing entries of slots 4 and 3 (-69.9 ps), decoder west registers from their input ports (-69.9 ps), four other gate enables (-52.8 ps); TT +96.0 ps, FF +185.2 ps; output budget `dec0_tready` to `dec3_tready` -34.5 ps at SS; run S (r39): -201.0 ps | r42 run G, sign-off | 846536a (RTL of 0361f44), flow f4d4f48 |
+| Top hold at FF | slack at least 0 | -17.9 ps over 22 endpoints (TNS -118.9 ps), the worst a scan hop from `g_request[1].u_request.req_image[1]` into `u_map.tuser[4]`'s scan input; TT -9.8 ps (3), SS -4.3 ps (1); run S (r39): -10.5 ps | r42 run G, sign-off | 846536a, flow f4d4f48 |
 | Top placed slack (issue aim) | no worse than -45 ps | -48.9 ps at placement (r38); at the end of the global-route stage -240.4 ps (TNS -14,663 ps, hold -9.2 ps; r39 run S) and -126.9 ps with the clock gates' steps ahead of their clock pins (TNS -23,694 ps, hold -20.5 ps; r39 run G, same placement); r36 run V2: -141.9 ps | r38, r39 | cb76272; flow daab7a0 (S) and f4d4f48 (G) |
 | Slot starting utilization | 56% | 55.3% at floorplan, 63.4% routed | r06, r20 (own script) | ce15c54 |
 | Die area of the top | at most 209,915 um2 (the outline at the RTL freeze) | 215,439 um2 (639.36 x 336.96 um), missed; the spine grew after the freeze (pending) | r11, r36, floorplan | 6346819, fe310e7 |
-| Channels between slots | at most 8 um | 6.912 um, all six | r39 run S, `scripts/channels.tcl` on the routed top (the recipe of `make own-channels`) | 0361f44 |
+| Channels between slots | at most 8 um | 6.912 um, all six | r42 run G, `make own-channels` on the routed top | 846536a |
 | SLVT share, slot | at most 32% of cells | 6.01% routed | r20, `scripts/slvt_share.tcl` | ce15c54 |
-| SLVT share, top | at most 32% of cells | 11.23% routed, after the ECO (9,673 of 86,118) | r39 run S, `scripts/slvt_share.tcl` | 0361f44, flow daab7a0 |
+| SLVT share, top | at most 32% of cells | 12.33% routed, after the ECO (10,287 of 83,397) | r42 run G, `make own-slvt` | 846536a, flow f4d4f48 |
 | Spine congestion (review R10) | M4 and M6 under 70% | passes at the 69.12 um spine: M4 66.9%, M6 60.0% at the worst cuts of the placed top's trial route on cb76272 (r38); M4 67.4%, M6 59.8%, total overflow 180 on 8d09f86 (r36 run V1); the flow's global route overflows by 347 at its first call and leaves no marker after its incremental route (r36 run V1); at 60.48 um M4 73.3% (r31 run T) and a global-route overflow of 2,544 to 2,767 (r31 to r34) | r36, `make flow-congestion-gce_top` and the global-route stage | 8d09f86, flow of r36 |
 | Slot cells, synthesis | 44,000 (plan's estimate 26,000 corrected at first synthesis), at most 88,000 | 42,017 cells with buffers | r20, sign-off size | ce15c54 |
 | Top's own cells, synthesis | 45,000 (plan's estimate 15,000 corrected at first synthesis), at most 90,000 | 60,578 cells with buffers, 14,735 flops (60,389 at 8d09f86, 48,644 at 303edc9) | r38, synthesis | cb76272 |
 | Static IR drop, slot | at most 1.0% (of the 3% per rail) | 0.680% on the worse rail (estimate: typical-only SRAM views) | r20, sign-off | ce15c54, flow 45c04e6 |
-| Static IR drop, top | at most 2.0% | 1.129% (7.9 mV) at sign-off, passes (estimate: typical-only SRAM views); record r22 on the old grid: VDD 2.55%, VSS 2.41% | r39 run S, sign-off | 0361f44; grid a4fe5cd |
-| Port budgets and flat timing, eight contexts | met | func: setup -201.0 ps at SS (TNS -5,412.9 ps) and -18.4 ps at TT, +84.2 ps at FF; hold -10.5 ps at FF (TNS -219.4 ps), +4.4 ps at SS, +5.6 ps at TT; across the slots' boundaries setup -57.4 ps at SS (landing read index into slot 5's loader) and hold -8.4 ps at FF (slot 5's seam output into slot 6); shift: setup passes, hold -10.5 ps at FF; record r22 on the views without wires: setup -306.5 ps, hold -48.9 ps | r39 run S, `make own-flat-timing` | 0361f44, flow daab7a0 |
-| Clock-pin slew | at most 60 ps at TT (sign-off) | slot 52.02 ps, passes (r20, r38); top 103.72 ps on 17 pins, the worst a landing buffer's credit register (r39 run S; r22: 128.73 ps) | r20, r38, r39, sign-off | ce15c54 and ee90e97 (slot), 0361f44 (top) |
+| Static IR drop, top | at most 2.0% | 1.170% on VDD (8.19 mV), 1.051% on VSS at sign-off, passes (estimate: typical-only SRAM views); record r22 on the old grid: VDD 2.55%, VSS 2.41% | r42 run G, sign-off | 846536a; grid a4fe5cd |
+| Port budgets and flat timing, eight contexts | met | func: setup -111.9 ps at SS (TNS -5,846.6 ps), +96.0 ps at TT, +147.0 ps at FF; hold -17.9 ps at FF (TNS -584.7 ps), -9.8 ps at TT, -4.3 ps at SS; across the slots' boundaries setup -49.8 ps at SS (a landing entry's read index into slot 4's loader; slots 2 and 7 about -5 ps) and hold -17.8 ps at FF (a landing buffer's `blk_tuser` into slot 4's loader; slots 0 to 4); shift: setup passes, hold as in func; run S (r39): setup -201.0 ps, boundary -57.4 ps | r42 run G, `make own-flat-timing` | 846536a, flow f4d4f48 |
+| Clock-pin slew | at most 60 ps at TT (sign-off) | slot 52.02 ps, passes (r20, r38); top 96.16 ps on 29 pins, the worst a pixel slice's valid register (r42 run G; r39 run S: 103.72 ps on 17 pins) | r20, r38, r42, sign-off | ce15c54 and ee90e97 (slot), 846536a (top) |
 | Bench mutants (all / control) | 85% / 70% | top 96.7% / 100% (29 of 30 caught; the survivor, a seam-store skid bit, is not reachable from the ports); slot 96.7% / 80% (the survivor, a loader seam-sample bit, needs a geometry that the interface leaves unspecified) | r40 and r41 (top, bench of e1b760f), sign-off `--only mutants` on each level | 0361f44 RTL, bench of r40 and r41 |
 | Coverage, lines and branches | 90% | 99.6% / 97.4% | r41, sign-off `--only bench,coverage,mutants` | 0361f44 RTL, bench of e1b760f |
-| Scan shift through every chain | every chain shifts | slot routed: 2 chains, 8,373 flops pass (r20, Icarus); top routed: 10 chains, 81,705 flops pass (r39 run S, Verilator, 275 s, slot of r38) | `make scan-shift-slot`, `make scan-shift-top SCAN_STAGE=final` | ce15c54, 0361f44 |
+| Scan shift through every chain | every chain shifts | slot routed: 2 chains, 8,373 flops pass (r20, Icarus); top routed: 10 chains, 81,705 flops pass (r42 run G, Verilator, 256 s, slot of r40) | `make scan-shift-slot`, `make scan-shift-top SCAN_STAGE=final` | ce15c54, 846536a |
 | Four-state reset simulation | no unknown control output | passes (every control output known from 6,216 ps); it could not run from 303edc9 until the bitwise multiplexers were mapped | `make fourstate` | c78a7cc |
 
 Figures of paths that touch the SRAMs, and the SRAMs' share of power, rest on
@@ -124,31 +125,29 @@ waiting edge block (records r38 and r41).
 
 ## What is open
 
-- The top (record r39, run S) misses setup at SS by 201.0 ps, hold at FF by
-  10.5 ps, and its slew, port-skew and clock-pin slew limits (pending rows
+- The top (record r42, run G) misses setup at SS by 111.9 ps, the
+  `decN_tready` output budget by 34.5 ps, hold at FF by 17.9 ps on a scan
+  hop, and its slew, port-skew and clock-pin slew limits (pending rows
   `gce_top:slack`, `gce_top:electrical`, `gce_top:clocks`); flat timing
-  fails as listed in the targets. Its worst class, the clock-gate enables,
-  lost the leaf balance's steps below each gate; the flow moves them ahead of
-  the gate's clock pin since commit f4d4f48 (run G: -126.9 ps against
-  -240.4 ps at the end of the global-route stage), and run G, built by that
-  flow, ends its ECO at -111.9 ps; its full sign-off is the next. The classes that remain cross the spine in one cycle
-  and move with the placement from run to run: the merge's output slices
-  from its pick (-115.0 ps), the landing entries of the third and fourth
-  columns (design review row F1), the decoders' west registers from their
-  input ports, and gate enables whose gate's own subtree (about 70 ps)
-  still stands against them (row F2). Open, in order: a sign-off of the top
-  built by the current flow, then row F1's register stage where a path
-  crosses more than one column, clock-gate enables from a register within
-  one hop, scan stitching by clock branch, and hold cells on the short
-  path's own branch. Not adopted: the scoreboard's band (record r30), two
+  fails as listed in the targets. The clock gates take the leaf balance's
+  steps ahead of their clock pins since commit f4d4f48 (run S of record
+  r39, before it: -201.0 ps). The classes that remain cross the spine in
+  one cycle and move with the placement from run to run: slot 0's
+  pixel-slice gates from the merge's pick, whose gate's own subtree still
+  stands against them (-111.9 ps, design review row F2), the landing entries
+  of slots 4 and 3 (-69.9 ps, row F1), the decoders' west registers from
+  their input ports (-69.9 ps) and four other gate enables (-52.8 ps).
+  Open, in order: row F1's register stage where a path crosses more than
+  one column, clock-gate enables from a register within one hop, scan
+  stitching by clock branch, and hold cells on the short path's own
+  branch. Not adopted: the scoreboard's band (record r30), two
   crossbar-select changes and the centre band (record r31), a placement
   density of 0.45 (record r32), the spine's stages of record r35 (on both
   spines), and record r37's two changes, pending row F1.
-- The top's first full sign-off run of record r39 failed on `rtl`, `ir` and
-  `record`; each is mended in the configuration, the pending list and
-  `runs/signoff.csv`, and the second run on the same layout ended SIGNOFF
-  OPEN. The RTL check's pass rests on random runs for 11 of 47,105 compare
-  points (`rgba1_tid[2]` and what lies behind it).
+- The RTL check's pass on the top rests on random runs for 11 of 47,105
+  compare points (`rgba1_tid[2]`, whose always-1 registers synthesis
+  replaces by a constant and which the configuration lists under
+  `[[retimed]]`, and what lies behind it; records r39 and r42).
 - The slot's constraints still load every output with 5 fF and drive every
   input with a BUFx4. Record r27 measured the top's loads and transitions by
   interface on record r22, but with the slot views that lacked wires, so the
@@ -167,7 +166,7 @@ waiting edge block (records r38 and r41).
   r28). From an empty build folder the slot takes 2 h 47 min to GDS and its
   views on 8 threads, and the top 2 h 0 min from there to the end of its
   global-route stage on 6 threads (record r40); with the top's detailed
-  route (1 h 30 min), ECO, final stage and both sign-off runs, `make signoff`
+  route (1 h 36 min, record r42), ECO, final stage and both sign-off runs, `make signoff`
   from a clean build takes over 8 hours, and has not been measured in one
   run.
 - The flow's tree and global-route stages load the slow and fast corners in
