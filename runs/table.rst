@@ -577,3 +577,13 @@ global router's. DRC is not counted before routing.
      - no marker after the incremental route (record r40)
      - detailed route 41,118 to 0; sign-off DRC passes
      - 639.36 x 336.96 um, 83,397 cells, 77.0%
+   * - r43
+     - gce_top
+     - run H1: 846536a with the pixel slices off clock gates and gate pairs of 7ca6d33, on the flow of f4d4f48 (experiment branch; the routed gate-step move by hand)
+     - synthesis to the end of the global-route stage (6 threads)
+     - -35.1 (tree), -230.8 (first global route), -86.9 (after setup repair), -94.6 (end of the stage)
+     - -612 (tree), -173,699 (first global route), -24,017 (end of the stage)
+     - -112.4 (tree), -225.4 (first global route), -86.3 (end of the stage; hold repair stopped after 23 buffers)
+     - 96 markers at the first global route; none after the incremental route
+     - not routed
+     - 639.36 x 336.96 um, 84,675 cells at the end of the global-route stage, 77.02%

@@ -143,7 +143,11 @@ waiting edge block (records r38 and r41).
   branch. Not adopted: the scoreboard's band (record r30), two
   crossbar-select changes and the centre band (record r31), a placement
   density of 0.45 (record r32), the spine's stages of record r35 (on both
-  spines), and record r37's two changes, pending row F1.
+  spines), and record r37's two changes, pending row F1. Those two changes
+  on the current flow (run H1, record r43, not routed) end the global-route
+  stage at -94.6 ps against run G's -126.9 ps with no pixel-slice gate
+  left, but its hold repair stops after 23 buffers at -86.3 ps on scan
+  hops; they are not adopted until that stop is traced.
 - The RTL check's pass on the top rests on random runs for 11 of 47,105
   compare points (`rgba1_tid[2]`, whose always-1 registers synthesis
   replaces by a constant and which the configuration lists under
