@@ -95,7 +95,7 @@ on every rebuild.
 | Slot port registers near the mean arrival | within 5% of the period | port skew 36.7 ps, passes | r20, sign-off | ce15c54, flow 45c04e6 |
 | Top setup at SS | slack at least 0 | -111.9 ps over 90 endpoints (TNS -2.63 ns) at sign-off after the threshold-voltage ECO (5,602 cells to SLVT, 5,363 kept, TNS -56.0 to -2.7 ns on the flow's session): slot 0's pixel-slice clock gates (-111.9 ps), landing entries of slots 4 and 3 (-69.9 ps), decoder west registers from their input ports (-69.9 ps), four other gate enables (-52.8 ps); TT +96.0 ps, FF +185.2 ps; output budget `dec0_tready` to `dec3_tready` -34.5 ps at SS; run S (r39): -201.0 ps | r42 run G, sign-off | 846536a (RTL of 0361f44), flow f4d4f48 |
 | Top hold at FF | slack at least 0 | -17.9 ps over 22 endpoints (TNS -118.9 ps), the worst a scan hop from `g_request[1].u_request.req_image[1]` into `u_map.tuser[4]`'s scan input; TT -9.8 ps (3), SS -4.3 ps (1); run S (r39): -10.5 ps | r42 run G, sign-off | 846536a, flow f4d4f48 |
-| Top placed slack (issue aim) | no worse than -45 ps | -48.9 ps at placement (r38); at the end of the global-route stage -240.4 ps (TNS -14,663 ps, hold -9.2 ps; r39 run S) and -126.9 ps with the clock gates' steps ahead of their clock pins (TNS -23,694 ps, hold -20.5 ps; r39 run G, same placement); r36 run V2: -141.9 ps | r38, r39 | cb76272; flow daab7a0 (S) and f4d4f48 (G) |
+| Top placed slack (project aim) | no worse than -45 ps | -48.9 ps at placement (r38); at the end of the global-route stage -240.4 ps (TNS -14,663 ps, hold -9.2 ps; r39 run S) and -126.9 ps with the clock gates' steps ahead of their clock pins (TNS -23,694 ps, hold -20.5 ps; r39 run G, same placement); r36 run V2: -141.9 ps; run H1 (r43, not adopted): -94.6 ps at the end of the global-route stage | r38, r39, r43 | cb76272; flow daab7a0 (S) and f4d4f48 (G) |
 | Slot starting utilization | 56% | 55.3% at floorplan, 63.4% routed | r06, r20 (own script) | ce15c54 |
 | Die area of the top | at most 209,915 um2 (the outline at the RTL freeze) | 215,439 um2 (639.36 x 336.96 um), missed; the spine grew after the freeze (pending) | r11, r36, floorplan | 6346819, fe310e7 |
 | Channels between slots | at most 8 um | 6.912 um, all six | r42 run G, `make own-channels` on the routed top | 846536a |
