@@ -29,6 +29,12 @@ FLOW_ECO_STEPS_gce_slot := select setup apply
 FLOW_ECO_SCRIPT_gce_top := flow/common/eco_vt.tcl
 FLOW_ECO_STEPS_gce_top := setup hold_ff hold_tt hold_ss
 
+# the database that each level's ECO takes: the slot's detailed route, and the top's
+# port-register clock ECO on its detailed route (flow/gce_top/eco_clock.tcl)
+FLOW_PRE_ECO_gce_slot := 7_route
+FLOW_PRE_ECO_gce_top := 7_clock
+FLOW_CLOCK_ECO_INPUTS = $(FLOW_SESSION) flow/gce_top/eco_clock.tcl flow/gce_top/clock.tcl sdc/gce_top_func.sdc signoff/gce_top.toml
+
 # the stage that the final stage takes: each level's ECO on its routed database
 FLOW_PRE_FINAL_gce_slot := 8_eco
 FLOW_PRE_FINAL_gce_top := 8_eco
@@ -78,8 +84,8 @@ $(FLOW_BUILD)/$(1)/6_grt.key: $(FLOW_BUILD)/$(1)/5_cts.key flow-force
 $(FLOW_BUILD)/$(1)/7_route.key: $(FLOW_BUILD)/$(1)/6_grt.key flow-force
 	@$(FLOW_STAMP) $$@ $(FLOW_BUILD)/$(1)/6_grt.key $(call FLOW_ROUTE_INPUTS,$(1))
 
-$(FLOW_BUILD)/$(1)/8_eco.key: $(FLOW_BUILD)/$(1)/7_route.key flow-force
-	@$(FLOW_STAMP) $$@ $(FLOW_BUILD)/$(1)/7_route.key $(call FLOW_ECO_INPUTS,$(1))
+$(FLOW_BUILD)/$(1)/8_eco.key: $(FLOW_BUILD)/$(1)/$(FLOW_PRE_ECO_$(1)).key flow-force
+	@$(FLOW_STAMP) $$@ $(FLOW_BUILD)/$(1)/$(FLOW_PRE_ECO_$(1)).key $(call FLOW_ECO_INPUTS,$(1))
 
 $(FLOW_BUILD)/$(1)/final.key: $(FLOW_BUILD)/$(1)/$(FLOW_PRE_FINAL_$(1)).key flow-force
 	@$(FLOW_STAMP) $$@ $(FLOW_BUILD)/$(1)/$(FLOW_PRE_FINAL_$(1)).key $(call FLOW_FINAL_INPUTS,$(1))
@@ -93,13 +99,13 @@ $(FLOW_BUILD)/$(1)/7_route.odb: $(FLOW_BUILD)/$(1)/7_route.key | $(FLOW_BUILD)/$
 
 # each ECO reads sign-off's own parasitics of the routed database: its parasitics
 # check, run on a copy of the block's configuration that names the routed database
-$(FLOW_BUILD)/$(1)/8_eco.odb: $(FLOW_BUILD)/$(1)/8_eco.key | $(FLOW_BUILD)/$(1)/7_route.odb
+$(FLOW_BUILD)/$(1)/8_eco.odb: $(FLOW_BUILD)/$(1)/8_eco.key | $(FLOW_BUILD)/$(1)/$(FLOW_PRE_ECO_$(1)).odb
 	rm -rf $(FLOW_BUILD)/$(1)/eco
 	mkdir -p $(FLOW_BUILD)/$(1)/eco $(FLOW_BUILD)/$(1)/logs
-	sed -e 's|^odb = .*|odb = "$(FLOW_BUILD)/$(1)/7_route.odb"|' signoff/$(1).toml > $(FLOW_BUILD)/$(1)/eco/$(1)_routed.toml
+	sed -e 's|^odb = .*|odb = "$(FLOW_BUILD)/$(1)/$(FLOW_PRE_ECO_$(1)).odb"|' signoff/$(1).toml > $(FLOW_BUILD)/$(1)/eco/$(1)_routed.toml
 	signoff run $(FLOW_BUILD)/$(1)/eco/$(1)_routed.toml --only parasitics -j $(SIGNOFF_JOBS) --out $(FLOW_BUILD)/$(1)/eco/signoff
 	for step in $(FLOW_ECO_STEPS_$(1)); do \
-	  FLOW_BLOCK=$(1) FLOW_OUT=$(FLOW_BUILD)/$(1) FLOW_ECO_STEP=$$$$step $(FLOW_ENV) \
+	  FLOW_BLOCK=$(1) FLOW_OUT=$(FLOW_BUILD)/$(1) FLOW_ECO_STEP=$$$$step FLOW_ECO_SOURCE=$(FLOW_PRE_ECO_$(1)) $(FLOW_ENV) \
 	    $(FLOW_OPENROAD) -log $(FLOW_BUILD)/$(1)/logs/8_eco_$$$$step.log $(FLOW_ECO_SCRIPT_$(1)) > /dev/null || exit 1; \
 	done
 
@@ -147,6 +153,33 @@ flow-gds-$(1): $(FLOW_BUILD)/$(1)/final.gds
 endef
 
 $(foreach block,gce_slot gce_top,$(eval $(call flow_block,$(block))))
+
+# the top's port-register clock ECO on its detailed route, in rounds: each round takes
+# sign-off's own parasitics of the database before it (its parasitics check, on a copy of
+# the configuration that names that database), moves what lies outside the window and
+# routes again; a round that finds nothing to move keeps the database as it is, and the
+# last round's database is the stage's; the number of rounds is the script's own
+# (eco_rounds), so that it counts in the stage's key
+$(FLOW_BUILD)/gce_top/7_clock.key: $(FLOW_BUILD)/gce_top/7_route.key flow-force
+	@$(FLOW_STAMP) $@ $(FLOW_BUILD)/gce_top/7_route.key $(FLOW_CLOCK_ECO_INPUTS)
+
+$(FLOW_BUILD)/gce_top/7_clock.odb: $(FLOW_BUILD)/gce_top/7_clock.key | $(FLOW_BUILD)/gce_top/7_route.odb
+	rm -rf $(FLOW_BUILD)/gce_top/clock_eco $(FLOW_BUILD)/gce_top/7_clock_*.odb
+	mkdir -p $(FLOW_BUILD)/gce_top/clock_eco $(FLOW_BUILD)/gce_top/logs $(FLOW_BUILD)/gce_top/reports
+	rounds=$$(sed -n 's/^set eco_rounds \([0-9]*\)$$/\1/p' flow/gce_top/eco_clock.tcl); \
+	test -n "$$rounds" || { echo "clock eco: no eco_rounds in flow/gce_top/eco_clock.tcl"; exit 1; }; \
+	src=7_route; \
+	for round in $$(seq 1 $$rounds); do \
+	  dir=$(FLOW_BUILD)/gce_top/clock_eco/round$$round; \
+	  mkdir -p $$dir; \
+	  sed -e "s|^odb = .*|odb = \"$(FLOW_BUILD)/gce_top/$$src.odb\"|" signoff/gce_top.toml > $$dir/gce_top_routed.toml; \
+	  signoff run $$dir/gce_top_routed.toml --only parasitics -j $(SIGNOFF_JOBS) --out $$dir/signoff || exit 1; \
+	  FLOW_BLOCK=gce_top FLOW_OUT=$(FLOW_BUILD)/gce_top FLOW_CLOCK_ECO_SOURCE=$$src FLOW_CLOCK_ECO_ROUND=$$round $(FLOW_ENV) \
+	    $(FLOW_OPENROAD) -log $(FLOW_BUILD)/gce_top/logs/7_clock_$$round.log flow/gce_top/eco_clock.tcl \
+	    > $(FLOW_BUILD)/gce_top/logs/7_clock_$$round.out || exit 1; \
+	  src=7_clock_$$round; \
+	done; \
+	mv $(FLOW_BUILD)/gce_top/$$src.odb $(FLOW_BUILD)/gce_top/7_clock.odb
 
 # views of a level for the level above and for hand-off: LEF, and one Liberty model
 # per corner, each corner in a session of its own

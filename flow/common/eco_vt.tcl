@@ -29,7 +29,8 @@ set eco_rounds 8
 set step $::env(FLOW_ECO_STEP)
 set corner [dict get {setup ss hold_ff ff hold_tt tt hold_ss ss} $step]
 set timing_corners [list $corner]
-load_stage 7_route
+# the routed database that the ECO takes (mk/flow.mk): the port-register clock ECO's
+load_stage $::env(FLOW_ECO_SOURCE)
 set ::clock_tree_built 1
 set_routing_rc
 set spef $out/eco/signoff/parasitics/[string toupper $corner].spef
