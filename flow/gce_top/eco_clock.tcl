@@ -433,9 +433,12 @@ proc place_step {cell gate index} {
   global new_cells
   lassign [xy [[[ord::get_db_block] findInst $gate] findITerm CLK]] x y
   insert_buffer -buffer_cell $cell -load_pins [get_pins $gate/CLK] -location [list $x $y] \
-    -buffer_name clkecostep_$index -net_name clknet_ecostep_$index
+    -buffer_name clkecostep_${::round}_$index -net_name clknet_ecostep_${::round}_$index
   set inst [driver_of [[[[ord::get_db_block] findInst $gate] findITerm CLK] getNet]]
   lappend new_cells $inst
+  # the new net is a clock net, as the tree's own (the router's clock layers, and the
+  # walks up the tree in this script and its next round)
+  [[$inst findITerm Y] getNet] setSigType CLOCK
   touch [[$inst findITerm A] getNet]
   touch [[$inst findITerm Y] getNet]
   return $inst
@@ -743,7 +746,7 @@ foreach round {1 2 3} {
     lassign [xy $db_pin] x y
     set net [$db_pin getNet]
     insert_buffer -buffer_cell $eco_delay_cell -load_pins $sta_pin -location [list $x $y] \
-      -buffer_name holdeco_$delays -net_name net_holdeco_$delays
+      -buffer_name holdeco_${round}_$delays -net_name net_holdeco_${round}_$delays
     set inst [driver_of [$db_pin getNet]]
     touch $net
     touch [[$inst findITerm Y] getNet]
