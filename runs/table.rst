@@ -587,3 +587,23 @@ global router's. DRC is not counted before routing.
      - 96 markers at the first global route; none after the incremental route
      - not routed
      - 639.36 x 336.96 um, 84,675 cells at the end of the global-route stage, 77.02%
+   * - r44
+     - gce_slot
+     - 6c7abcf (slot RTL and netlist of record r20), the flow of daab7a0, from an empty build folder on a new machine
+     - synthesis to GDS and views (3 h 14 min on 8 threads), hold ECO on 40 register inputs and its detailed route; sign-off (SIGNOFF PASS, 29 passed)
+     - +5.2 (sign-off)
+     - 0 (sign-off)
+     - +1.2 (sign-off)
+     - not read
+     - detailed route 14,544 to 0; ECO route 14,719 to 0; sign-off DRC passes
+     - 146.88 x 129.6 um, 42,017 cells at synthesis
+   * - r44
+     - gce_top
+     - 6c7abcf (RTL of 846536a, the flow of f4d4f48 with the clock ECO stage after the detailed route), the slot of this record, from an empty build folder
+     - synthesis to the end of the global-route stage (2 h 8 min on 6 threads after the slot's views); detailed route started on 14 threads, not finished
+     - -48.9 (placement), -70.0 (tree), -290.8 (first global route), -254.1 (balanced, steps moved), -126.9 (end of the stage)
+     - -118 (placement), -2,778 (tree), -104,442 (first global route), -23,694 (end of the stage)
+     - +10.6 (placement), -245.0 (tree), -20.5 (end of the stage)
+     - not read
+     - not routed
+     - 639.36 x 336.96 um, 83,397 cells at the end of the global-route stage, 76.99%

@@ -23,15 +23,19 @@ on the rebuild: SIGNOFF PASS, 29 checks, every figure equal to record r20's
 (setup +5.2 ps and hold +1.2 ps at SS), and again from an empty build
 folder on a new machine (record r40, SIGNOFF PASS, the same figures), where
 the top's stages up to the end of its global route repeated run G's to the
-figure. The top `gce_top` is routed in
-detail by the current flow (run G, RTL of 846536a, which is 0361f44's,
-flow of f4d4f48; record r42) and its sign-off ends SIGNOFF OPEN: 25 checks
+figure; record r44 repeated both on another new machine. The top's layout of record is run G (RTL of 846536a, which is
+0361f44's, flow of f4d4f48; record r42), the last top layout that finished:
+`make flow-gds-gce_top` at commit 467e76e builds it. Its sign-off ends SIGNOFF OPEN: 25 checks
 pass, lock, DRC, LVS, routing, RTL and equivalence, gate-level simulation,
 mutants and the IR drop (1.170%) among them, and the open items are all
 listed in signoff/pending. It misses setup by 111.9 ps at SS (90
 endpoints), the `decN_tready` output budget by 34.5 ps, hold by 17.9 ps at
 FF (22 endpoints, a scan hop), and its slew, port-skew and clock-pin slew
-limits, and the die-area goal. Flat timing of both levels (`make
+limits, and the die-area goal; its port registers lie up to 76.1 ps from
+the clock's mean arrival at SS against 44.4 ps. Since commit b43679d the
+top's flow has a clock ECO stage for that miss, 7_clock, between its
+detailed route and its threshold-voltage ECO; no top layout has yet been
+built through it (see section What is open). Flat timing of both levels (`make
 own-flat-timing`) reads setup -111.9 ps at SS and hold -17.9 ps at FF, and
 shows slot-boundary misses that the slot's views hide (-49.8 ps setup at SS into slot 4's
 loader, -17.8 ps hold at FF from a landing buffer into it). The
@@ -95,6 +99,7 @@ on every rebuild.
 | Slot port registers near the mean arrival | within 5% of the period | port skew 36.7 ps, passes | r20, sign-off | ce15c54, flow 45c04e6 |
 | Top setup at SS | slack at least 0 | -111.9 ps over 90 endpoints (TNS -2.63 ns) at sign-off after the threshold-voltage ECO (5,602 cells to SLVT, 5,363 kept, TNS -56.0 to -2.7 ns on the flow's session): slot 0's pixel-slice clock gates (-111.9 ps), landing entries of slots 4 and 3 (-69.9 ps), decoder west registers from their input ports (-69.9 ps), four other gate enables (-52.8 ps); TT +96.0 ps, FF +185.2 ps; output budget `dec0_tready` to `dec3_tready` -34.5 ps at SS; run S (r39): -201.0 ps | r42 run G, sign-off | 846536a (RTL of 0361f44), flow f4d4f48 |
 | Top hold at FF | slack at least 0 | -17.9 ps over 22 endpoints (TNS -118.9 ps), the worst a scan hop from `g_request[1].u_request.req_image[1]` into `u_map.tuser[4]`'s scan input; TT -9.8 ps (3), SS -4.3 ps (1); run S (r39): -10.5 ps | r42 run G, sign-off | 846536a, flow f4d4f48 |
+| Top port registers near the mean arrival, `core_clk` | within 5% of the period (44.4 ps) at every corner | 76.1 ps at SS, 398 of 1,202 port registers over, the worst `g_decoder[1].west_data[101]`; 65.5 ps at TT, 62.3 ps at FF; run S (r39): 79.8 ps at SS; the miss listed before the image-number repairs, r22: 62.4 ps at SS (18 of 1,193 over) | r42 run G, sign-off | 846536a, flow f4d4f48 |
 | Top placed slack (project aim) | no worse than -45 ps | -48.9 ps at placement (r38); at the end of the global-route stage -240.4 ps (TNS -14,663 ps, hold -9.2 ps; r39 run S) and -126.9 ps with the clock gates' steps ahead of their clock pins (TNS -23,694 ps, hold -20.5 ps; r39 run G, same placement); r36 run V2: -141.9 ps; run H1 (r43, not adopted): -94.6 ps at the end of the global-route stage | r38, r39, r43 | cb76272; flow daab7a0 (S) and f4d4f48 (G) |
 | Slot starting utilization | 56% | 55.3% at floorplan, 63.4% routed | r06, r20 (own script) | ce15c54 |
 | Die area of the top | at most 209,915 um2 (the outline at the RTL freeze) | 215,439 um2 (639.36 x 336.96 um), missed; the spine grew after the freeze (pending) | r11, r36, floorplan | 6346819, fe310e7 |
@@ -148,6 +153,24 @@ waiting edge block (records r38 and r41).
   stage at -94.6 ps against run G's -126.9 ps with no pixel-slice gate
   left, but its hold repair stops after 23 buffers at -86.3 ps on scan
   hops; they are not adopted until that stop is traced.
+- The top's `core_clk` port registers (record r42, run G) lie up to 76.1
+  ps from the clock's mean arrival at SS (398 of 1,202 over 44.4 ps), worse
+  than the 62.4 ps listed before the image-number repairs (record r22); pending
+  row `gce_top:clocks`. Sign-off's arrivals on run G place the misses
+  (record r44): one port leaf buffer of the tree stage drives a decoder's 129
+  west registers, +67 to +76 ps, since the stage's port-leaf split
+  (`split_sinks` in flow/gce_top/stage_cts.tcl) keeps a part whole once it
+  lies within twice a leaf's reach, however many registers it holds; two
+  other decoders' west registers lie 45 to 62 ps early behind their clock
+  gates; three single registers lie 50 to 61 ps late on long leaf wires.
+  The clock ECO stage 7_clock (flow/gce_top/eco_clock.tcl, in two rounds,
+  each on sign-off's parasitics of the database before it) mends such
+  groups on the routed top. No layout has yet been built through it: record
+  r44's rebuild on a new machine took the top to the end of its global-route
+  stage, and the top's detailed route, the stage, the threshold-voltage
+  ECO, sign-off and the project's checks on that layout have not run. A
+  mend at the source, a split by register count in the tree stage, changes
+  the tree and needs a new run of the top from that stage.
 - The RTL check's pass on the top rests on random runs for 11 of 47,105
   compare points (`rgba1_tid[2]`, whose always-1 registers synthesis
   replaces by a constant and which the configuration lists under
@@ -169,7 +192,8 @@ waiting edge block (records r38 and r41).
   for the router's first pass alone on 4 threads and was not adopted (record
   r28). From an empty build folder the slot takes 2 h 47 min to GDS and its
   views on 8 threads, and the top 2 h 0 min from there to the end of its
-  global-route stage on 6 threads (record r40); with the top's detailed
+  global-route stage on 6 threads (record r40; 3 h 14 min and 2 h 8 min in
+  record r44); with the top's detailed
   route (1 h 36 min, record r42), ECO, final stage and both sign-off runs, `make signoff`
   from a clean build takes over 8 hours, and has not been measured in one
   run.
@@ -211,7 +235,7 @@ needs rumur (Debian package).
 | `make unit-top` | the unit bench of the top's control on stub slots (release loop within four cycles, credits, snapshots, faults), eleven cases; part of `make test` |
 | `make model` | the Murphi models of the seam link and the scoreboard pipeline |
 | `make flow` | both levels through placement, floorplan checks, spine congestion and pictures |
-| `make flow-gds-gce_slot`, `make flow-gds-gce_top` | a level through clock tree, global and detailed route to its final database and GDS; each chain ends with an ECO stage (8_eco) on sign-off's parasitics of the routed level: the slot's puts delay cells ahead of register inputs short of hold at FF and routes again; the top's swaps cells on paths short of setup at SS to SLVT and cells on paths short of hold to RVT, with no new routing |
+| `make flow-gds-gce_slot`, `make flow-gds-gce_top` | a level through clock tree, global and detailed route to its final database and GDS; each chain ends with an ECO stage (8_eco) on sign-off's parasitics of the routed level: the slot's puts delay cells ahead of register inputs short of hold at FF and routes again; the top's swaps cells on paths short of setup at SS to SLVT and cells on paths short of hold to RVT, with no new routing; ahead of it the top's clock ECO stage (7_clock) moves port registers' clock leaves and gates toward the clock's mean arrival on sign-off's parasitics, in two rounds, and routes the changed nets again |
 | `make signoff` | both levels to GDS, `signoff run` on each, then the own checks below |
 | `make handoff` | from the routed builds and sign-off's run folders, building no flow stage: databases, the top's flat GDS checked for unresolved cells, LEF, Liberty at SS, TT and FF, netlists, SPEF per corner, SDC by mode, port budgets and pin plans by interface, flat timing and IR reports with drop maps, in build/handoff (`make handoff-bad` shows the GDS check failing) |
 | `make own-targets`, `make own-targets-bad` | flat timing, clock-pin slew, SLVT share, utilization and channel widths, and their runs on bad inputs that must fail |
