@@ -115,7 +115,7 @@ Tests so far
   +23.1 ps at SS after), no hold cell was needed, and the placement and
   supply checks passed with three nets to route again. Its detailed route re-ran the first
   pass over the whole slot (30% done after 9 min on 4 threads, 18.5 GB) and
-  was stopped by hand, to leave memory to the slot's own ECO route. A
+  was stopped there, to leave memory to the slot's own ECO route. A
   round's detailed route on the top is therefore a pass over the whole top.
 
 Rebuild on a new machine
