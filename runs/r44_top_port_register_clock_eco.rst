@@ -116,7 +116,7 @@ Tests so far
   supply checks passed with three nets to route again. Its detailed route re-ran the first
   pass over the whole slot (30% done after 9 min on 4 threads, 18.5 GB) and
   was stopped there, to leave memory to the slot's own ECO route. A
-  round's detailed route on the top is therefore a pass over the whole top.
+  round's detailed route on the top is expected to be a pass over the whole top too.
 
 Rebuild on a new machine
 ------------------------
