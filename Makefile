@@ -35,14 +35,15 @@ signoff-early: flow-place-gce_slot flow-abstract-gce_slot flow-synth-gce_top
 	signoff run signoff/gce_slot.toml --early build/flow/gce_slot/4_place.odb -j $(SIGNOFF_JOBS) --out build/ci/slot-early
 	signoff run signoff/gce_top.toml --early build/flow/gce_top/1_synth.v -j $(SIGNOFF_JOBS) --out build/ci/top-early
 
-# sign-off: both levels to GDS, the command on each (slot first, since the top's
-# levels check reads the slot's run), then the project's own checks, each to its end even
-# where an earlier one fails; the target fails if any of them does. The recipe calls make,
+# sign-off: each level to GDS and the command on it (slot first, since the top's levels
+# check reads the slot's run and the top's flow the slot's views), then the project's own
+# checks, each to its end even where an earlier one fails (a failure in the top's flow
+# does not stop the slot's sign-off). The target fails if any of them does. The recipe calls make,
 # so 'make -n signoff' runs it too.
-signoff: flow-gds-gce_slot flow-abstract-gce_slot flow-gds-gce_top
+signoff:
 	@status=0; \
-	signoff run signoff/gce_slot.toml -j $(SIGNOFF_JOBS) || status=1; \
-	signoff run signoff/gce_top.toml -j $(SIGNOFF_JOBS) || status=1; \
+	{ $(MAKE) flow-gds-gce_slot flow-abstract-gce_slot && signoff run signoff/gce_slot.toml -j $(SIGNOFF_JOBS); } || status=1; \
+	{ $(MAKE) flow-gds-gce_top && signoff run signoff/gce_top.toml -j $(SIGNOFF_JOBS); } || status=1; \
 	$(MAKE) scan-shift-slot scan-shift-top SCAN_STAGE=final || status=1; \
 	$(MAKE) fourstate || status=1; \
 	$(MAKE) own-targets || status=1; \

@@ -178,6 +178,7 @@ $(FLOW_BUILD)/gce_top/7_clock.odb: $(FLOW_BUILD)/gce_top/7_clock.key | $(FLOW_BU
 	    $(FLOW_OPENROAD) -log $(FLOW_BUILD)/gce_top/logs/7_clock_$$round.log flow/gce_top/eco_clock.tcl \
 	    > $(FLOW_BUILD)/gce_top/logs/7_clock_$$round.out || exit 1; \
 	  src=7_clock_$$round; \
+	  test -f $(FLOW_BUILD)/gce_top/$$src.odb || { echo "clock eco, round $$round: no $(FLOW_BUILD)/gce_top/$$src.odb written"; exit 1; }; \
 	done; \
 	mv $(FLOW_BUILD)/gce_top/$$src.odb $(FLOW_BUILD)/gce_top/7_clock.odb
 

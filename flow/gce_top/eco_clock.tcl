@@ -47,14 +47,14 @@ set eco_setup_margin 10.0
 set eco_step_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
 set eco_delay_cell HB1xp67_ASAP7_75t_R
 set eco_rounds 2
-set round $::env(FLOW_CLOCK_ECO_ROUND)
+set eco_round $::env(FLOW_CLOCK_ECO_ROUND)
 set source $::env(FLOW_CLOCK_ECO_SOURCE)
 
 set timing_corners {ss ff}
 load_stage $source
 set ::clock_tree_built 1
 set_routing_rc
-set parasitics $out/clock_eco/round$round/signoff/parasitics
+set parasitics $out/clock_eco/round$eco_round/signoff/parasitics
 foreach corner $timing_corners {
   if {![file exists $parasitics/[string toupper $corner].spef]} {
     error "clock eco: no parasitics of sign-off at $parasitics/[string toupper $corner].spef"
@@ -73,9 +73,9 @@ read_constraints sdc/${design}_func.sdc
 read_parasitics
 set block_db [ord::get_db_block]
 set db [ord::get_db]
-set report [open [report_file clock_eco_round$round.txt] w]
+set report [open [report_file clock_eco_round$eco_round.txt] w]
 proc say {line} {
-  puts "clock eco, round $::round: $line"
+  puts "clock eco, round $::eco_round: $line"
   puts $::report $line
 }
 
@@ -433,7 +433,7 @@ proc place_step {cell gate index} {
   global new_cells
   lassign [xy [[[ord::get_db_block] findInst $gate] findITerm CLK]] x y
   insert_buffer -buffer_cell $cell -load_pins [get_pins $gate/CLK] -location [list $x $y] \
-    -buffer_name clkecostep_${::round}_$index -net_name clknet_ecostep_${::round}_$index
+    -buffer_name clkecostep_${::eco_round}_$index -net_name clknet_ecostep_${::eco_round}_$index
   set inst [driver_of [[[[ord::get_db_block] findInst $gate] findITerm CLK] getNet]]
   lappend new_cells $inst
   # the new net is a clock net, as the tree's own (the router's clock layers, and the
@@ -730,10 +730,11 @@ foreach net [lsort -unique $slow_leaves] {
 }
 summary "after the single registers"
 
-# 4. hold paths that the moves left short at FF: a delay cell at the endpoint
+# 4. hold paths that the moves left short at FF: a delay cell at the endpoint, in up to
+#    three passes, each on the timing that the one before left
 unset_case_analysis [get_ports {scan_en test_mode}]
 set delays 0
-foreach round {1 2 3} {
+foreach pass {1 2 3} {
   set added 0
   dict for {pin slack} [endpoint_slacks min ff $eco_hold_margin] {
     set before [expr {[dict exists $hold_before $pin] ? [dict get $hold_before $pin] : 40.0}]
@@ -746,7 +747,7 @@ foreach round {1 2 3} {
     lassign [xy $db_pin] x y
     set net [$db_pin getNet]
     insert_buffer -buffer_cell $eco_delay_cell -load_pins $sta_pin -location [list $x $y] \
-      -buffer_name holdeco_${round}_$delays -net_name net_holdeco_${round}_$delays
+      -buffer_name holdeco_${eco_round}_$delays -net_name net_holdeco_${eco_round}_$delays
     set inst [driver_of [$db_pin getNet]]
     touch $net
     touch [[$inst findITerm Y] getNet]
@@ -827,10 +828,10 @@ check_supplies
 # as flow/common/eco.tcl: a pin that loses its access point has its net's wire taken and
 # the router runs again; a round that changed no net has nothing to route
 if {$nets_routed == 0} {
-  puts "clock eco, round $round: no net changed, no detailed route"
+  puts "clock eco, round $eco_round: no net changed, no detailed route"
 }
 for {set attempt 1} {$nets_routed > 0} {incr attempt} {
-  if {![catch {detailed_route -output_drc [report_file clock_eco_round${round}_drc.rpt] -droute_end_iter 64 -verbose 1} message]} {
+  if {![catch {detailed_route -output_drc [report_file clock_eco_round${eco_round}_drc.rpt] -droute_end_iter 64 -verbose 1} message]} {
     break
   }
   if {$attempt >= 4 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
@@ -848,4 +849,4 @@ for {set attempt 1} {$nets_routed > 0} {incr attempt} {
     odb::dbWire_destroy $wire
   }
 }
-save_stage 7_clock_$round
+save_stage 7_clock_$eco_round
