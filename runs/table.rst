@@ -607,3 +607,13 @@ global router's. DRC is not counted before routing.
      - not read
      - not routed
      - 639.36 x 336.96 um, 83,397 cells at the end of the global-route stage, 76.99%
+   * - r45
+     - gce_slot
+     - c0aa45d (slot RTL and netlist of record r20), the flow of daab7a0, from an empty build folder on a new machine
+     - synthesis to GDS and views (4 h 41 min on 8 threads), hold ECO on 40 register inputs and its detailed route; sign-off (SIGNOFF PASS, 29 passed); the clock ECO's round 1 on a scratch copy of the routed slot (window 20 ps, hold margin 30 ps): route on the routed wires stopped with DRT-1231; route from the guides started, not finished
+     - +5.2 (sign-off)
+     - 0 (sign-off)
+     - +1.2 (sign-off)
+     - not read
+     - detailed route 14,544 to 0; ECO route 14,719 to 0; sign-off DRC passes
+     - 146.88 x 129.6 um, 42,017 cells at synthesis

@@ -31,9 +31,10 @@
 # Every measure is taken again after each move: a net whose pins change loses its
 # parasitics, so that its wire counts as none until the route below; the next round
 # measures the moves on their routed wires and mends what they left outside. The report
-# lists the figures before and after. Only the new cells are placed, only the changed
-# nets are routed again, and the detailed route runs on the whole top as in
-# flow/common/eco.tcl; a round that moves nothing writes its database as it took it.
+# lists the figures before and after. Only the new cells are placed and only the
+# changed nets are routed again by the global router; the detailed route then takes
+# every signal wire out and routes the whole top from the guides in a session of its
+# own (below); a round that moves nothing writes its database as it took it.
 source flow/common/session.tcl
 source flow/$block/clock.tcl
 
@@ -825,28 +826,43 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 check_supplies
 
-# as flow/common/eco.tcl: a pin that loses its access point has its net's wire taken and
-# the router runs again; a round that changed no net has nothing to route
+# the detailed route in a session of its own, as the slot's hold ECO
+# (flow/common/eco_hold.tcl): on the routed wires the router's first pass takes a via of
+# a routed net on its own pin's M2 bar for that pin's connection, and stops with DRT-1231
+# (no access point) where the bar's access points lie in another routing window; on the
+# slot's routed database (record r45) it stopped that way 17 minutes into its first pass, on
+# the scan-enable pin of record r28, far from any moved cell. So every signal wire goes,
+# the global route's guides stay, and the router routes the whole top again from them.
+# A round that changed no net keeps its database as it took it.
 if {$nets_routed == 0} {
   puts "clock eco, round $eco_round: no net changed, no detailed route"
+  save_stage 7_clock_$eco_round
+} else {
+  set work $out/clock_eco/round$eco_round
+  write_db $work/groute.odb
+  set script $work/route.tcl
+  set handle [open $script w]
+  puts $handle "source flow/common/platform.tcl"
+  puts $handle "set block $block"
+  puts $handle "source flow/$block/setup.tcl"
+  puts $handle "set_thread_count $::env(FLOW_THREADS)"
+  puts $handle "foreach lib \[platform_cell_libs ss\] { read_liberty \$lib }"
+  puts $handle "read_db $work/groute.odb"
+  puts $handle "set cleared 0"
+  puts $handle "foreach net \[\[ord::get_db_block\] getNets\] {"
+  puts $handle "  if {!\[\$net isSpecial\] && \[\$net getSigType\] ni {POWER GROUND} && \[\$net getWire\] ne \"NULL\"} {"
+  puts $handle "    odb::dbWire_destroy \[\$net getWire\]"
+  puts $handle "    incr cleared"
+  puts $handle "  }"
+  puts $handle "}"
+  puts $handle "puts \"clock eco, round $eco_round: the wires of \$cleared nets go ahead of the detailed route\""
+  puts $handle "source \$platform_dir/setRC.tcl"
+  puts $handle "set_routing_layers -signal \$min_route_layer-\$max_route_layer -clock M4-\$max_route_layer"
+  puts $handle "detailed_route -output_drc [report_file clock_eco_round${eco_round}_drc.rpt] -droute_end_iter 64 -verbose 1"
+  puts $handle "write_db $out/7_clock_$eco_round.odb.partial"
+  close $handle
+  exec openroad -no_splash -exit -threads $::env(FLOW_THREADS) -log $out/logs/7_clock_${eco_round}_route.log $script \
+    > $out/logs/7_clock_${eco_round}_route.out 2>@ stderr
+  file rename -force $out/7_clock_$eco_round.odb.partial $out/7_clock_$eco_round.odb
 }
-for {set attempt 1} {$nets_routed > 0} {incr attempt} {
-  if {![catch {detailed_route -output_drc [report_file clock_eco_round${eco_round}_drc.rpt] -droute_end_iter 64 -verbose 1} message]} {
-    break
-  }
-  if {$attempt >= 4 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
-    error "clock eco: detailed route failed: $message"
-  }
-  set cut [string last / $pin_name]
-  set inst [$block_db findInst [string range $pin_name 0 [expr {$cut - 1}]]]
-  if {$inst eq "NULL"} {
-    error "clock eco: detailed route failed on $pin_name, which names no instance"
-  }
-  set net [[$inst findITerm [string range $pin_name [expr {$cut + 1}] end]] getNet]
-  puts "clock eco: $pin_name lost its access point; the wire of [$net getName] goes"
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-save_stage 7_clock_$eco_round
+

@@ -23,7 +23,7 @@ on the rebuild: SIGNOFF PASS, 29 checks, every figure equal to record r20's
 (setup +5.2 ps and hold +1.2 ps at SS), and again from an empty build
 folder on a new machine (record r40, SIGNOFF PASS, the same figures), where
 the top's stages up to the end of its global route repeated run G's to the
-figure; record r44 repeated both on another new machine. The top's layout of record is run G (RTL of 846536a, which is
+figure; record r44 repeated both on another new machine, and record r45 the slot on a third. The top's layout of record is run G (RTL of 846536a, which is
 0361f44's, flow of f4d4f48; record r42), the last top layout that finished:
 `make flow-gds-gce_top` at commit 467e76e builds it. Its sign-off ends SIGNOFF OPEN: 25 checks
 pass, lock, DRC, LVS, routing, RTL and equivalence, gate-level simulation,
@@ -35,7 +35,9 @@ limits, and the die-area goal; its port registers lie up to 76.1 ps from
 the clock's mean arrival at SS against 44.4 ps. Since commit b43679d the
 top's flow has a clock ECO stage for that miss, 7_clock, between its
 detailed route and its threshold-voltage ECO; no top layout has yet been
-built through it (see section What is open). Flat timing of both levels (`make
+built through it (see section What is open). `runs/signoff.csv`, with which
+sign-off's record check compares a run, holds run G's figures for the top
+and record r20's for the slot. Flat timing of both levels (`make
 own-flat-timing`) reads setup -111.9 ps at SS and hold -17.9 ps at FF, and
 shows slot-boundary misses that the slot's views hide (-49.8 ps setup at SS into slot 4's
 loader, -17.8 ps hold at FF from a landing buffer into it). The
@@ -165,10 +167,20 @@ waiting edge block (records r38 and r41).
   gates; three single registers lie 50 to 61 ps late on long leaf wires.
   The clock ECO stage 7_clock (flow/gce_top/eco_clock.tcl, in two rounds,
   each on sign-off's parasitics of the database before it) mends such
-  groups on the routed top. No layout has yet been built through it: record
-  r44's rebuild on a new machine took the top to the end of its global-route
-  stage, and the top's detailed route, the stage, the threshold-voltage
-  ECO, sign-off and the project's checks on that layout have not run. A
+  groups on the routed top. No layout has yet been built through it, and
+  `make signoff` has not run to its end from a clean checkout since the
+  stage came in: record r44's rebuild took the top to the end of its
+  global-route stage, and the top's detailed route, the stage, the
+  threshold-voltage ECO, sign-off and the project's checks on that layout
+  have not run. Record r45 ran the stage's two rounds on the slot's routed
+  database, with a scratch window of 20 ps and hold margin of 30 ps so that
+  every step acts. Round 1 moved three registers, swapped late clock cells
+  to SLVT and added 181 delay cells, all under round 1's names. Its route
+  on the routed wires stopped with DRT-1231 (no access point) on a
+  scan-enable pin far from the moves, so the stage now routes the whole
+  level again from the global route's guides in a session of its own, as
+  the slot's hold ECO does; that route had not ended when the record was
+  written, and no round of the stage has yet written a database. A
   mend at the source, a split by register count in the tree stage, changes
   the tree and needs a new run of the top from that stage.
 - The RTL check's pass on the top rests on random runs for 11 of 47,105
@@ -193,8 +205,10 @@ waiting edge block (records r38 and r41).
   r28). From an empty build folder the slot takes 2 h 47 min to GDS and its
   views on 8 threads, and the top 2 h 0 min from there to the end of its
   global-route stage on 6 threads (record r40; 3 h 14 min and 2 h 8 min in
-  record r44); with the top's detailed
-  route (1 h 36 min, record r42), ECO, final stage and both sign-off runs, `make signoff`
+  record r44; the slot 4 h 41 min in record r45); with the top's detailed
+  route (1 h 36 min on 6 threads, record r42), a route of the whole top
+  again in each clock ECO round that moves anything, the threshold-voltage
+  ECO, final stage and both sign-off runs, `make signoff`
   from a clean build takes over 8 hours, and has not been measured in one
   run.
 - The flow's tree and global-route stages load the slow and fast corners in
@@ -236,7 +250,7 @@ needs rumur (Debian package).
 | `make model` | the Murphi models of the seam link and the scoreboard pipeline |
 | `make flow` | both levels through placement, floorplan checks, spine congestion and pictures |
 | `make flow-gds-gce_slot`, `make flow-gds-gce_top` | a level through clock tree, global and detailed route to its final database and GDS; each chain ends with an ECO stage (8_eco) on sign-off's parasitics of the routed level: the slot's puts delay cells ahead of register inputs short of hold at FF and routes again; the top's swaps cells on paths short of setup at SS to SLVT and cells on paths short of hold to RVT, with no new routing; ahead of it the top's clock ECO stage (7_clock) moves port registers' clock leaves and gates toward the clock's mean arrival on sign-off's parasitics, in two rounds, and routes the changed nets again |
-| `make signoff` | both levels to GDS, `signoff run` on each, then the own checks below |
+| `make signoff` | the slot to GDS and its views, `signoff run` on it; the top to GDS, `signoff run` on it; then the own checks below; each step runs to its end where an earlier one fails, and the target fails if any does |
 | `make handoff` | from the routed builds and sign-off's run folders, building no flow stage: databases, the top's flat GDS checked for unresolved cells, LEF, Liberty at SS, TT and FF, netlists, SPEF per corner, SDC by mode, port budgets and pin plans by interface, flat timing and IR reports with drop maps, in build/handoff (`make handoff-bad` shows the GDS check failing) |
 | `make own-targets`, `make own-targets-bad` | flat timing, clock-pin slew, SLVT share, utilization and channel widths, and their runs on bad inputs that must fail |
 | `make fourstate`, `make fourstate-bad` | the four-state reset simulation, and its run on a broken copy that must fail |
