@@ -17,57 +17,72 @@ figures that rest on the SRAMs' typical-only views are estimates.
 Status
 ------
 
-The design is not signed off. The slot is signed off on the current RTL
-(record r20, SIGNOFF PASS with 27 checks). The top was routed by make on that
-slot and run through sign-off in record r22. There, 22 checks pass, among them
-DRC, LVS, routing and equivalence, and the checks below fail. The DRC deck ran
-on 436 of the die's 2,176 windows. The rtl, macros and levels checks failed
-only on pending rows that no longer applied, and pass in a rerun on the same
-build.
+The design is not signed off. The slot is signed off on the current RTL. Its
+netlist is that of record r20, and its rebuild in record r38 gives SIGNOFF
+PASS with 29 checks and record r20's figures, as does record r40. The top's
+layout of record is run G (record r42), built on the RTL of commit 846536a
+with the flow of commit f4d4f48 and the slot of record r40.
+``make flow-gds-gce_top`` at commit 467e76e builds it, because the flow at
+later commits adds a clock ECO stage (7_clock) between the top's detailed
+route and its threshold-voltage ECO, and no top has yet been built through
+that stage.
+
+The sign-off of run G ends SIGNOFF OPEN. Of its checks 25 pass, among them
+lock, DRC, LVS, routing, equivalence, the RTL check, gate-level simulation,
+mutants, power and static IR drop. The slack, clocks, electrical and goals
+checks are open, and each of their misses stands in signoff/pending with its
+figure. The DRC deck ran on 436 of the die's 2,176 windows, LVS was traced
+to the cells' pins because the kit has no LVS deck, and 11 of the RTL
+check's 47,105 compare points rest on random simulation rather than proof.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Record r22
+     - Run G (record r42)
      - Limit
    * - Setup, func, SS
-     - -161.7 ps on 15 endpoints, TNS -1,159 ps
+     - -111.9 ps on 90 endpoints, TNS -2.63 ns (+96.0 ps at TT, +185.2 ps
+       at FF)
+     - 0 ps
+   * - Output budget of ``decN_tready``, SS
+     - -34.5 ps on the four outputs, TNS -102.3 ps
      - 0 ps
    * - Hold, func and shift, FF
-     - -19.1 ps on 11 endpoints
+     - -17.9 ps on 22 endpoints, TNS -118.9 ps (-9.8 ps at TT, -4.3 ps at
+       SS)
      - 0 ps
    * - Data slew
-     - 116 pins over at SS, worst 432.4 ps (93 at TT, 125 at FF)
+     - 16 pins over at SS, worst 405 ps (5 at TT and FF)
      - 320 ps
-   * - Port-register skew, ``core_clk``, SS
-     - 62.4 ps, 18 of 1,193 registers over
+   * - Port-register skew, ``core_clk``
+     - 76.1 ps at SS, 398 of 1,202 registers over (65.5 ps at TT, 62.3 ps
+       at FF)
      - 44.4 ps
    * - Clock-pin slew, TT
-     - 128.73 ps, 48 pins over
+     - 96.16 ps, 29 pins over
      - 60 ps
    * - Static IR drop, top's share (estimate)
-     - VDD 2.55%, VSS 2.41%
+     - VDD 1.170% (8.19 mV), VSS 1.051%, passes
      - 2.0%
+   * - Die area
+     - 215,439 um\ :sup:`2`
+     - 209,915 um\ :sup:`2` (goal)
    * - Flat timing across the hierarchy (the project's own check)
-     - setup -306.5 ps at SS, hold -48.9 ps at FF
+     - setup -111.9 ps at SS, hold -17.9 ps at FF, and across the slots'
+       boundaries setup -49.8 ps at SS and hold -17.8 ps at FF
      - 0 ps
 
-A closure rebuild of the top is under way to clear these misses. It keeps
-the top's outline and ports, except that each ``decN_tuser`` is 21 bits wide,
-against 19 in record r22. The timing, latency and IR figures in these notes
-are those of record r22 and will be replaced by the rebuild's.
-
-Record r22 ran the top's detailed route, its threshold-voltage ECO, the GDS, a
-whole sign-off run, the scan shift simulation, flat timing, and the SLVT,
-utilization and channel checks. The top's abstract and Liberty views and the
-hand-off set (``make handoff``) have not been built from that database. No
-timing or IR analysis of the macro in the accelerator has been run.
+The hold miss is a scan hop inside the top, which func mode times as well.
+Record r42 also ran the scan shift simulation and the SLVT, utilization and
+channel checks on run G, and these pass. ``make handoff`` has not been run
+on run G, so its abstract and Liberty views have not been built.
+No timing or IR analysis of the macro in the accelerator has been run.
 
 Outline and orientation
 -----------------------
 
-The outline as built is 639.36 x 336.96 um (215,439 um\ :sup:`2`), that is
+The outline of run G is 639.36 x 336.96 um (215,439 um\ :sup:`2`), that is
 370 x 1.728 um across and 39 x 8.64 um up. These are the steps on which the
 specification puts every outline (*Beverley-GCE specification*, section
 Floorplan), so an origin placed on multiples of them keeps the macro on the
@@ -75,18 +90,18 @@ kit's rows and its M4 and M5 pins on the kit's tracks.
 
 The outline at the RTL freeze (commit 303edc9) was 639.36 x 328.32 um
 (209,915 um\ :sup:`2`) with a spine 51.84 um high, and its area is the
-specification's goal for the top. The top as built misses that goal by
-5,524 um\ :sup:`2`, because the spine grew to 69.12 um after global routes
-of the top overflowed in it (*Beverley-GCE specification*, section Die
-outline).
+specification's goal for the top. Run G misses that goal by
+5,524 um\ :sup:`2`, because its spine is 69.12 um high (*Beverley-GCE
+specification*, section Die outline).
 
-The macro has been built and checked in R0 only, which is the orientation of
-the pin plan. Its M9 and M8 power straps are symmetric about both centre lines
-of the outline, so a mirrored copy presents the same power pattern. Its signal
+The macro has been built and run through sign-off in R0 only, which is the
+orientation of the pin plan. Its M9 and M8 power straps are symmetric about
+both centre lines of the outline, so a mirrored copy presents the same power
+pattern. Its signal
 pins sit at 0.012 um past a multiple of the 0.048 um M4 and M5 pitch, however,
 and a mirror puts them half a pitch (0.024 um) off the kit's tracks unless the
-origin is moved by 0.024 um along the mirrored axis. This follows from the pin
-positions of record r22 and the kit's track offsets.
+origin is moved by 0.024 um along the mirrored axis. This was read from the
+pin positions of record r22 and has not been taken on run G.
 
 .. list-table::
    :header-rows: 1
@@ -100,7 +115,7 @@ positions of record r22 and the kit's track offsets.
      - west
      - east
      - north
-     - built and checked (record r22)
+     - built and run through sign-off (record r42)
    * - MX
      - west
      - east
@@ -126,11 +141,11 @@ positions of record r22 and the kit's track offsets.
 Pins
 ----
 
-Every signal pin is on the outline, and the bands below are those of record
-r22. The floorplan script fixes each interface's edge and layer. The pin
-placer chooses the positions inside a band, so they can move when the top is
-rebuilt. Pins are 0.024 um wide and 0.084 um deep, at least 0.096 um apart,
-except ``core_clk``, which is 0.192 um deep.
+Every signal pin is on the outline. The floorplan fixes each interface's
+edge, layer and region, and the pin placer chooses the positions inside a
+region, so they can move when the top is built again. ``core_clk`` and the
+slots' scan pins stand at fixed points. The regions below are those of run
+G's floorplan. Run G's pin positions have not been written out as a pin plan.
 
 .. list-table::
    :header-rows: 1
@@ -139,40 +154,46 @@ except ``core_clk``, which is 0.192 um deep.
      - Ports
      - Edge
      - Layer
-     - Band (r22)
+     - Region (run G)
      - Pins
    * - Decoder streams
      - ``dec0_`` to ``dec3_``: ``tvalid``, ``tready``, ``tdata[127:0]``,
        ``tuser[20:0]``, ``tlast``
      - west
      - M4
-     - y = 142.96 to 200.46 um
+     - y = 119.6 to 208.72 um
      - 608
    * - Pixel outputs
      - ``rgba0_``, ``rgba1_``: ``tvalid``, ``tready``, ``tdata[255:0]``,
        ``tkeep[31:0]``, ``tid[2:0]``, ``tuser[27:0]``, ``tlast``
      - east
      - M4
-     - y = 136.43 to 198.16 um
+     - y = 119.6 to 208.72 um
      - 644
    * - Registers and interrupt
      - ``ahb_*``, ``irq``
      - north
      - M5
-     - x = 313.74 to 378.83 um
+     - x = 259.68 to 379.68 um
      - 95
    * - Clocks and core reset
      - ``core_clk``, ``fabric_clk``, ``core_rst_n``
      - north
      - M5
-     - x = 319.69, 321.71 and 317.68 um
+     - ``core_clk`` at the centre, the others in x = 259.68 to 379.68 um
      - 3
-   * - Test
-     - ``scan_en``, ``test_mode``, ``scan_in[9:0]``, ``scan_out[9:0]``
+   * - Test, top
+     - ``scan_en``, ``test_mode``, ``scan_in[9:8]``, ``scan_out[9:8]``
      - north
      - M5
-     - x = 259.69 to 379.60 um
-     - 22
+     - x = 259.68 to 379.68 um
+     - 6
+   * - Test, slots
+     - ``scan_in[j]``, ``scan_out[j]`` for ``j`` from 0 to 7
+     - north
+     - M5
+     - over the column of slot ``j``
+     - 16
    * - Power
      - ``VDD``, ``VSS``
      - whole outline
@@ -180,11 +201,12 @@ except ``core_clk``, which is 0.192 um deep.
      - section Power
      - 2
 
-The decoder and pixel bands lie at the height of the spine, within 10 um of
-its edges. The spine ran from y = 138.24 to 198.72 um in record r22 and runs
-from 129.6 to 198.72 um since record r36, so the bands of the next routed top
-reach about 9 um further south than the table shows. ``core_clk`` is at the centre of the north
-edge, above the middle channel where the clock trunk runs down.
+The stream regions cover the spine, which runs from y = 129.6 to 198.72 um,
+and 10 um beyond either edge. ``core_clk`` is at the centre of the north
+edge, above the middle channel where the clock trunk runs down. Pins are at
+least 0.096 um apart. ``core_clk`` and the slots' scan pins are 0.024 um wide
+and 0.192 um deep. The placer's pins were 0.024 um wide and 0.084 um deep on
+record r22's layout and have not been taken on run G.
 
 Power
 -----
@@ -193,7 +215,9 @@ The power pins are the macro's M9 straps, 1.6 um wide, which run north to
 south over the whole height. VDD and VSS alternate every 8.64 um. The M8
 straps below them, 1.0 um wide, run east to west to the outline, and their
 ends and the ends of the M7 straps are listed in the pin as well. The
-sign-off IR analysis fed the macro from the M9 shapes alone.
+grid's M8 and M9 straps have not changed since record r22, whose pin plan
+gives the positions below. The sign-off IR analysis fed the macro from the
+M9 shapes alone.
 
 .. list-table::
    :header-rows: 1
@@ -226,19 +250,16 @@ this 3%, so the chip budgets it on its own.
      - r20
    * - Top, from the M9 pins to the slots' pins
      - 2.0%
-     - VDD 2.55% (17.9 mV at ``u_slot7``), VSS 2.41% (16.9 mV at
-       ``u_slot3``), over its share
-     - r22
+     - VDD 1.170% (8.19 mV), VSS 1.051%
+     - r42 (run G)
    * - Engine
      - 3.0%
-     - VDD about 3.2%, the sum of the two rows above
-     - r20, r22
+     - VDD 1.85%, the sum of the two rows above
+     - r20, r42
 
-The analysis is static at 0.7 V with ideal supplies on the M9 straps. The four
-west slots show the largest drop, and the difference between west and east
-has not been analysed. The workload draws 386.1 mW per macro at TT, about
-0.55 A at 0.7 V (record r22, an estimate, with each slot taken at the
-44.65 mW of record r20).
+The analysis is static at 0.7 V with ideal supplies on the M9 straps. The
+workload draws 405.2 mW per macro at TT (record r42, an estimate, with each
+slot taken at the 44.69 mW of its own sign-off run).
 
 Keep-outs
 ---------
@@ -250,7 +271,7 @@ uses over its whole outline. The macro's rows stop 0.216 um inside its west
 and east edges and 0.54 um inside its north and south edges. No halo outside
 the outline has been derived, so the chip sets its own. It must leave room to
 fan out 608 decoder wires on the west and 644 pixel wires on the east from
-their bands.
+their regions.
 
 Clocks
 ------
@@ -267,29 +288,34 @@ The port budgets count from the mean arrival of the clock at the macro's port
 registers. The chip's tree must therefore bring each clock pin that latency
 ahead of the decoders' and the scaler's registers, so that these are clocked
 together with the macro's port registers. The macro was timed with every input, the clocks
-included, driven by a ``BUFx4_ASAP7_75t_L`` at the pin. The ``core_clk`` port
-drives one BUFx24 on about 2.5 fF, and ``fabric_clk`` two buffers on about
-20 fF (record r22, sign-off timing reports).
+included, driven by a ``BUFx4_ASAP7_75t_L`` at the pin. On record r22's
+layout the ``core_clk`` port drove one BUFx24 on about 2.5 fF and
+``fabric_clk`` two buffers on about 20 fF. These loads have not been taken
+on run G.
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
      - Period, func and shift
-     - Latency to the port registers, SS / TT / FF
-     - Port registers, largest offset from the mean at SS
+     - Mean latency to the port registers
+     - Port registers, largest offset from the mean
    * - ``core_clk``
      - 888.9 ps and 10 ns
-     - 534.9 / 420.4 / 354.7 ps
-     - 62.4 ps (limit 44.4 ps, fails)
+     - 630.4 ps at SS (run G, record r44)
+     - 76.1 / 65.5 / 62.3 ps at SS / TT / FF (run G, record r42), limit
+       44.4 ps, fails
    * - ``fabric_clk``
      - 2,500 ps and 10 ns
-     - 257.7 / 200.4 / 168.5 ps
-     - 90.3 ps (limit 125 ps, passes)
+     - 257.7 / 200.4 / 168.5 ps at SS / TT / FF (record r22)
+     - 90.3 ps at SS (record r22), limit 125 ps
 
-The latencies and offsets come from the clocks check of record r22's sign-off
-run, and shift mode reads the same. The macro's Liberty views, once built,
-carry the insertion delay on their clock pins.
+The ``core_clk`` latency comes from the arrivals in the clocks check of run
+G's sign-off, and its latency at TT and FF has not been recorded. The
+``fabric_clk`` figures were taken on record r22's layout and have not been
+taken on run G, whose clocks check fails only on ``core_clk``'s port
+registers and on clock-pin slew. The macro's Liberty views carry the
+insertion delay on their clock pins.
 
 Resets
 ------
@@ -359,17 +385,18 @@ inverts. In shift, ``scan_en`` and ``test_mode`` are 1 and both clocks run at
      - ``core_clk``
    * - 8
      - ``scan_in[8]``, ``scan_out[8]``
-     - 9,750, the top's core flops
+     - the top's core flops
      - ``core_clk``
    * - 9
      - ``scan_in[9]``, ``scan_out[9]``
-     - 782, the top's fabric flops
+     - the top's fabric flops
      - ``fabric_clk``
 
-The scan shift simulation of record r22 passes through all ten chains, 77,516
-flops, on the routed top with the slot of record r20. The slot's count is that
-of record r20, and the top's two chains were traced in the netlist of record
-r22. The longest chain, chain 8, takes 97.5 us to load at 100 MHz.
+The scan shift simulation of record r42 passes through all ten chains of run
+G, 81,705 flops, with the slot of record r40. The slot's count is that of
+the netlist of record r20, which records r38 and r40 rebuilt unchanged, so
+chains 8 and 9 hold 14,721 flops together. How these divide between the two
+chains has not been recorded for run G.
 
 Interface constraints
 ---------------------
@@ -426,9 +453,11 @@ the setup uncertainty.
      - 2,000 ps and 0 ps
      - 7,700 ps
 
+On run G ``decN_tready`` misses its budget by 34.5 ps at SS (record r42).
 In shift the bound on ``core_rst_n`` is 2,000 ps. In functional mode, setup
-from ``scan_in`` is a shift-mode path and is not timed, while its hold is. The other exceptions in the constraints bound the two
-crossings between the clocks inside the macro.
+from ``scan_in`` is a shift-mode path and is not timed, while its hold is.
+The other exceptions in the constraints bound the two crossings between the
+clocks inside the macro.
 
 Known limits
 ------------
@@ -452,8 +481,7 @@ Known limits
 Views
 -----
 
-``make handoff`` collects the views of both levels in build/handoff. It has
-not yet been run on the top of record r22.
+``make handoff`` collects the views of both levels in build/handoff.
 
 .. list-table::
    :header-rows: 1
