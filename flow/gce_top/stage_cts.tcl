@@ -44,21 +44,24 @@ foreach inst [$block_db getInsts] {
 puts "cts: [llength $slot_pins] slot clock pins held out of the tree"
 
 # A clock gate's registers split in halves across their longer side until each part
-# fits one leaf, or a small subtree where it holds more registers than a leaf.
-proc split_sinks {sinks size diameter} {
+# fits one leaf, or a small subtree where it holds more registers than a leaf. With
+# one_leaf set, a part also splits while it holds more registers than a leaf, since it
+# gets one leaf buffer and no subtree.
+proc split_sinks {sinks size diameter {one_leaf 0}} {
   set xs [lmap sink $sinks {lindex $sink 1}]
   set ys [lmap sink $sinks {lindex $sink 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   set reach [expr {[llength $sinks] <= $size ? $diameter : 2 * $diameter}]
-  if {[llength $sinks] < 2 || ($width <= $reach && $height <= $reach)} {
+  set fits [expr {!$one_leaf || [llength $sinks] <= $size}]
+  if {[llength $sinks] < 2 || ($fits && $width <= $reach && $height <= $reach)} {
     return [list $sinks]
   }
   set index [expr {$width >= $height ? 1 : 2}]
   set sorted [lsort -real -index $index $sinks]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [split_sinks [lrange $sorted 0 $half-1] $size $diameter] \
-    [split_sinks [lrange $sorted $half end] $size $diameter]]
+  return [concat [split_sinks [lrange $sorted 0 $half-1] $size $diameter $one_leaf] \
+    [split_sinks [lrange $sorted $half end] $size $diameter $one_leaf]]
 }
 
 proc centre_of {sinks} {
@@ -527,11 +530,12 @@ proc port_registers {} {
   return $registers
 }
 
-# Record r22's port registers spread 62.4 ps about the mean at SS against the 44.4 ps
-# limit, a decoder's first-beat register on a leaf 62 um across among them. Port
-# registers later than the window past the clock's mean leave their leaf: those of one
-# interface under one upper net are split to a leaf's reach, and each part gets a leaf
-# buffer at its centre on the upper net. The steps that follow bring early leaves up.
+# Port registers must lie within 5% of the period of the clock's mean arrival
+# (Beverley-GCE specification, section Clock structure). Port registers later than the
+# window past the clock's mean at the slow corner leave their leaf: those of one
+# interface under one upper net are split to a leaf's reach and a leaf's count of
+# registers, and each part gets a leaf buffer at its centre on the upper net. The steps
+# that follow bring early leaves up.
 proc port_register_leaves {clock corner buffer size diameter window} {
   set block_db [ord::get_db_block]
   estimate_parasitics -placement
@@ -584,7 +588,7 @@ proc port_register_leaves {clock corner buffer size diameter window} {
     if {$upper eq "NULL"} {
       error "cts: no net $upper_name in the database"
     }
-    foreach part [split_sinks $sinks $size $diameter] {
+    foreach part [split_sinks $sinks $size $diameter 1] {
       lassign [centre_of $part] x y
       set inst [odb::dbInst_create $block_db [[ord::get_db] findMaster $buffer] clkbuf_port_${clock}_$index]
       $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
