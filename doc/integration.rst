@@ -22,10 +22,11 @@ netlist is that of record r20, and its rebuild in record r38 gives SIGNOFF
 PASS with 29 checks and record r20's figures, as does record r40. The top's
 layout of record is run G (record r42), built on the RTL of commit 846536a
 with the flow of commit f4d4f48 and the slot of record r40.
-``make flow-gds-gce_top`` at commit 467e76e builds it, because the flow at
-later commits adds a clock ECO stage (7_clock) between the top's detailed
-route and its threshold-voltage ECO, and no top has yet been built through
-that stage.
+``make flow-gds-gce_top`` at commit 467e76e builds it. The flow at later
+commits adds a clock ECO stage (7_clock) between the top's detailed route
+and its threshold-voltage ECO, and splits late port registers into leaves
+of at most 24 registers in the tree stage (record r46); no top has yet been
+built through either change.
 
 The sign-off of run G ends SIGNOFF OPEN. Of its checks 25 pass, among them
 lock, DRC, LVS, routing, equivalence, the RTL check, gate-level simulation,

@@ -617,3 +617,23 @@ global router's. DRC is not counted before routing.
      - not read
      - detailed route 14,544 to 0; ECO route 14,719 to 0; sign-off DRC passes
      - 146.88 x 129.6 um, 42,017 cells at synthesis
+   * - r46
+     - gce_slot
+     - bc580e6 (slot RTL and netlist of record r20), from an empty build folder on a new machine
+     - synthesis to detailed route (2 h 19 min on 13 threads), views from the detailed route; the clock ECO's two rounds on a scratch copy of the routed slot with the stage's settings: nothing to move, both databases written; with window 20 ps and hold margin 30 ps: round 1's route from the guides stopped in its first optimization iteration to free threads
+     - +10.0 (global route)
+     - 0
+     - -3.0 (global route)
+     - not read
+     - detailed route 14,544 to 0
+     - 146.88 x 129.6 um, 42,017 cells at synthesis
+   * - r46
+     - gce_top
+     - 0198deb (RTL of 846536a), on the slot's views from its detailed route
+     - floorplan, placement and tree stage, with the port-leaf split and, on the same placement, with the tree stage of bc580e6; the global-route stage of both stopped with GRT-0267 after the gate steps were lifted; first global route WNS -291.2 ps with the split, -378.9 ps without
+     - -111.2 (tree stage, both)
+     - -23,018.6
+     - -255.9
+     - 176 markers (175 without the split)
+     - not run
+     - 639.36 x 336.96 um, 76.63% after the tree stage

@@ -32,10 +32,12 @@ listed in signoff/pending. It misses setup by 111.9 ps at SS (90
 endpoints), the `decN_tready` output budget by 34.5 ps, hold by 17.9 ps at
 FF (22 endpoints, a scan hop), and its slew, port-skew and clock-pin slew
 limits, and the die-area goal; its port registers lie up to 76.1 ps from
-the clock's mean arrival at SS against 44.4 ps. Since commit b43679d the
-top's flow has a clock ECO stage for that miss, 7_clock, between its
-detailed route and its threshold-voltage ECO; no top layout has yet been
-built through it (see section What is open). `runs/signoff.csv`, with which
+the clock's mean arrival at SS against 44.4 ps. For that miss the top's flow
+has a clock ECO stage, 7_clock, between its detailed route and its
+threshold-voltage ECO (since commit b43679d), and its tree stage splits
+late port registers into leaves of at most 24 registers (record r46); no
+top layout has yet been built through either, and `make signoff` has not
+been run to its end since the stage came in (see section What is open). `runs/signoff.csv`, with which
 sign-off's record check compares a run, holds run G's figures for the top
 and record r20's for the slot. Flat timing of both levels (`make
 own-flat-timing`) reads setup -111.9 ps at SS and hold -17.9 ps at FF, and
@@ -158,31 +160,33 @@ waiting edge block (records r38 and r41).
 - The top's `core_clk` port registers (record r42, run G) lie up to 76.1
   ps from the clock's mean arrival at SS (398 of 1,202 over 44.4 ps), worse
   than the 62.4 ps listed before the image-number repairs (record r22); pending
-  row `gce_top:clocks`. Sign-off's arrivals on run G place the misses
-  (record r44): one port leaf buffer of the tree stage drives a decoder's 129
-  west registers, +67 to +76 ps, since the stage's port-leaf split
-  (`split_sinks` in flow/gce_top/stage_cts.tcl) keeps a part whole once it
-  lies within twice a leaf's reach, however many registers it holds; two
-  other decoders' west registers lie 45 to 62 ps early behind their clock
-  gates; three single registers lie 50 to 61 ps late on long leaf wires.
-  The clock ECO stage 7_clock (flow/gce_top/eco_clock.tcl, in two rounds,
-  each on sign-off's parasitics of the database before it) mends such
-  groups on the routed top. No layout has yet been built through it, and
-  `make signoff` has not run to its end from a clean checkout since the
-  stage came in: record r44's rebuild took the top to the end of its
-  global-route stage, and the top's detailed route, the stage, the
-  threshold-voltage ECO, sign-off and the project's checks on that layout
-  have not run. Record r45 ran the stage's two rounds on the slot's routed
-  database, with a scratch window of 20 ps and hold margin of 30 ps so that
-  every step acts. Round 1 moved three registers, swapped late clock cells
-  to SLVT and added 181 delay cells, all under round 1's names. Its route
-  on the routed wires stopped with DRT-1231 (no access point) on a
-  scan-enable pin far from the moves, so the stage now routes the whole
-  level again from the global route's guides in a session of its own, as
-  the slot's hold ECO does; that route had not ended when the record was
-  written, and no round of the stage has yet written a database. A
-  mend at the source, a split by register count in the tree stage, changes
-  the tree and needs a new run of the top from that stage.
+  row `gce_top:clocks`. On run G one port leaf buffer of the tree stage
+  drives a decoder's 129 west registers, +67 to +76 ps; two other decoders'
+  west registers lie 45 to 62 ps early behind their clock gates; three
+  single registers lie 50 to 61 ps late on long leaf wires (sign-off's
+  arrivals, record r44). The tree stage now splits late port registers into
+  leaves of at most 24 (`split_sinks` in flow/gce_top/stage_cts.tcl). On
+  one placement, built on the slot's views from its detailed route (record
+  r46), decoder 1's 129 then hang on eight leaves, and the group's worst
+  register moves from +202.5 to +195.0 ps at the tree stage on placement
+  estimates and the latest sink of `core_clk` from 812.4 to 775.5 ps at the
+  first global route; the rest of the group's lateness lies above the
+  leaf, on the path to its clock gate. On those views the top's
+  global-route stage stops with GRT-0267 in the incremental route after the
+  gate steps are lifted, with the split and without it, so no top database
+  past the tree stage exists for the split; on the slot's final views run
+  G's global-route stage passed that step (records r40 and r44). The clock
+  ECO stage 7_clock (flow/gce_top/eco_clock.tcl, two rounds, each on
+  sign-off's parasitics of the database before it) is to mend what stays
+  outside the window on the routed top. On the slot's routed database both
+  rounds of the stage, with nothing to move, wrote their databases (record
+  r46); a round that moves anything routes the whole level again from the
+  guides, and no such round has yet written a database. No top layout has
+  been built through either change. `make flow-gds-gce_top` at commit
+  467e76e builds run G. `make signoff` from a clean checkout has not been run
+  to its end at any commit since 7_clock came in (b43679d), so where it
+  stops, if anywhere, is not known; end to end it takes more than one
+  8-hour session on this machine (below).
 - The RTL check's pass on the top rests on random runs for 11 of 47,105
   compare points (`rgba1_tid[2]`, whose always-1 registers synthesis
   replaces by a constant and which the configuration lists under
@@ -205,7 +209,8 @@ waiting edge block (records r38 and r41).
   r28). From an empty build folder the slot takes 2 h 47 min to GDS and its
   views on 8 threads, and the top 2 h 0 min from there to the end of its
   global-route stage on 6 threads (record r40; 3 h 14 min and 2 h 8 min in
-  record r44; the slot 4 h 41 min in record r45); with the top's detailed
+  record r44; the slot 4 h 41 min in record r45, and 2 h 19 min to the end
+  of its detailed route on 13 threads in record r46); with the top's detailed
   route (1 h 36 min on 6 threads, record r42), a route of the whole top
   again in each clock ECO round that moves anything, the threshold-voltage
   ECO, final stage and both sign-off runs, `make signoff`
@@ -249,7 +254,7 @@ needs rumur (Debian package).
 | `make unit-top` | the unit bench of the top's control on stub slots (release loop within four cycles, credits, snapshots, faults), eleven cases; part of `make test` |
 | `make model` | the Murphi models of the seam link and the scoreboard pipeline |
 | `make flow` | both levels through placement, floorplan checks, spine congestion and pictures |
-| `make flow-gds-gce_slot`, `make flow-gds-gce_top` | a level through clock tree, global and detailed route to its final database and GDS; each chain ends with an ECO stage (8_eco) on sign-off's parasitics of the routed level: the slot's puts delay cells ahead of register inputs short of hold at FF and routes again; the top's swaps cells on paths short of setup at SS to SLVT and cells on paths short of hold to RVT, with no new routing; ahead of it the top's clock ECO stage (7_clock) moves port registers' clock leaves and gates toward the clock's mean arrival on sign-off's parasitics, in two rounds, and routes the changed nets again |
+| `make flow-gds-gce_slot`, `make flow-gds-gce_top` | a level through clock tree, global and detailed route to its final database and GDS; each chain ends with an ECO stage (8_eco) on sign-off's parasitics of the routed level: the slot's puts delay cells ahead of register inputs short of hold at FF and routes again; the top's swaps cells on paths short of setup at SS to SLVT and cells on paths short of hold to RVT, with no new routing; ahead of it the top's clock ECO stage (7_clock) moves port registers' clock leaves and gates toward the clock's mean arrival on sign-off's parasitics, in two rounds; a round that moves anything routes the changed nets globally and then the whole level again in detailed route from the global route's guides |
 | `make signoff` | the slot to GDS and its views, `signoff run` on it; the top to GDS, `signoff run` on it; then the own checks below; each step runs to its end where an earlier one fails, and the target fails if any does |
 | `make handoff` | from the routed builds and sign-off's run folders, building no flow stage: databases, the top's flat GDS checked for unresolved cells, LEF, Liberty at SS, TT and FF, netlists, SPEF per corner, SDC by mode, port budgets and pin plans by interface, flat timing and IR reports with drop maps, in build/handoff (`make handoff-bad` shows the GDS check failing) |
 | `make own-targets`, `make own-targets-bad` | flat timing, clock-pin slew, SLVT share, utilization and channel widths, and their runs on bad inputs that must fail |
