@@ -18,12 +18,13 @@ layout has been built through the tree stage's change or through 7_clock.
 What changed
 ------------
 
-- Commit 0198deb, ``flow/gce_top/stage_cts.tcl``: the late port registers of one interface
-  under one upper net are split across their longer side until each part
-  lies within a leaf's reach and holds no more registers than a leaf of the
-  tree (``cts_cluster_size``, 24). Each part gets one leaf buffer and no
-  subtree, so the count bounds its load. Before, a part stayed whole once
-  it lay within twice a leaf's reach, however many registers it held.
+- Commit 0198deb, ``flow/gce_top/stage_cts.tcl``: the late port registers of
+  one interface under one upper net are split across their longer side until
+  each part lies within a leaf's reach and holds no more registers than a
+  leaf of the tree (``cts_cluster_size``, 24). Each part gets one leaf
+  buffer and no subtree, so the count bounds its load. Before, a part stayed
+  whole once it lay within twice a leaf's reach, however many registers it
+  held.
 
 Slot rebuild
 ------------
